@@ -1,0 +1,198 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and the plan was corrected. A second reading of the
+plan against the requirements added the cases in the second table. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. The coverage column names the bench run
+(``test=NAME``) or the flow step, and says where that coverage is still open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Slice 3, lap 0, slot 1, lane 1 formed P for bin 5 instead of bin 197,
+       because the shift and the window were common to all slices.
+     - serious
+     - Slice ``s`` starts its buffer reads 16 x ``slice_id`` words after the
+       broadcast shift, so its window holds samples from ``64s + 4n``.
+     - ``test=targets``: map compared word for word with the model, with a
+       target in every slice.
+   * - 2
+     - ``res_ready`` low to edge 99 and high from 100 with the ready input
+       registered: the source still holds word 0 at edge 101 and the sink
+       takes it twice. The same holds for ``axi_bready`` and ``axi_rready``.
+     - serious
+     - The ready inputs of outgoing transfers drive the output hold enables
+       directly. The AXI4-Lite slave takes the valids into two-entry skid
+       buffers.
+     - ``test=handshake``: the three ready inputs toggled at random every
+       cycle, each word and response seen exactly once.
+   * - 3
+     - Back-to-back dwells at 128 Mchip/s: the next dwell's first LTA writes
+       land about 770 cycles after the last period, while 4,096 words take at
+       least 4,096 cycles to send.
+     - serious
+     - A dwell starts only after the previous map has been sent to its last
+       word. Periods in between are counted in ``SKIPPED``.
+     - ``test=backtoback``: ``res_ready`` held off at the boundary, both maps
+       equal to the model, ``SKIPPED`` checked.
+   * - 4
+     - LANES = 3 needs six laps (12,288 cycles) and 48 RF words. LANES = 5
+       gains no rate and misaligns the code block.
+     - serious
+     - LANES is 4 or 6. At 6 the period limit scales to 5,867 cycles.
+     - Trial synthesis record in runs/, and ``FIGURE period_cycles`` of
+       ``test=workload``.
+   * - 5
+     - A divider held by the synchronous reset stops ``reg_clk``, so no
+       register-domain flop sees a reset edge, and a divider without reset
+       stays unknown.
+     - serious
+     - The divider is cleared by ``rst_n`` and starts two core cycles after
+       it rises. The register-domain reset is held for two ``reg_clk`` edges
+       after that. Clock gates are enabled in reset.
+     - ``test=resets`` at the minimum length from a random start, and the
+       four-state Icarus reset simulation (open).
+   * - 6
+     - ``axi_awready`` high at an edge and ``rst_n`` low 100 ps later: the
+       master counts the address while the slave drops it. ``res_valid`` stays
+       high one edge into the reset.
+     - serious
+     - The handshake outputs are forced low by the asynchronously asserted
+       reset state of their domain.
+     - ``test=resets``: each reset alone in mid transfer, no transfer while in
+       reset, an access in the first cycle after.
+   * - 7
+     - Chips every cycle overwrite the buffer under processing about 1,030
+       cycles into a period. A marker six chips late wraps the write address.
+     - serious
+     - Buffer ownership until the last read, chip counting in the top, a bad
+       or unplaceable period dropped whole and counted, delay and phasor by the
+       true period index.
+     - ``test=markers``: early and late markers and a stream faster than
+       processing, map equal to the model, counters checked.
+   * - 8
+     - The partition fed along whole M5 straps and the top drawing current at
+       landings leave the strap between landings uncounted (0.9% at 20 um
+       landings).
+     - serious
+     - Top landings at 10 um or less. The partition's own analysis is fed at
+       those landing points.
+     - Sign-off IR drop at both levels with those sources and the summing
+       script (open until routing).
+   * - 9
+     - Sign-off adds the stated 6 and 2 mW to the macro views' own 2.96 and
+       5.92 mW at 1.1 GHz.
+     - serious
+     - The power analysis reads run-time copies of the macro views without
+       internal power, and the stated figures are added per instance.
+     - Sign-off power report (open until routing).
+   * - 10
+     - The locked cell ceilings are twice the estimates, so a partition could
+       synthesize to 72,000 cells before the size check fires.
+     - serious (limits)
+     - Not changed. The cell figures are estimates that synthesis settings
+       alone move by half. Outline and utilization are held by the floorplan
+       check and by the die area goal at RTL freeze.
+     - Floorplan check in CI.
+   * - 11
+     - A sample of -512 negated by a code chip gives +512, and sixteen of them
+       give 8,192, one over the 14-bit range.
+     - minor
+     - Interpolated samples saturate symmetrically to plus or minus 511.
+     - Model check and ``test=targets`` with full-scale negative chips.
+   * - 12
+     - Scan netlist growth of 8 to 24% up to routing puts a 53% synthesis
+       figure at 55 to 59% placed.
+     - minor
+     - 53% is held on the final placement, and the outline is set from the
+       first full pass.
+     - Floorplan check on the final layout (open until routing).
+   * - 13
+     - The bypass never fires at 4 lanes, since every entry returns after
+       exactly four cycles.
+     - minor
+     - No bypass is built at 4 lanes. The RF wrapper asserts that no read
+       meets a landing write to the same entry, which is the only case that
+       would need one.
+     - The assertion in every bench run.
+   * - 14
+     - Single-port LTA banks read in even and written in odd cycles take one
+       sum a cycle only with an odd read-to-write distance.
+     - minor
+     - The LTA pipeline has a read-to-write distance of three, and the banks
+       alternate by ``k[0]``.
+     - ``test=workload`` and ``FIGURE period_cycles``.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - With period 0 dropped, period 1 added to the previous dwell's sums. With
+       the last period dropped, readout never started and the next dwell
+       waited for ever.
+     - serious
+     - The first accepted period overwrites the map. The dwell ends at index
+       ``N - 1``, accepted or dropped. A dwell with no accepted period sends
+       zeros.
+     - ``test=markers`` (first and last period dropped) and the
+       ``dropped_only`` case.
+   * - 16
+     - A period whose next marker is late can only be known as late when the
+       next chip arrives, after processing has begun.
+     - serious
+     - A period is accepted at its 1,024th chip. Later chips until the next
+       marker are discarded and counted, and only short periods or periods
+       with no buffer are dropped.
+     - ``test=markers`` (late marker).
+   * - 17
+     - After a short period the writer alternated to the buffer still being
+       processed, mixing data and colliding on its single port, and a dropped
+       period never released its buffer.
+     - serious
+     - The top chooses the write buffer and sends ``chip_buffer`` with the
+       chips. A dropped period's buffer is released at once.
+     - ``test=markers`` (early marker while a period is processed).
+   * - 18
+     - At 6 lanes a three-slot lap needs 16 chips every 3 cycles and the
+       buffer gives 12, so the pass takes 768 cycles and misses the 6-lane
+       period limit.
+     - serious
+     - The 6-lane schedule uses two laps of 36 and 28 bins, 704 cycles a pass
+       and 512 words. It is specified and modelled. The RTL builds 4 lanes.
+     - Model check that both schedules give the same sums.
+   * - 19
+     - Scan capture with ``test_mode`` high and ``scan_en`` low times no
+       functional path, so a ``reg_clk`` to ``core_clk`` path repaired to a few
+       ps of hold in ``func`` can fail in capture.
+     - serious
+     - The ``shift`` constraints set ``test_mode`` high and leave ``scan_en``
+       free, so functional and scan paths are timed with the test clocks.
+     - Sign-off timing in mode ``shift``.
+   * - 20
+     - Software that programs the next dwell while the current one runs
+       changed the running dwell's code and rates.
+     - serious
+     - The dwell settings are locked from the start command to the last pass,
+       and writes to them are refused with SLVERR.
+     - ``test=registers`` (locked writes refused during a dwell).
