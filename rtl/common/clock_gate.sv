@@ -5,7 +5,7 @@ module clock_gate (
   output logic gated_clock
 );
 
-  ICGx2_ASAP7_75t_R cell (
+  ICGx2_ASAP7_75t_R gate (
     .CLK  (clock),
     .ENA  (enable),
     .SE   (test_enable),

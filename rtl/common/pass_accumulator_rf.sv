@@ -23,7 +23,7 @@ module pass_accumulator_rf (
   // a read of the entry whose write lands at the same edge would return the
   // old sum; the schedule never does this, and a bypass is not built
   always_ff @(posedge clock) begin
-    assert (!(read_enable && write_enable && read_address == write_address));
+    assert (!(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address));
   end
 
 endmodule

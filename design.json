@@ -1,0 +1,106 @@
+{
+  "top": "efate_corr",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/pass_accumulator_rf.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/slice/chip_buffer.sv",
+    "rtl/slice/chip_writer.sv",
+    "rtl/slice/corr_slice.sv",
+    "rtl/slice/correlator_lane.sv",
+    "rtl/slice/drain.sv",
+    "rtl/slice/interpolator.sv",
+    "rtl/slice/long_term_accumulator.sv",
+    "rtl/slice/map_request_queue.sv",
+    "rtl/slice/pass_accumulator.sv",
+    "rtl/slice/phasor_rotator.sv",
+    "rtl/slice/slice_control.sv",
+    "rtl/slice/window_reader.sv",
+    "rtl/top/axi_lite_slave.sv",
+    "rtl/top/broadcast_pipeline.sv",
+    "rtl/top/clock_divider.sv",
+    "rtl/top/clock_mux.sv",
+    "rtl/top/clock_reset.sv",
+    "rtl/top/code_generator.sv",
+    "rtl/top/cube_bus.sv",
+    "rtl/top/efate_corr.sv",
+    "rtl/top/event_window.sv",
+    "rtl/top/map_readout.sv",
+    "rtl/top/pass_parameters.sv",
+    "rtl/top/phasor_table.sv",
+    "rtl/top/register_file.sv",
+    "rtl/top/reset_synchronizer.sv",
+    "rtl/top/sequencer.sv",
+    "rtl/top/skid_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "bus_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "bus_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "efate_corr_tb",
+    "files": [
+      "tb/efate_corr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=targets",
+      "+test=handshake",
+      "+test=backtoback",
+      "+test=markers",
+      "+test=saturation",
+      "+test=resets",
+      "+test=registers",
+      "+test=bus"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/efate_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_32x46",
+    "corr_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/efate_corr/config.mk",
+    "sdc": [
+      "constraints/efate_corr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_period_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

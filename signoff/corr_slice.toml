@@ -1,0 +1,24 @@
+include = "signoff/corr_slice.limits.toml"
+design = "designs/corr_slice.json"
+patience = 3
+
+[files]
+synth = "build/corr_slice/results/asap7/corr_slice/base/1_2_yosys.v"
+odb = "build/corr_slice/results/asap7/corr_slice/base/6_final.odb"
+gds = "build/corr_slice/results/asap7/corr_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_slice_shift.sdc"]
