@@ -22,3 +22,12 @@ sdc = ["constraints/corr_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/corr_slice_shift.sdc"]
+
+# the partition's own budgets, derived in the specification from the top's
+# distances: 600 ps outside each pin flop
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

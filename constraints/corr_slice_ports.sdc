@@ -1,0 +1,23 @@
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets from the top's broadcast midpoint register
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set data_inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 600 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memory macros have a typical view only
+set_timing_derate -early 0.9 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.1 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.9 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.1 -cell_delay [get_lib_cells */fakeregfile_32x46]

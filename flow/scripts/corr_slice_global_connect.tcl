@@ -1,0 +1,2 @@
+# repair and tie cells come without supply connections
+global_connect
