@@ -1,4 +1,11 @@
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing views leave the clock undriven, since write_timing_model would
+# count the driver into every arc
+if {[info exists ::corr_slice_views]} {
+  set driven_inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # port budgets from the top's broadcast midpoint register

@@ -14,7 +14,7 @@ CORR_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CORR_SLICE_PLACED ?= $(CORR_SLICE_RESULTS)/3_6_place_repair_timing.odb
 
-.PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-place corr_slice-check \
+.PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-global-place corr_slice-place corr_slice-check \
   corr_slice-check-cases corr_slice-early-db corr_slice-picture corr_slice-report
 
 corr_slice-synth:
@@ -29,6 +29,13 @@ corr_slice-constraints:
 
 corr_slice-floorplan:
 	$(CORR_SLICE_ORFS) do-floorplan
+
+# the continuous-integration flow stops after global placement with the
+# chains stitched
+corr_slice-global-place:
+	$(CORR_SLICE_ORFS) do-3_1_place_gp_skip_io
+	$(CORR_SLICE_ORFS) do-3_2_place_iop
+	$(CORR_SLICE_ORFS) do-3_3_place_gp
 
 corr_slice-place:
 	$(CORR_SLICE_ORFS) do-place
@@ -74,3 +81,14 @@ corr_slice-early-db:
 corr_slice-picture:
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_picture.tcl \
 	  CORR_SLICE_ODB=$(CORR_SLICE_PLACED) CORR_SLICE_PICTURE=$(CORR_SLICE_WORK)/corr_slice_placed.png
+
+# timing views and abstract for the top, one corner a session
+CORR_SLICE_VIEWS ?= $(CORR_SLICE_WORK)/views
+CORR_SLICE_VIEW_SOURCE ?= $(CORR_SLICE_PLACED)
+
+corr_slice-views:
+	for corner in SS TT FF; do \
+	  $(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORR_SLICE_ODB=$(CORR_SLICE_VIEW_SOURCE) CORR_SLICE_VIEWS=$(CORR_SLICE_VIEWS) \
+	    CORR_SLICE_VIEW_CORNER=$$corner CORR_SLICE_VIEW_PARASITICS=placement || exit 1; \
+	done

@@ -1,0 +1,24 @@
+# one corner a session, so that each view carries its own corner's delays
+set corner $::env(CORR_SLICE_VIEW_CORNER)
+set views $::env(CORR_SLICE_VIEWS)
+file mkdir $views
+
+set libraries(SS) $::env(WC_NLDM_LIB_FILES)
+set libraries(TT) $::env(TC_NLDM_LIB_FILES)
+set libraries(FF) $::env(BC_NLDM_LIB_FILES)
+foreach file [concat $libraries($corner) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $file
+}
+
+read_db $::env(CORR_SLICE_ODB)
+set ::corr_slice_views 1
+read_sdc $::env(CORR_SLICE_CONSTRAINTS)/corr_slice_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[[ord::get_db_block] getNets] ne "" && $::env(CORR_SLICE_VIEW_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name corr_slice_$corner $views/corr_slice_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/corr_slice.lef
+}
