@@ -48,10 +48,11 @@ function_job=$!
 
 (
   step slice_flow make corr_slice-synth corr_slice-floorplan corr_slice-global-place
-  step slice_checks make corr_slice-check CORR_SLICE_PLACED=build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb
-  step slice_check_cases make corr_slice-check-cases CORR_SLICE_PLACED=build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb
+  step slice_checks make corr_slice-check CORR_SLICE_PLACED=build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb CORR_SLICE_GLOBAL=1
+  step slice_check_cases make corr_slice-check-cases CORR_SLICE_PLACED=build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb CORR_SLICE_GLOBAL=1
   step slice_early signoff_step slice_early signoff/corr_slice.toml --early build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb
-  step top_synth make efate_corr-synth-early
+  step slice_views make corr_slice-views CORR_SLICE_VIEW_SOURCE=build/corr_slice/results/asap7/corr_slice/base/3_3_place_gp.odb
+  step top_synth make efate_corr-synth
   step top_early signoff_step top_early signoff/efate_corr.toml --early build/efate_corr/results/asap7/efate_corr/base/1_2_yosys.v
   echo "$passed $failed" >"$logs/flow.count"
 ) &

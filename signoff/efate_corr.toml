@@ -28,3 +28,39 @@ sdc = ["constraints/efate_corr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/efate_corr_shift.sdc"]
+
+# clocks, resets and test pins, which the specification gives no budget
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# the test clocks keep the mission budgets, of which 360 ps is the least
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -36,8 +36,11 @@ if {![info exists ::env(CORR_SLICE_NAMES_ONLY)]} {
   }
 }
 
-# placement
-if {[catch {check_placement -verbose} message]} {
+# placement; after global placement the cells are not legal yet, and only
+# the macros below are judged
+if {[info exists ::env(CORR_SLICE_GLOBAL)]} {
+  puts "corr_slice check: cells not legalized on [file tail $::env(CORR_SLICE_ODB)], macros judged alone"
+} elseif {[catch {check_placement -verbose} message]} {
   lappend failures "placement: check_placement fails ($message)"
 }
 
@@ -92,8 +95,14 @@ foreach inst [$block getInsts] {
 if {$open > 10} {
   lappend failures "supply: [expr {$open - 10}] more supply pins off their nets"
 }
+# cells off their rows touch no rail before legalization, so the grid alone
+# is judged then
+set grid_options {}
+if {[info exists ::env(CORR_SLICE_GLOBAL)]} {
+  set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     lappend failures "supply: $net fails check_power_grid ($message)"
   }
 }

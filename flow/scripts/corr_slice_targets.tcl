@@ -115,7 +115,13 @@ foreach inst [$block getInsts] {
   lappend keepouts [list $name [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
-foreach inst [$block getInsts] {
+# global placement may still overlap the halos, which legalization clears,
+# so cells are held to them only on a legal placement
+set placed_cells [$block getInsts]
+if {[info exists ::env(CORR_SLICE_GLOBAL)]} {
+  set placed_cells {}
+}
+foreach inst $placed_cells {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   foreach keepout $keepouts {
