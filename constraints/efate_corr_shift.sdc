@@ -1,0 +1,13 @@
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name bus_clk -period 5000 [get_ports bus_clk]
+
+# the bus chains are shifted apart from the core chains and share no flop,
+# so no path joins the two clocks
+
+# scan shift: the clock mux passes the core clock to the register domain
+set_case_analysis 1 [get_ports test_mode]
+# scan_en stays free in test, so that the capture paths through the bypassed
+# divider are timed for hold at the test clock as well as the shift paths
+
+set ::efate_register_clock core_clk
+source [file join [file dirname [info script]] efate_corr_ports.sdc]

@@ -1,0 +1,61 @@
+EFATE_CORR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export EFATE_CORR_HOOKS = $(EFATE_CORR_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = efate_corr
+export DESIGN_NICKNAME = efate_corr
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(EFATE_CORR_ROOT)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(EFATE_CORR_ROOT)/rtl/common/*.sv))
+
+# ORFS reads a copy of the flow SDC from its results folder
+export SDC_FILE = $(EFATE_CORR_ROOT)/constraints/efate_corr_flow.sdc
+export EFATE_CORR_CONSTRAINTS = $(EFATE_CORR_ROOT)/constraints
+
+# the partition is hardened on its own: the top reads its abstract and its
+# timing views, one corner each
+export CORR_SLICE_VIEWS ?= $(EFATE_CORR_ROOT)/build/corr_slice/views
+export SYNTH_BLACKBOXES = corr_slice
+export ADDITIONAL_LEFS = $(CORR_SLICE_VIEWS)/corr_slice.lef
+export ADDITIONAL_LIBS = $(CORR_SLICE_VIEWS)/corr_slice_SS.lib
+
+# corners: synthesis maps at SS, the flow repairs at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORR_SLICE_VIEWS)/corr_slice_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORR_SLICE_VIEWS)/corr_slice_FF.lib
+
+# synthesis for 1.1 GHz at SS; every module keeps its name, so that the
+# placement hooks find the units by instance
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# the phasor table is a 256 x 24 ROM, mapped to gates
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# outline from the partition's size: two rows of four, spine, channels, strips
+export DIE_AREA := $(shell tclsh $(EFATE_CORR_HOOKS)/top_plan.tcl die $(CORR_SLICE_VIEWS)/corr_slice.lef)
+export CORE_AREA := $(shell tclsh $(EFATE_CORR_HOOKS)/top_plan.tcl core $(CORR_SLICE_VIEWS)/corr_slice.lef)
+
+export MACRO_PLACEMENT_TCL = $(EFATE_CORR_HOOKS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(EFATE_CORR_HOOKS)/top_fences.tcl
+export PDN_TCL = $(EFATE_CORR_HOOKS)/top_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(EFATE_CORR_HOOKS)/top_pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(EFATE_CORR_HOOKS)/top_regroup.tcl
+
+# signals on M2 to M7; M8 and M9 carry the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# the control band of the west strip is filled to 60%
+export PLACE_DENSITY = 0.62
+# cells that land over a partition reach the nearest channel or strip
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run that decided something. The records beside this table
+give the tool's lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS at SS
+     - TNS at SS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - trial synthesis
+     - corr_slice
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 5,537 um2 cells, 43,388 cells
+     - trial_synthesis.rst
+   * - place 1
+     - corr_slice
+     - placement
+     - -47 ps
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - about 43,700 cells
+     - corr_slice_place.rst
+   * - place 2
+     - corr_slice
+     - placement
+     - -3.5 ps
+     - -10.8 ps
+     - -0.01 ps (FF)
+     - not routed
+     - not routed
+     - 43,734 cells, 48.9% utilization
+     - corr_slice_place.rst
