@@ -30,10 +30,15 @@ efate_corr-floorplan:
 efate_corr-place:
 	$(EFATE_CORR_FLOW) floorplan
 	$(EFATE_CORR_FLOW) do-place
+	$(EFATE_CORR_FLOW) do-3_6_place_repair_timing
 
 efate_corr-image:
 	$(EFATE_CORR_FLOW) place
-	EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/3_place.odb \
+	EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb \
 	EFATE_CORR_IMAGE=$(EFATE_CORR_WORK)/efate_corr_$(EFATE_CORR_VARIANT)_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 4 \
 		$(CURDIR)/flow/scripts/top_image.tcl
+
+efate_corr-report:
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing_report.tcl RUN_LOG_NAME_STEM=report_func \
+	  EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb EFATE_CORR_SDC=$(CURDIR)/constraints/efate_corr_func.sdc

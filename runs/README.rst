@@ -47,3 +47,43 @@ give the tool's lines, the diagnosis and the fix.
      - not routed
      - 43,734 cells, 48.9% utilization
      - corr_slice_place.rst
+   * - place, stand-in partition
+     - efate_corr
+     - placement
+     - +143.2 ps
+     - 0
+     - -5.0 ps (FF)
+     - not routed
+     - not routed
+     - about 33,000 cells
+     - efate_corr_place.rst
+   * - place, real views
+     - efate_corr
+     - placement
+     - +113.2 ps
+     - 0
+     - -5.0 ps (FF)
+     - not routed
+     - not routed
+     - 33,541 cells
+     - efate_corr_place.rst
+   * - place, 10 um channels
+     - efate_corr
+     - placement
+     - -68.5 ps
+     - -695.2 ps
+     - -5.0 ps (FF)
+     - not routed
+     - not routed
+     - 33,410 cells
+     - efate_corr_place.rst
+   * - place, 10 um channels, repaired
+     - efate_corr
+     - placement
+     - +33.1 ps
+     - 0
+     - +10.8 ps (FF)
+     - not routed
+     - not routed
+     - 34,003 cells, 19.6% SLVT
+     - efate_corr_place.rst

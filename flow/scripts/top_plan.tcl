@@ -60,7 +60,7 @@ proc top_make_plan {width height} {
   set step $::top_macro_step
   set row $::top_row_height
 
-  set pitch_x [top_snap [expr {$width + $::top_channel}] $step ceil]
+  set pitch_x [top_snap [expr {$width + $::top_channel}] $step floor]
   set channel [expr {$pitch_x - $width}]
   set column_x0 [expr {$margin + [top_snap $::top_west_strip $step]}]
   set columns {}
@@ -70,7 +70,7 @@ proc top_make_plan {width height} {
   set core_x1 [expr {[lindex $columns 3] + $width + \
     [top_snap $::top_east_strip $::top_site_width]}]
 
-  set spine [top_snap $::top_spine $row ceil]
+  set spine [top_snap $::top_spine $row floor]
   set bottom_y $margin
   set spine_y0 [expr {$bottom_y + $height}]
   set spine_y1 [expr {$spine_y0 + $spine}]
