@@ -216,10 +216,9 @@ def workload_case():
     return case
 
 
-def markers_case():
-    rng = np.random.default_rng(303)
-    settings = Settings(
-        6,
+def moving_settings(rng, periods):
+    return Settings(
+        periods,
         rng.integers(0, 2, CHIPS),
         [fixed(v) for v in rng.uniform(0, 64, HYPOTHESES)],
         [fixed(v) for v in rng.uniform(-3, 3, HYPOTHESES)],
@@ -227,6 +226,11 @@ def markers_case():
         [int(v) for v in rng.integers(0, 1 << 16, HYPOTHESES)],
         coefficient_table(),
     )
+
+
+def markers_case():
+    rng = np.random.default_rng(303)
+    settings = moving_settings(rng, 6)
     targets = random_targets(rng)
     gaps = rate_gaps(SUPPORTED_PERIOD)
     no_gaps = [0] * CHIPS
@@ -248,15 +252,7 @@ def markers_case():
 
 def reuse_case():
     rng = np.random.default_rng(505)
-    settings = Settings(
-        3,
-        rng.integers(0, 2, CHIPS),
-        [fixed(v) for v in rng.uniform(0, 64, HYPOTHESES)],
-        [fixed(v) for v in rng.uniform(-3, 3, HYPOTHESES)],
-        [int(v) for v in rng.integers(0, 1 << 16, HYPOTHESES)],
-        [int(v) for v in rng.integers(0, 1 << 16, HYPOTHESES)],
-        coefficient_table(),
-    )
+    settings = moving_settings(rng, 3)
     targets = random_targets(rng)
     gaps = rate_gaps(SUPPORTED_PERIOD)
     stream = Stream()
