@@ -11,3 +11,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 set ::efate_register_clock core_clk
 source [file join [file dirname [info script]] efate_corr_ports.sdc]
+
+# scan_en is free in test and reaches flops and clock gates of both domains
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 400 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$bus -max 400 -add_delay $scan_enable
+set_input_delay {*}$bus -min 0 -add_delay $scan_enable
