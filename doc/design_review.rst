@@ -188,7 +188,8 @@ Second reading
      - serious
      - The ``shift`` constraints set ``test_mode`` high and leave ``scan_en``
        free, so functional and scan paths are timed with the test clocks.
-     - Sign-off timing in mode ``shift``.
+     - Sign-off timing in mode ``shift`` (open until the clock trees; early
+       sign-off passes with these constraints).
    * - 20
      - Software that programs the next dwell while the current one runs
        changed the running dwell's code and rates.
