@@ -14,7 +14,8 @@ CORR_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CORR_SLICE_PLACED ?= $(CORR_SLICE_RESULTS)/3_6_place_repair_timing.odb
 
-.PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-global-place corr_slice-place corr_slice-check \
+.PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-global-place corr_slice-place corr_slice-cts \
+  corr_slice-global-route corr_slice-route corr_slice-final corr_slice-check \
   corr_slice-check-cases corr_slice-early-db corr_slice-picture corr_slice-report
 
 corr_slice-synth:
@@ -37,9 +38,24 @@ corr_slice-global-place:
 	$(CORR_SLICE_ORFS) do-3_2_place_iop
 	$(CORR_SLICE_ORFS) do-3_3_place_gp
 
+# the clock tree starts from the repaired placement
 corr_slice-place:
 	$(CORR_SLICE_ORFS) do-place
 	$(CORR_SLICE_ORFS) do-3_6_place_repair_timing
+	cp $(CORR_SLICE_RESULTS)/3_6_place_repair_timing.odb $(CORR_SLICE_RESULTS)/3_place.odb
+
+corr_slice-cts:
+	$(CORR_SLICE_ORFS) do-cts
+
+corr_slice-global-route:
+	$(CORR_SLICE_ORFS) do-grt
+
+corr_slice-route:
+	$(CORR_SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+corr_slice-final:
+	$(CORR_SLICE_ORFS) do-finish
+	$(CORR_SLICE_ORFS) do-gds
 
 # one ORFS step again, e.g. corr_slice-do-3_3_place_gp
 corr_slice-do-%:

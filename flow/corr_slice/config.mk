@@ -1,5 +1,5 @@
 CORR_SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CORR_SLICE_HOOKS = $(CORR_SLICE_ROOT)/flow/scripts
+export CORR_SLICE_HOOKS = $(CORR_SLICE_ROOT)/flow/scripts
 
 export PLATFORM = asap7
 export DESIGN_NAME = corr_slice
@@ -61,3 +61,18 @@ export PLACE_DENSITY = 0.62
 # ps; the flat top reads hold 4 to 6 ps worse than the block alone
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# clock tree: the memories hang on the register tree, and the SDC is read
+# again once the tree is built, before the repair
+export PRE_CTS_TCL = $(CORR_SLICE_HOOKS)/corr_slice_cts_pre.tcl
+export POST_CTS_TCL = $(CORR_SLICE_HOOKS)/corr_slice_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# clock pins stay under 60 ps at the typical corner: small leaf clusters
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global_connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global_connect.tcl
+export SKIP_REPORT_METRICS = 1

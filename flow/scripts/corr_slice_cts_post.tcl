@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+set clock_root [[$block findBTerm core_clk] getNet]
+
+# leaf nets of the ungated tree: reached from the root through clock
+# buffers only, and driving register clock pins
+proc corr_slice_clock_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[string match SDFH* $master]} {
+          incr registers
+        }
+      }
+      if {$registers > 0 && $net ne $root} {
+        lappend leaves $net
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+proc corr_slice_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+set leaves [corr_slice_clock_leaves $clock_root]
+if {![llength $leaves]} {
+  utl::error FLW 932 "cts: no leaf net of the register tree under [$clock_root getName]"
+}
+
+# each memory clock pin (25 fF) gets a clock buffer of its own beside it,
+# a sibling of the nearest leaf buffer: the macro then sees the registers'
+# latency and a sharp edge, and the leaf keeps its load
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set count 0
+foreach entry $::corr_slice_macro_clock_pins {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  set box [[$inst findITerm $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach net $leaves {
+    lassign [corr_slice_driver_location $net] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer "clkbuf_macro_$count"]
+  set net [odb::dbNet_create $block "clknet_macro_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "cts: $name/$pin on clkbuf_macro_$count from [$parent getName]"
+  incr count
+}
+
+source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
+
+# port budgets count from the built tree's mean arrival, so the SDC is
+# read again before the repair
+set ::clock_tree_built 1
+source [file join $::env(CORR_SLICE_CONSTRAINTS) corr_slice_flow.sdc]
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
