@@ -101,10 +101,16 @@ corr_slice-picture:
 # timing views and abstract for the top, one corner a session
 CORR_SLICE_VIEWS ?= $(CORR_SLICE_WORK)/views
 CORR_SLICE_VIEW_SOURCE ?= $(CORR_SLICE_PLACED)
+CORR_SLICE_VIEW_PARASITICS ?= placement
 
 corr_slice-views:
 	for corner in SS TT FF; do \
 	  $(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORR_SLICE_ODB=$(CORR_SLICE_VIEW_SOURCE) CORR_SLICE_VIEWS=$(CORR_SLICE_VIEWS) \
-	    CORR_SLICE_VIEW_CORNER=$$corner CORR_SLICE_VIEW_PARASITICS=placement || exit 1; \
+	    CORR_SLICE_VIEW_CORNER=$$corner CORR_SLICE_VIEW_PARASITICS=$(CORR_SLICE_VIEW_PARASITICS) || exit 1; \
 	done
+
+# hand-off views from the routed partition, with extracted parasitics
+corr_slice-final-views:
+	$(MAKE) --no-print-directory corr_slice-views CORR_SLICE_VIEW_SOURCE=$(CORR_SLICE_RESULTS)/6_final.odb \
+	  CORR_SLICE_VIEW_PARASITICS=extracted
