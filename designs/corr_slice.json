@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "instance": "dut.partition[0].slice",
     "plusargs": [

@@ -4,8 +4,12 @@ import pathlib
 import numpy as np
 
 from efate_model import (
+    BUFFER_HOLD,
     CHIPS,
+    DECISION_MARGIN,
+    FIRST_PASS_SPACING,
     HYPOTHESES,
+    IDLE_START_LATENCY,
     MAP_LIMIT,
     SLICES,
     ChipInput,
@@ -14,7 +18,9 @@ from efate_model import (
     chip_times,
     chip_word,
     code_signs,
+    correlate,
     dwell_map,
+    interpolate,
     lfsr_fill,
     pass_parameters,
 )
@@ -270,6 +276,35 @@ def reuse_case():
     return case
 
 
+def queued_case():
+    rng = np.random.default_rng(808)
+    settings = moving_settings(rng, 3)
+    targets = random_targets(rng)
+    gaps = rate_gaps(SUPPORTED_PERIOD)
+    no_gaps = [0] * CHIPS
+    stream = Stream()
+    data = [quantize(*scene(rng, settings, p, targets, 3.0)) for p in range(settings.periods)]
+
+    # period 1 is accepted while period 0 is processed and waits for the
+    # engine; period 2 arrives once period 0's buffer is free and period 1's
+    # is not, so it must take period 0's buffer
+    stream.send(data[0], gaps)
+    stream.send(data[1], no_gaps)
+    stream.pause(9000)
+    stream.send(data[2], gaps)
+    case = Case("queued", "period accepted while another is processed, next period in the first one's buffer", settings, stream)
+
+    outcomes = [(p, what) for _, p, what in case.chip_input.log]
+    assert outcomes == [(0, "accepted"), (1, "accepted"), (2, "accepted")], outcomes
+    times = chip_times(stream.chips)
+    accepted = [times[CHIPS - 1], times[2 * CHIPS - 1]]
+    marker = times[2 * CHIPS]
+    assert accepted[1] + DECISION_MARGIN < accepted[0] + 7 * 1040
+    assert accepted[0] + IDLE_START_LATENCY + BUFFER_HOLD + DECISION_MARGIN < marker
+    assert marker + DECISION_MARGIN < accepted[0] + FIRST_PASS_SPACING + BUFFER_HOLD
+    return case
+
+
 def dropped_only_case():
     rng = np.random.default_rng(404)
     settings = Settings(1, rng.integers(0, 2, CHIPS), [0] * 8, [0] * 8, [0] * 8, [0] * 8, coefficient_table())
@@ -308,6 +343,49 @@ def saturation_case():
     below = result.flags & (np.abs(result.sums) < MAP_LIMIT)
     assert below.any(), "no sticky flag below the rail"
     assert not result.flags[[0, 4, 7]].any()
+    return case
+
+
+def phasors_case():
+    rng = np.random.default_rng(707)
+    periods = 32
+    turns = (1, 3, -5, 7, -9, 11, 13, -15)
+    offsets = (0x00, 0xFF, 0x00, 0xFF, 0x00, 0xFF, 0x00, 0xFF)
+    steps = (3, -2, 8, -8, 1, -5, 0, -7)
+    # hypothesis h takes the angles h + 8 n, n = 0 to 31, and its fraction
+    # byte moves without carrying into the angle
+    phase_start = [h << 8 | offsets[h] for h in range(HYPOTHESES)]
+    phase_rate = [(turns[h] << 11) + steps[h] for h in range(HYPOTHESES)]
+    settings = Settings(
+        periods,
+        rng.integers(0, 2, CHIPS),
+        [fixed(v) for v in rng.uniform(0, 64, HYPOTHESES)],
+        [fixed(v) for v in rng.uniform(-3, 3, HYPOTHESES)],
+        phase_start,
+        phase_rate,
+        coefficient_table(),
+    )
+    targets = random_targets(rng)
+    gaps = rate_gaps(PROCESSING_PERIOD)
+    stream = Stream()
+    data = [quantize(*scene(rng, settings, p, targets, 3.0)) for p in range(periods)]
+    for p in range(periods):
+        stream.send(data[p], gaps)
+    case = Case("phasors", "every phasor angle once, moving shift and coefficient set", settings, stream)
+
+    assert case.accepted() == list(range(periods))
+    angles = sorted(pass_parameters(settings, h, p)["phase"] >> 8 for h in range(HYPOTHESES) for p in range(periods))
+    assert angles == list(range(256))
+    assert not case.maps[0].flags.any()
+
+    # one unit more or less in any cosine or sine of a pass moves a sum of
+    # at least 4,096 by at least one unit of its rotated value
+    for p in range(periods):
+        x = chip_samples(data[p])
+        for h in range(HYPOTHESES):
+            step = pass_parameters(settings, h, p)
+            y, _ = interpolate(x, step["shift"], step["taps"])
+            assert np.abs(correlate(y, settings.code_bits)).max() >= 4096, f"period {p}, hypothesis {h}: small sums"
     return case
 
 
@@ -377,7 +455,7 @@ def readme(rows, notes):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    cases = [targets_case(), workload_case(), markers_case(), reuse_case(), dropped_only_case(), saturation_case(), backtoback_case()]
+    cases = [targets_case(), workload_case(), markers_case(), reuse_case(), queued_case(), dropped_only_case(), saturation_case(), phasors_case(), backtoback_case()]
     for case in cases:
         case.write()
     rows = [case.row() for case in cases] + [lfsr_case()]

@@ -40,7 +40,7 @@ signoff_step() {
 (
   step lock signoff lock
   step model make model-check
-  step top_bench signoff_step top_bench signoff/efate_corr.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
+  step top_bench signoff_step top_bench signoff/efate_corr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
   step slice_bench signoff_step slice_bench signoff/corr_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci_slice
   echo "$passed $failed" >"$logs/function.count"
 ) &

@@ -1225,9 +1225,16 @@ module efate_corr_tb;
   endtask
 
   task automatic test_targets();
-    run_case("targets", READY_HIGH);
-    if (map_nonzero() < 64)
-      fail($sformatf("targets case has %0d nonzero words", map_nonzero()));
+    if (case_option == "" || case_option == "targets") begin
+      run_case("targets", READY_HIGH);
+      if (map_nonzero() < 64)
+        fail($sformatf("targets case has %0d nonzero words", map_nonzero()));
+    end
+    if (case_option == "" || case_option == "phasors") begin
+      run_case("phasors", READY_HIGH);
+      if (map_nonzero() < 4000)
+        fail($sformatf("phasors case has %0d nonzero words", map_nonzero()));
+    end
   endtask
 
   // flags are sticky, so a flagged sum may have left the rail again
@@ -1258,6 +1265,8 @@ module efate_corr_tb;
       run_case("markers", READY_HIGH);
     if (case_option == "" || case_option == "reuse")
       run_case("reuse", READY_HIGH);
+    if (case_option == "" || case_option == "queued")
+      run_case("queued", READY_HIGH);
     if (case_option == "" || case_option == "dropped_only") begin
       run_case("dropped_only", READY_HIGH);
       for (int i = 0; i < MAP_WORDS; i++)

@@ -67,13 +67,15 @@ Mutant survivors (from `signoff run --only mutants` on the top):
   rewrite the word being assembled, and a read always wins the buffer's port,
   so no output can differ; it costs only power;
 - `phasor_rotator.sv` clock gate enable with the reset term stuck at 1: the
-  gate is open more often, with no functional effect;
-- `sequencer.sv` `fire & last_pass` inverted in the capture of the buffer to
-  release: the captured value is the same buffer on every pass of a period, so
-  the release is unchanged.
+  gate is open more often, and the next stage takes the products only at the
+  edge after their valid, so no output can differ.
 
-These three are equivalent by the reasoning above, so no test can catch them;
-they were not proved by a tool.
+These two are equivalent by the reasoning above, so no test can catch them;
+they were not proved by a tool. The third survivor of the first mutant run,
+`sequencer.sv` `fire & last_pass` inverted in the capture of the buffer to
+release, was wrongly argued equivalent: with a period waiting while another
+is processed it releases the waiting period's buffer. The `queued` case of
+`test=markers` now catches it.
 
 ## Layout of the repository
 
