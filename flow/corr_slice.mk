@@ -15,7 +15,7 @@ CORR_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CORR_SLICE_PLACED ?= $(CORR_SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 .PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-global-place corr_slice-place corr_slice-cts \
-  corr_slice-global-route corr_slice-route corr_slice-final corr_slice-check \
+  corr_slice-global-route corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views corr_slice-check \
   corr_slice-check-cases corr_slice-early-db corr_slice-picture corr_slice-report
 
 corr_slice-synth:
@@ -56,6 +56,17 @@ corr_slice-route:
 corr_slice-final:
 	$(CORR_SLICE_ORFS) do-finish
 	$(CORR_SLICE_ORFS) do-gds
+
+# the last misses are mended on the routed database; the result is the
+# variant "closed", whose final report and GDS the stock steps write
+CORR_SLICE_CLOSED = $(CORR_SLICE_WORK)/results/asap7/corr_slice/closed
+
+corr_slice-eco:
+	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco.tcl RUN_LOG_NAME_STEM=eco \
+	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
+	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
+	$(CORR_SLICE_ORFS) FLOW_VARIANT=closed do-6_report do-gds
 
 # one ORFS step again, e.g. corr_slice-do-3_3_place_gp
 corr_slice-do-%:
@@ -112,5 +123,5 @@ corr_slice-views:
 
 # hand-off views from the routed partition, with extracted parasitics
 corr_slice-final-views:
-	$(MAKE) --no-print-directory corr_slice-views CORR_SLICE_VIEW_SOURCE=$(CORR_SLICE_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory corr_slice-views CORR_SLICE_VIEW_SOURCE=$(CORR_SLICE_CLOSED)/6_final.odb \
 	  CORR_SLICE_VIEW_PARASITICS=extracted

@@ -1,11 +1,11 @@
-include = "signoff/corr_slice.limits.toml"
+include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.sources.toml"]
 design = "designs/corr_slice.json"
 patience = 3
 
 [files]
 synth = "build/corr_slice/results/asap7/corr_slice/base/1_2_yosys.v"
-odb = "build/corr_slice/results/asap7/corr_slice/base/6_final.odb"
-gds = "build/corr_slice/results/asap7/corr_slice/base/6_final.gds"
+odb = "build/corr_slice/results/asap7/corr_slice/closed/6_final.odb"
+gds = "build/corr_slice/results/asap7/corr_slice/closed/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -18,7 +18,7 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "corr_slice"
 lef = "build/corr_slice/views/corr_slice.lef"
-gds = "build/corr_slice/results/asap7/corr_slice/base/6_final.gds"
+gds = "build/corr_slice/results/asap7/corr_slice/closed/6_final.gds"
 lib = { slow = "build/corr_slice/views/corr_slice_SS.lib", typical = "build/corr_slice/views/corr_slice_TT.lib", fast = "build/corr_slice/views/corr_slice_FF.lib" }
 
 [[mode]]
@@ -64,3 +64,11 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# the top's own flops join the chains after placement: each core chain runs
+# through them and then through partitions 0 to 7, which the RTL connects
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in after floorplan and stitched after global placement"
