@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-check test ci lock bench signoff clean
+.PHONY: all cases model-check test ci lock bench signoff sources sources-check clean
 
 all: signoff
 
@@ -25,6 +25,30 @@ bench:
 	$(SIGNOFF) run signoff/corr_slice.toml --only lock,design,bench
 
 test: ci
+
+# every level from a clean checkout to GDS, the sign-off command on both,
+# then the project's own checks
+signoff:
+	$(MAKE) corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
+	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
+	$(MAKE) efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-route efate_corr-final
+	$(MAKE) sources-check
+	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
+	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
+	bash scripts/signoff_checks.sh
+
+# the partition's feed points are the top's M5 to M6 vias on it; the
+# committed file must match the top's grid
+SOURCES_ODB ?= build/efate_corr/results/asap7/efate_corr/base/2_floorplan.odb
+
+sources:
+	TOP_ODB=$(SOURCES_ODB) SOURCES_TOML=signoff/corr_slice.sources.toml \
+	  openroad -no_init -exit flow/scripts/top_partition_sources.tcl
+
+sources-check:
+	TOP_ODB=$(SOURCES_ODB) SOURCES_TOML=build/corr_slice.sources.toml \
+	  openroad -no_init -exit flow/scripts/top_partition_sources.tcl
+	cmp build/corr_slice.sources.toml signoff/corr_slice.sources.toml
 
 ci:
 	bash scripts/ci_checks.sh

@@ -139,9 +139,13 @@ module map_readout (
     if (!reset_n) begin
       output_valid <= 1'b0;
       words_done <= 1'b0;
+      res_last <= 1'b0;
     end else begin
       if (hold_enable) begin
         output_valid <= word_available;
+      end
+      if (load) begin
+        res_last <= word_index == 12'd4095;
       end
       if (dwell_ended) begin
         words_done <= 1'b0;
@@ -159,7 +163,6 @@ module map_readout (
     end
     if (load) begin
       res_data <= {2'b00, word_index, zero_map ? 50'd0 : entry[read_pointer]};
-      res_last <= word_index == 12'd4095;
     end
   end
 

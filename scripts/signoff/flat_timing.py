@@ -1,0 +1,112 @@
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+
+from judge import Check, Failure, need_file, records, run, tool
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+MODES = ["func", "shift"]
+CORNERS = ["SS", "FF"]
+SLICES = 8
+HOLD_NOTE_NS = 0.006
+
+parser = argparse.ArgumentParser(description="flat timing of the top with the eight partition copies")
+parser.add_argument("--top-run", default="build/signoff/efate_corr")
+parser.add_argument("--slice-run", default="build/signoff/corr_slice")
+parser.add_argument("--top-netlist", help="default: the top run's layout/final.v")
+parser.add_argument("--slice-netlist", help="default: the partition run's layout/final.v")
+parser.add_argument("--libraries-from", help="a top sign-off run whose timing sessions name the Liberty files; "
+                                             "default: the top run")
+parser.add_argument("--placed", action="store_true",
+                    help="netlists before the clock tree: no parasitics, ideal clocks")
+parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
+parser.add_argument("--jobs", type=int, default=2)
+parser.add_argument("--work", default="build/checks/flat_timing")
+args = parser.parse_args()
+check = Check("flat_timing")
+
+
+def libraries(run_folder, mode, corner):
+    # the kit's and macros' Liberty as the top's own timing session read it,
+    # without the partition's view, which the flat netlist replaces
+    script = need_file(os.path.join(run_folder, "timing", mode, corner, "sta.tcl"), "timing session")
+    match = re.search(r"^set ::so::libs \[list (.*)\]$", open(script).read(), re.M)
+    if not match:
+        raise Failure(f"no Liberty list in {script}")
+    found = [path for path in re.findall(r'"([^"]+)"', match.group(1)) if "corr_slice" not in os.path.basename(path)]
+    if not found:
+        raise Failure(f"empty Liberty list in {script}")
+    return [need_file(path, "Liberty") for path in found]
+
+
+def session(mode, corner, top_netlist, slice_netlist):
+    library_run = args.libraries_from or args.top_run
+    spefs = {"top": "", "slice": ""}
+    if not args.placed:
+        spefs = {"top": need_file(os.path.join(args.top_run, "parasitics", f"{corner}.spef"), "parasitics"),
+                 "slice": need_file(os.path.join(args.slice_run, "parasitics", f"{corner}.spef"), "parasitics")}
+    env = {"CHECK_LIBS": "\n".join(libraries(library_run, mode, corner)),
+           "CHECK_TOP_NETLIST": top_netlist, "CHECK_SLICE_NETLIST": slice_netlist,
+           "CHECK_TOP_SPEF": spefs["top"], "CHECK_SLICE_SPEF": spefs["slice"],
+           "CHECK_SDC": need_file(f"constraints/efate_corr_{mode}.sdc", "constraints"),
+           "CHECK_EXTRA_SDC": need_file(args.extra_sdc, "constraints") if args.extra_sdc else "",
+           "CHECK_TREE": "0" if args.placed else "1"}
+    log = os.path.join(args.work, f"{mode}_{corner}.log")
+    text = tool(["sta", "-no_splash", "-no_init", "-exit", os.path.join(HERE, "flat_timing.tcl")], log, 3600, env)
+    missing = re.findall(r"module (\S+) not found", text)
+    if [name for name in missing if not re.match(r"(TAPCELL|FILLER|DECAP)", name)]:
+        raise Failure(f"{mode} {corner}: modules not found: {sorted(set(missing))[:5]} (log {log})")
+    slices = records(text, "slices")
+    if not slices or int(slices[0][0]) != SLICES:
+        raise Failure(f"{mode} {corner}: {slices[0][0] if slices else 'no'} partition instances, not {SLICES}")
+    worst = {}
+    for row in records(text, "worst"):
+        if row[1] == "none":
+            raise Failure(f"{mode} {corner}: no {row[0]} path is timed (log {log})")
+        worst[row[0]] = (float(row[1]), row[2], row[3])
+    if set(worst) != {"max", "min"}:
+        raise Failure(f"{mode} {corner}: the session gave no worst slack (log {log})")
+    return worst
+
+
+def own(folder, name):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        return None
+    figure = json.load(open(path)).get("checks", {}).get("slack", {}).get("figures", {}).get(name)
+    return figure["value"] if figure else None
+
+
+def body():
+    top_netlist = need_file(args.top_netlist or os.path.join(args.top_run, "layout", "final.v"), "netlist")
+    slice_netlist = need_file(args.slice_netlist or os.path.join(args.slice_run, "layout", "final.v"), "netlist")
+    os.makedirs(args.work, exist_ok=True)
+    if args.placed:
+        check.note("placed netlists: no parasitics and ideal clocks, so the figures are not the sign-off's")
+    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {key: pool.submit(session, *key, top_netlist, slice_netlist) for key in sessions}
+        results = {key: future.result() for key, future in futures.items()}
+
+    for mode, corner in sessions:
+        for side, word in (("max", "setup"), ("min", "hold")):
+            slack, start, end = results[mode, corner][side]
+            name = f"{word}_slack_{mode}_{corner}_ns"
+            levels = {"top": own(args.top_run, name), "partition": own(args.slice_run, name)}
+            check.item(slack >= 0, f"{word} {mode} {corner}: flat {slack:.4f} ns, {start} to {end}")
+            missing = [level for level, value in levels.items() if value is None]
+            if missing:
+                check.item(False, f"{word} {mode} {corner}: no {name} in the {' and '.join(missing)} report")
+                continue
+            nearest = min(levels.values())
+            difference = slack - nearest
+            check.note(f"{word} {mode} {corner}: top {levels['top']:.4f} ns, partition {levels['partition']:.4f} ns, "
+                       f"flat minus the lower {difference * 1e3:+.1f} ps")
+            if word == "hold" and abs(difference) > HOLD_NOTE_NS:
+                check.note(f"hold {mode} {corner}: flat and level figures differ by {abs(difference) * 1e3:.1f} ps, "
+                           f"over {HOLD_NOTE_NS * 1e3:.0f} ps")
+
+
+run(check, body)

@@ -1,0 +1,82 @@
+#!/bin/bash
+# the project's own checks on the final databases and sign-off runs, each
+# also run once on its bad input; a miss listed in signoff/pending under
+# efate_corr:own:NAME is open, any other is a failure
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+partition=build/corr_slice/results/asap7/corr_slice/closed/6_final.odb
+top=build/efate_corr/results/asap7/efate_corr/base/6_final.odb
+logs=build/checks/logs
+mkdir -p "$logs"
+passed=0
+open=0
+failed=0
+
+listed() {
+  grep -q "^efate_corr:own:$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "pass  $name  $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  elif listed "$name"; then
+    echo "open  $name  $((SECONDS - start)) s: $(tail -1 "$logs/$name.log")"
+    open=$((open + 1))
+  else
+    echo "FAIL  $name  $((SECONDS - start)) s: $(tail -1 "$logs/$name.log")"
+    failed=$((failed + 1))
+  fi
+}
+
+# a bad input must make its check fail, and fail by judging, not by crashing
+bad_case() {
+  local name=$1
+  shift
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo "FAIL  $name: the check passed on its bad input"
+    failed=$((failed + 1))
+  elif grep -q "^FAIL .*crashed" "$logs/$name.log"; then
+    echo "FAIL  $name: the check crashed on its bad input"
+    failed=$((failed + 1))
+  else
+    echo "pass  $name (failed as it should: $(tail -1 "$logs/$name.log"))"
+    passed=$((passed + 1))
+  fi
+}
+
+check slvt_share_partition python3 scripts/signoff/slvt_share.py "$partition"
+check slvt_share_top python3 scripts/signoff/slvt_share.py "$top"
+bad_case slvt_share_bad python3 scripts/signoff/slvt_share.py "$partition" --edit tests/cases/signoff_slvt_high.tcl
+
+check floorplan_partition python3 scripts/signoff/floorplan_targets.py partition "$partition"
+check floorplan_top python3 scripts/signoff/floorplan_targets.py top "$top"
+bad_case floorplan_partition_bad python3 scripts/signoff/floorplan_targets.py partition "$partition" \
+  --edit tests/cases/signoff_partition_square.tcl
+bad_case floorplan_top_bad python3 scripts/signoff/floorplan_targets.py top "$top" \
+  --edit tests/cases/signoff_partition_moved.tcl
+
+check reset_x python3 scripts/signoff/reset_x.py
+bad_case reset_x_bad python3 scripts/signoff/reset_x.py --extra tests/cases/signoff_reset_lost.sv \
+  --work build/checks/reset_x_bad
+
+check ir_sum python3 scripts/signoff/ir_sum.py build/signoff/corr_slice build/signoff/efate_corr
+bad_case ir_sum_bad python3 scripts/signoff/ir_sum.py tests/cases/signoff_ir_rail_missing build/signoff/efate_corr
+
+check flat_timing python3 scripts/signoff/flat_timing.py
+bad_case flat_timing_bad python3 scripts/signoff/flat_timing.py --extra-sdc tests/cases/signoff_flat_uncertainty.sdc \
+  --work build/checks/flat_timing_bad
+
+check scan_shift_partition python3 scripts/signoff/scan_shift.py partition build/signoff/corr_slice/layout/final.v \
+  --work build/checks/scan_shift_partition
+bad_case scan_shift_bad python3 scripts/signoff/scan_shift.py partition "$partition" \
+  --edit tests/cases/signoff_chain_broken.tcl --work build/checks/scan_shift_bad
+check scan_shift_top python3 scripts/signoff/scan_shift.py top build/signoff/efate_corr/layout/final.v \
+  build/signoff/corr_slice/layout/final.v --work build/checks/scan_shift_top
+
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ]
