@@ -4,8 +4,9 @@ EFATE_CORR_VIEWS ?= $(CURDIR)/build/corr_slice/views
 EFATE_CORR_RESULTS = $(EFATE_CORR_WORK)/results/asap7/efate_corr/$(EFATE_CORR_VARIANT)
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line; DFFHQx4 has no scan twin, while DFFHQN has SDFH
-EFATE_CORR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# line; DFFHQx4 has no scan twin, while DFFHQN has SDFH, which stays free
+# for sizing after the swap
+EFATE_CORR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
 EFATE_CORR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/efate_corr/config.mk \
@@ -16,7 +17,8 @@ EFATE_CORR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(EFATE_CORR_DONT_USE)' \
 	$(EFATE_CORR_ARGS)
 
-.PHONY: efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-image
+.PHONY: efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-route efate_corr-final \
+  efate_corr-image efate_corr-report
 
 # each target reruns its own stage and builds the earlier ones only if missing
 efate_corr-synth:
@@ -27,10 +29,31 @@ efate_corr-floorplan:
 	$(EFATE_CORR_FLOW) synth
 	$(EFATE_CORR_FLOW) do-floorplan
 
+# the clock tree starts from the repaired placement
 efate_corr-place:
 	$(EFATE_CORR_FLOW) floorplan
 	$(EFATE_CORR_FLOW) do-place
 	$(EFATE_CORR_FLOW) do-3_6_place_repair_timing
+	cp $(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb $(EFATE_CORR_RESULTS)/3_place.odb
+
+# hold into the register clock is repaired in a session of the fast corner
+# alone, where its latency is right
+efate_corr-cts:
+	$(EFATE_CORR_FLOW) do-cts
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold CORNERS=fast
+	cp $(EFATE_CORR_RESULTS)/4_2_cts_hold.odb $(EFATE_CORR_RESULTS)/4_cts.odb
+
+efate_corr-route:
+	$(EFATE_CORR_FLOW) do-grt
+	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+efate_corr-final:
+	$(EFATE_CORR_FLOW) do-finish
+	$(EFATE_CORR_FLOW) do-gds
+
+# one ORFS step again, e.g. efate_corr-do-5_1_grt
+efate_corr-do-%:
+	$(EFATE_CORR_FLOW) do-$*
 
 efate_corr-image:
 	$(EFATE_CORR_FLOW) place
@@ -42,3 +65,14 @@ efate_corr-image:
 efate_corr-report:
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing_report.tcl RUN_LOG_NAME_STEM=report_func \
 	  EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb EFATE_CORR_SDC=$(CURDIR)/constraints/efate_corr_func.sdc
+
+# clock arrivals, skew, clock-pin slew and slack, one corner a session
+EFATE_CORR_CLOCK_ODB ?= $(EFATE_CORR_RESULTS)/4_cts.odb
+EFATE_CORR_CLOCK_PARASITICS ?= placement
+
+efate_corr-clock-report:
+	for corner in SS TT FF; do \
+	  $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	    EFATE_CORR_CORNER=$$corner EFATE_CORR_ODB=$(EFATE_CORR_CLOCK_ODB) EFATE_CORR_SDC=$(CURDIR)/constraints/efate_corr_func.sdc \
+	    EFATE_CORR_PARASITICS=$(EFATE_CORR_CLOCK_PARASITICS) || exit 1; \
+	done

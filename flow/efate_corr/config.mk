@@ -44,9 +44,10 @@ export CORE_AREA := $(shell tclsh $(EFATE_CORR_HOOKS)/top_plan.tcl core $(CORR_S
 export MACRO_PLACEMENT_TCL = $(EFATE_CORR_HOOKS)/top_macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export POST_FLOORPLAN_TCL = $(EFATE_CORR_HOOKS)/top_fences.tcl
+# scan: the flops are swapped after floorplan and stitched by location
+export POST_FLOORPLAN_TCL = $(EFATE_CORR_HOOKS)/top_floorplan.tcl
 export PDN_TCL = $(EFATE_CORR_HOOKS)/top_pdn.tcl
-export PRE_IO_PLACEMENT_TCL = $(EFATE_CORR_HOOKS)/top_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(EFATE_CORR_HOOKS)/top_io_placement.tcl
 export PRE_DETAIL_PLACE_TCL = $(EFATE_CORR_HOOKS)/top_regroup.tcl
 
 # signals on M2 to M7; M8 and M9 carry the supply mesh only
@@ -59,3 +60,22 @@ export PLACE_DENSITY = 0.62
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# clock trees: the trunk, the H-tree to the partitions' taps and the roots
+# of the top's registers are built by script, the builder adds the leaf
+# trees, and the SDC is read again once the tree is built, before the repair
+export PRE_CTS_TCL = $(EFATE_CORR_HOOKS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(EFATE_CORR_HOOKS)/top_cts_post.tcl
+export EFATE_CORR_FLOW_SDC = $(EFATE_CORR_CONSTRAINTS)/efate_corr_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# clock pins stay under 60 ps at the typical corner: small leaf clusters
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_REPORT_METRICS = 1
+
+# routing and layout; the partition's layout joins the GDS once it exists
+export PRE_FINAL_REPORT_TCL = $(EFATE_CORR_HOOKS)/top_final_report_pre.tcl
+CORR_SLICE_GDS = $(EFATE_CORR_ROOT)/build/corr_slice/results/asap7/corr_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(CORR_SLICE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|corr_slice)

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set results $::env(CORR_SLICE_ECO_RESULTS)
 file mkdir $results
@@ -10,20 +10,16 @@ set ::clock_tree_built 1
 source [file join $::env(CORR_SLICE_CONSTRAINTS) corr_slice_flow.sdc]
 set_propagated_clock [all_clocks]
 
-# one set of extraction rules serves both corners, but each corner reads
-# the SPEF itself: read once, the fast corner's hold came out wrong
-proc corr_slice_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  foreach corner $::env(CORNERS) {
-    puts "eco: $corner setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
-      hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
-  }
+# parasitics come from a session of their own, since extraction drops the
+# router's patches from the wires of the session's database; each corner
+# reads them, since read once the fast corner's hold came out wrong
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/eco_before.spef
 }
-corr_slice_extract $results/eco_before.spef
+foreach corner $::env(CORNERS) {
+  puts "eco: $corner setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
+    hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
+}
 
 # cells as they stand, so that only new and resized ones move
 set before {}
@@ -33,7 +29,6 @@ foreach inst [$block getInsts] {
 
 # the resizer's edits notify the global router, which must be set up for
 # them even though the routing is done by the detailed router alone
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 10 -verbose

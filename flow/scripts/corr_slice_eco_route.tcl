@@ -26,5 +26,5 @@ for {set round 1} {1} {incr round} {
 filler_placement $::env(FILL_CELLS)
 source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
 check_placement
-write_db $results/6_1_fill.odb
-exec cp $results/eco_edited.sdc $results/6_1_fill.sdc
+write_db $results/5_route.odb
+exec cp $results/eco_edited.sdc $results/5_route.sdc

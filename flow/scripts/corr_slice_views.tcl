@@ -13,16 +13,21 @@ foreach file [concat $libraries($corner) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(CORR_SLICE_ODB)
 set ::corr_slice_views 1
 set parasitics $::env(CORR_SLICE_VIEW_PARASITICS)
-if {$parasitics eq "extracted"} {
+set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(CORR_SLICE_CONSTRAINTS)/corr_slice_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
 } elseif {$parasitics eq "extracted"} {
-  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/corr_slice.spef
+  read_spef $views/corr_slice.spef
 } else {
   utl::error FLW 941 "views: parasitics '$parasitics' is neither placement nor extracted"
 }
@@ -32,7 +37,4 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/corr_slice.lef
   write_verilog $views/corr_slice.v
   write_sdc -no_timestamp $views/corr_slice.sdc
-  if {$parasitics eq "extracted"} {
-    write_spef $views/corr_slice.spef
-  }
 }

@@ -128,6 +128,9 @@ module efate_corr (
   logic [7:0]        return_map_valid;
   logic [7:0][49:0]  return_map_data;
 
+  // core scan chains through the partitions in slice order
+  logic [8:0][3:0]   scan_chain;
+
   clock_reset clock_reset (
     .core_clk              (core_clk),
     .rst_n                 (rst_n),
@@ -318,6 +321,8 @@ module efate_corr (
   );
 
   // range-slice partitions
+  assign scan_chain[0] = scan_in[3:0];
+
   for (genvar s = 0; s < 8; s++) begin : partition
     corr_slice slice (
       .core_clk        (core_clk),
@@ -342,8 +347,8 @@ module efate_corr (
       .map_data        (pin_map_data[s]),
       .pass_done       (pin_pass_done[s]),
       .scan_en         (scan_en),
-      .scan_in         (4'd0),
-      .scan_out        ()
+      .scan_in         (scan_chain[s]),
+      .scan_out        (scan_chain[s + 1])
     );
   end
 
@@ -358,7 +363,9 @@ module efate_corr (
     .cube_out_data  (cube_out_data)
   );
 
-  // chains are stitched by the flow
-  assign scan_out = 6'd0;
+  // the flow puts the top's own core flops ahead of partition 0 and
+  // stitches the bus chains
+  assign scan_out[3:0] = scan_chain[8];
+  assign scan_out[5:4] = 2'b00;
 
 endmodule
