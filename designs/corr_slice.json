@@ -62,7 +62,10 @@
     "timescale": "1ns/1ps",
     "instance": "dut.partition[0].slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=markers",
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,6 +305,30 @@ def queued_case():
     return case
 
 
+def released_case():
+    rng = np.random.default_rng(909)
+    settings = moving_settings(rng, 2)
+    targets = random_targets(rng)
+    no_gaps = [0] * CHIPS
+    stream = Stream()
+    data = [quantize(*scene(rng, settings, p, targets, 3.0)) for p in range(settings.periods)]
+
+    # period 1 begins as soon as period 0's buffer is free again, with the
+    # engine idle; both buffers are free, and it takes buffer 0, the one that
+    # period 0's passes read last
+    stream.send(data[0], no_gaps)
+    accepted = chip_times(stream.chips)[-1]
+    marker = accepted + IDLE_START_LATENCY + BUFFER_HOLD + DECISION_MARGIN
+    stream.pause(marker - accepted - 1)
+    stream.send(data[1], no_gaps)
+    case = Case("released", "period written into a buffer as soon as it is released, engine idle", settings, stream)
+
+    outcomes = [(p, what) for _, p, what in case.chip_input.log]
+    assert outcomes == [(0, "accepted"), (1, "accepted")], outcomes
+    assert chip_times(stream.chips)[CHIPS] == marker
+    return case
+
+
 def dropped_only_case():
     rng = np.random.default_rng(404)
     settings = Settings(1, rng.integers(0, 2, CHIPS), [0] * 8, [0] * 8, [0] * 8, [0] * 8, coefficient_table())
@@ -455,7 +479,7 @@ def readme(rows, notes):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    cases = [targets_case(), workload_case(), markers_case(), reuse_case(), queued_case(), dropped_only_case(), saturation_case(), phasors_case(), backtoback_case()]
+    cases = [targets_case(), workload_case(), markers_case(), reuse_case(), queued_case(), released_case(), dropped_only_case(), saturation_case(), phasors_case(), backtoback_case()]
     for case in cases:
         case.write()
     rows = [case.row() for case in cases] + [lfsr_case()]

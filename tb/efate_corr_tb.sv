@@ -1267,6 +1267,8 @@ module efate_corr_tb;
       run_case("reuse", READY_HIGH);
     if (case_option == "" || case_option == "queued")
       run_case("queued", READY_HIGH);
+    if (case_option == "" || case_option == "released")
+      run_case("released", READY_HIGH);
     if (case_option == "" || case_option == "dropped_only") begin
       run_case("dropped_only", READY_HIGH);
       for (int i = 0; i < MAP_WORDS; i++)
@@ -1866,6 +1868,48 @@ module efate_corr_tb;
     ticks(16);
     check_counters(1'b1);
     expect_read(STATUS_ADDR, 32'h0, OKAY, "STATUS after the last readout");
+
+    reset_in_last_drain();
+  endtask
+
+  // the final drain of a period's last pass sends its last four sums 8,340 to
+  // 8,343 cycles after the period's last chip
+  localparam int LAST_DRAIN_RESET = 8340;
+  localparam int LAST_DRAIN_RESETS = 4;
+
+  // rst_n in each of those cycles, one period of reset settings each; the cut
+  // pass must not count as finished in the next period, whose PERIOD_CYCLES
+  // stays 0 until its own last pass has written the map
+  task automatic reset_in_last_drain();
+    int unsigned accepted;
+    logic [31:0] period_cycles;
+    logic [1:0]  resp;
+
+    reset_core(2);
+    make_zero_map();
+    for (int offset = LAST_DRAIN_RESET; offset < LAST_DRAIN_RESET + LAST_DRAIN_RESETS; offset++) begin
+      arm_sink(MAP_WORDS, READY_HIGH);
+      expect_write(CONTROL_ADDR, START, 4'hF, OKAY, "START before a reset in the last drain");
+      send_period(1024, 0);
+      accepted = cycle;
+      while (cycle < accepted + 7 * 1040 + 520)
+        tick();
+      expect_read(PERIOD_CYCLES_ADDR, 32'h0, OKAY, "PERIOD_CYCLES in the last pass after a reset");
+      while (cycle < accepted + offset)
+        tick();
+      pulse_core_reset(2, CHECK_DELAY);
+      do tick(); while (core_since_reset < 6);
+    end
+
+    // the period after the last reset runs to its map
+    arm_sink(MAP_WORDS, READY_HIGH);
+    expect_write(CONTROL_ADDR, START, 4'hF, OKAY, "START after the resets in the last drain");
+    send_period(1024, 0);
+    wait_results(MAP_WORDS, 20000, "map after the resets in the last drain");
+    ticks(16);
+    read_reg(PERIOD_CYCLES_ADDR, period_cycles, resp);
+    if (resp !== OKAY || period_cycles < 7 * 1040 + 1024)
+      fail($sformatf("PERIOD_CYCLES %0d (%s) after the resets in the last drain", period_cycles, resp_name(resp)));
   endtask
 
   task automatic check_counters_zero(input string what);

@@ -77,6 +77,25 @@ release, was wrongly argued equivalent: with a period waiting while another
 is processed it releases the waiting period's buffer. The `queued` case of
 `test=markers` now catches it.
 
+Mutant survivor of the partition (from `signoff run signoff/corr_slice.toml
+--only mutants`, whose bench runs are workload, markers, resets and
+saturation):
+
+- `slice_control.sv` `sine[2]` inverted at the register output: the register
+  then reloads its own inverted bit, so bit 2 toggles in every cycle after a
+  pass start loads it and reads true only an even number of cycles after the
+  load. The back end copies it only at the four lap ends, 270, 526, 782 and
+  1,038 cycles after the load, and the next pass start comes no earlier than
+  1,040 cycles after the previous one, so the copy is always the true value
+  and no output can differ. This is argued, not proved by a tool, which takes
+  the partition's pins as free.
+
+Four earlier partition survivors are caught now: the rotator's `out_valid`
+reset value and the window reader's `read_count` and `read_valid` by new
+checks (a reset in the last drain of a period in `test=resets`, and the
+`released` case of `test=markers`), and `lap_end` in `back_first` by the
+`queued` case once the partition's configuration ran `test=markers`.
+
 ## Layout of the repository
 
 | folder | contents |
