@@ -35,11 +35,12 @@ export SYNTH_ARGS = -noabc
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 
-# outline from the first synthesis: 5,827 um2 of scan netlist grown by 15%
-# plus 3,217 um2 of macros at 53% is 18,714 um2, taken as 1,791 sites by
-# 716 rows at 2:1, inside a margin of four rows
-export CORE_AREA = 1.08 1.08 97.794 194.40
-export DIE_AREA = 0 0 98.874 195.48
+# outline from the first full pass: its routed partition held 9,403 um2 of
+# cells, taps and macros (50.3% of a 18,697 um2 core); at 53% that is
+# 17,741 um2, taken as 1,744 sites by 698 rows at 2:1, inside a margin of
+# four rows
+export CORE_AREA = 1.08 1.08 95.256 189.54
+export DIE_AREA = 0 0 96.336 190.62
 
 export MACRO_PLACEMENT_TCL = $(CORR_SLICE_HOOKS)/corr_slice_macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -58,8 +59,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
-# ps; the flat top reads hold 4 to 6 ps worse than the block alone
-export HOLD_SLACK_MARGIN = 10
+# ps; the flat top reads hold 4 to 6 ps worse than the block alone, and the
+# first full pass lost 4 ps of setup and 11 ps of hold from global route to
+# the extracted layout
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree: the memories hang on the register tree, and the SDC is read

@@ -37,19 +37,23 @@ set rf [[ord::get_db] findMaster fakeregfile_32x46]
 set rf_width [expr {[$rf getWidth] / double($dbu)}]
 set rf_height [expr {[$rf getHeight] / double($dbu)}]
 
-# srams hang from a strip of rows below the pins; the pairs abut
+# srams hang from a strip of rows below the pins. The pairs stand two row
+# halos apart: abutting, the upper one's lowest read pin lay 48 nm above the
+# lower one's obstruction and 24 nm from its own ground bar, and the router
+# left a spacing marker there
 set ::corr_slice_north_rows 20
 set sram_top [expr {$core_top - $::corr_slice_north_rows * $row_height}]
+set sram_gap [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]
 
 # the kit's pins are on the left edge: the west column is mirrored to face east
-set y $sram_top
+set y [expr {$sram_top + $sram_gap}]
 foreach name $chip_buffers {
-  set y [expr {$y - $sram_height}]
+  set y [expr {$y - $sram_gap - $sram_height}]
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
 }
-set y $sram_top
+set y [expr {$sram_top + $sram_gap}]
 foreach name $accumulators {
-  set y [expr {$y - $sram_height}]
+  set y [expr {$y - $sram_gap - $sram_height}]
   place_macro -macro_name $name -location [list [expr {$core_right - $sram_width}] $y] -orientation R0
 }
 

@@ -78,6 +78,8 @@ module corr_slice #(
 
   logic        drain_valid;
   logic [5:0]  drain_bin;
+  logic        fetch_valid;
+  logic [5:0]  fetch_bin;
   logic        drain_last;
   logic [22:0] drain_i;
   logic [22:0] drain_q;
@@ -254,14 +256,28 @@ module corr_slice #(
     .out_q       (rotated_q)
   );
 
+  // the LTA reads a bin two cycles before its sum leaves the rotator's
+  // four stages
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= drain_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fetch_bin <= drain_bin;
+  end
+
   long_term_accumulator map (
     .clock       (core_clk),
     .reset       (reset),
     .test_enable (scan_en),
     .hypothesis  (back_hypothesis),
     .first       (back_first),
-    .fetch_valid (drain_valid),
-    .fetch_bin   (drain_bin),
+    .fetch_valid (fetch_valid),
+    .fetch_bin   (fetch_bin),
     .sum_valid   (rotated_valid),
     .sum_bin     (rotated_tag[5:0]),
     .sum_last    (rotated_tag[6]),

@@ -20,8 +20,13 @@ module phasor_rotator (
   logic signed [6:0]  cosine_low;
   logic signed [5:0]  sine_high;
   logic signed [6:0]  sine_low;
+  logic               input_valid;
+  logic [6:0]         input_tag;
+  logic               input_clock;
   logic signed [22:0] value_i;
   logic signed [22:0] value_q;
+  logic [11:0]        input_cosine;
+  logic [11:0]        input_sine;
 
   logic               product_valid;
   logic [6:0]         product_tag;
@@ -45,35 +50,52 @@ module phasor_rotator (
 
   logic               out_clock;
 
-  assign cosine_high = cosine[11:6];
-  assign cosine_low = {1'b0, cosine[5:0]};
-  assign sine_high = sine[11:6];
-  assign sine_low = {1'b0, sine[5:0]};
-  assign value_i = in_i;
-  assign value_q = in_q;
+  assign cosine_high = input_cosine[11:6];
+  assign cosine_low = {1'b0, input_cosine[5:0]};
+  assign sine_high = input_sine[11:6];
+  assign sine_low = {1'b0, input_sine[5:0]};
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      input_valid <= 1'b0;
       product_valid <= 1'b0;
       partial_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
+      input_valid <= in_valid;
+      product_valid <= input_valid;
       partial_valid <= product_valid;
       out_valid <= partial_valid;
     end
   end
 
+  // input register beside the multipliers, which the drain's output
+  // register reached only through a long fan-out
+  clock_gate input_gate (
+    .clock       (clock),
+    .enable      (in_valid || reset),
+    .test_enable (test_enable),
+    .gated_clock (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_tag <= in_tag;
+    value_i <= in_i;
+    value_q <= in_q;
+    input_cosine <= cosine;
+    input_sine <= sine;
+  end
+
   // partial products
   clock_gate product_gate (
     .clock       (clock),
-    .enable      (in_valid || reset),
+    .enable      (input_valid || reset),
     .test_enable (test_enable),
     .gated_clock (product_clock)
   );
 
   always_ff @(posedge product_clock) begin
-    product_tag <= in_tag;
+    product_tag <= input_tag;
     i_cos_high <= value_i * cosine_high;
     i_cos_low <= value_i * cosine_low;
     i_sin_high <= value_i * sine_high;
