@@ -57,9 +57,9 @@ corr_slice-final:
 	$(CORR_SLICE_ORFS) do-finish
 	$(CORR_SLICE_ORFS) do-gds
 
-# the last misses are mended on the routed database, before fill; the result
-# is the routed database of the variant "closed", which the stock steps
-# finish
+# the last misses are mended on the routed database by threshold-voltage
+# swaps, which leave the wires as they are; the result is the variant
+# "closed", whose final report and GDS the stock steps write
 CORR_SLICE_CLOSED = $(CORR_SLICE_WORK)/results/asap7/corr_slice/closed
 
 corr_slice-eco:
@@ -67,9 +67,7 @@ corr_slice-eco:
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
-	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
-	$(CORR_SLICE_ORFS) FLOW_VARIANT=closed do-finish do-gds
+	$(CORR_SLICE_ORFS) FLOW_VARIANT=closed do-6_report do-gds
 
 # one ORFS step again, e.g. corr_slice-do-3_3_place_gp
 corr_slice-do-%:

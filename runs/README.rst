@@ -87,3 +87,33 @@ give the tool's lines, the diagnosis and the fix.
      - not routed
      - 34,003 cells, 19.6% SLVT
      - efate_corr_place.rst
+   * - first full pass, clock tree
+     - corr_slice
+     - clock tree
+     - -0.0 ps
+     - -0.0 ps
+     - +10.0 ps (FF)
+     - not routed
+     - not routed
+     - 46,383 cells after repair
+     - corr_slice_route.rst
+   * - first full pass, global route
+     - corr_slice
+     - global route
+     - -2.2 ps
+     - -2.2 ps
+     - 74 hold buffers
+     - 0
+     - not routed
+     - M3 at 41%
+     - corr_slice_route.rst
+   * - first full pass, sign-off
+     - corr_slice
+     - GDS, full sign-off
+     - -5.9 ps
+     - -11.2 ps
+     - -0.9 ps (TT, FF)
+     - 0
+     - 2 router markers; DRC deck clean
+     - 50.3% utilization, 85.3 mW
+     - corr_slice_route.rst, signoff/corr_slice_first.txt

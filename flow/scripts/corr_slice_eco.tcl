@@ -1,11 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set results $::env(CORR_SLICE_ECO_RESULTS)
-file mkdir $results
 
 # timing with the routed wires, the tree built and scan_en free, as in the
-# flow; margins cover the difference to sign-off's extraction
+# flow
 set ::clock_tree_built 1
 source [file join $::env(CORR_SLICE_CONSTRAINTS) corr_slice_flow.sdc]
 set_propagated_clock [all_clocks]
@@ -14,64 +13,85 @@ set_propagated_clock [all_clocks]
 # router's patches from the wires of the session's database; each corner
 # reads them, since read once the fast corner's hold came out wrong
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/eco_before.spef
-}
-foreach corner $::env(CORNERS) {
-  puts "eco: $corner setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
+  read_spef -corner $corner $results/eco.spef
 }
 
-# cells as they stand, so that only new and resized ones move
-set before {}
+proc corr_slice_report {stage} {
+  foreach corner $::env(CORNERS) {
+    puts "eco $stage: $corner setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
+      hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps"
+  }
+}
+corr_slice_report before
+
+# only threshold-voltage swaps: a flavour has the same layout and pins, so
+# the routed wires stay as they are and only the GDS is written again
+set footprints {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set master [$inst getMaster]
+  dict set footprints [$inst getName] [list [$master getWidth] [$master getHeight]]
 }
 
-# the resizer's edits notify the global router, which must be set up for
-# them even though the routing is done by the detailed router alone
+# a swap notifies the global router, which crashes unless it is set up;
+# its incremental round is never closed, since no wire changes
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -match_cell_footprint -verbose
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# nets whose pins were added, resized or moved lose their wires
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+# hold: a cell on the path takes the next slower flavour if setup through
+# it keeps its margin at the slow corner. The target covers the 5 ps by
+# which sign-off's own extraction read the first pass's input hold worse
+set ::corr_slice_hold_target 8
+proc corr_slice_slower {master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *$from $master]} {
+      set slower [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$slower ne "NULL"} {
+        return $slower
+      }
     }
   }
+  return NULL
 }
 
-# and so do the nets of the markers that the detailed router left
-set report [open [file join $::env(REPORTS_DIR) 5_route_drc.rpt]]
-foreach line [split [read $report] \n] {
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-    dict set changed $name [$block findNet $name]
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -slack_max $::corr_slice_hold_target -group_path_count 50]
+  if {![llength $paths]} break
+  set progress 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set slower [corr_slice_slower [[$inst getMaster] getName]]
+      if {$slower eq "NULL"} continue
+      if {[get_property $pin slack_max] < 20} continue
+      set original [$inst getMaster]
+      $inst swapMaster $slower
+      if {[get_property $pin slack_max] < 5} {
+        $inst swapMaster $original
+        continue
+      }
+      incr swapped
+      set progress 1
+      break
+    }
+  }
+  if {!$progress} break
+}
+utl::info FLW 953 "eco: $swapped cells took a slower flavour for hold"
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $footprints [$inst getName]] ||
+      [dict get $footprints [$inst getName]] ne [list [$master getWidth] [$master getHeight]]} {
+    utl::error FLW 954 "eco: [$inst getName] changed its footprint or is new"
   }
 }
-close $report
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 951 "eco: [dict size $changed] nets to route again"
-write_db $results/eco_edited.odb
-write_sdc -no_timestamp $results/eco_edited.sdc
+corr_slice_report after
+
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
