@@ -67,6 +67,8 @@ corr_slice-eco:
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
+	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
+	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
 	$(CORR_SLICE_ORFS) FLOW_VARIANT=closed do-6_report do-gds
 
 # one ORFS step again, e.g. corr_slice-do-3_3_place_gp

@@ -27,9 +27,11 @@ corr_slice_report before
 # only threshold-voltage swaps: a flavour has the same layout and pins, so
 # the routed wires stay as they are and only the GDS is written again
 set footprints {}
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set footprints [$inst getName] [list [$master getWidth] [$master getHeight]]
+  dict set masters [$inst getName] [$master getName]
 }
 
 # a swap notifies the global router, which crashes unless it is set up;
@@ -84,14 +86,25 @@ for {set round 0} {$round < 20} {incr round} {
 }
 utl::info FLW 953 "eco: $swapped cells took a slower flavour for hold"
 
+# the swaps go to a list that a plain session applies: written from here,
+# the database lost the wires of every swapped cell's nets to the global
+# router's incremental round
+set swaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![dict exists $footprints [$inst getName]] ||
-      [dict get $footprints [$inst getName]] ne [list [$master getWidth] [$master getHeight]]} {
-    utl::error FLW 954 "eco: [$inst getName] changed its footprint or is new"
+  set name [$inst getName]
+  if {![dict exists $footprints $name] || [dict get $footprints $name] ne [list [$master getWidth] [$master getHeight]]} {
+    utl::error FLW 954 "eco: $name changed its footprint or is new"
+  }
+  if {[dict get $masters $name] ne [$master getName]} {
+    lappend swaps [list $name [$master getName]]
   }
 }
 corr_slice_report after
 
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+set file [open $results/eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+utl::info FLW 955 "eco: [llength $swaps] swaps listed"
