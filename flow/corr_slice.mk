@@ -108,9 +108,11 @@ corr_slice-check-cases:
 corr_slice-early-db:
 	signoff run signoff/corr_slice.toml --early $(CORR_SLICE_PLACED)
 
+CORR_SLICE_PICTURE ?= $(CORR_SLICE_WORK)/corr_slice_placed.png
+
 corr_slice-picture:
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_picture.tcl \
-	  CORR_SLICE_ODB=$(CORR_SLICE_PLACED) CORR_SLICE_PICTURE=$(CORR_SLICE_WORK)/corr_slice_placed.png
+	  CORR_SLICE_ODB=$(CORR_SLICE_PLACED) CORR_SLICE_PICTURE=$(CORR_SLICE_PICTURE)
 
 # timing views and abstract for the top, one corner a session
 CORR_SLICE_VIEWS ?= $(CORR_SLICE_WORK)/views

@@ -1,5 +1,5 @@
 read_db $::env(CORR_SLICE_ODB)
 
-# cells and macros, without the supply rails and straps
-save_image -width 500 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(CORR_SLICE_PICTURE)
+# cells, macros and the clock nets, without supply and signal wires
+save_image -width 360 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(CORR_SLICE_PICTURE)
