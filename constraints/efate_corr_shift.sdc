@@ -18,3 +18,10 @@ set_input_delay {*}$core -max 400 $scan_enable
 set_input_delay {*}$core -min 0 $scan_enable
 set_input_delay {*}$bus -max 400 -add_delay $scan_enable
 set_input_delay {*}$bus -min 0 -add_delay $scan_enable
+
+# scan_en is timed for hold against the clock of the flop it reaches: the
+# bus_clk reference into core_clk flops, and the core_clk reference into
+# bus_clk flops, would compare the two test clock trees, which the tester
+# does not align; setup keeps both references as its bound
+set_false_path -hold -from [get_clocks bus_clk] -through $scan_enable -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $scan_enable -to [get_clocks bus_clk]

@@ -13,7 +13,7 @@ EFATE_CORR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(EFATE_CORR_WORK) \
 	FLOW_VARIANT=$(EFATE_CORR_VARIANT) \
 	CORR_SLICE_VIEWS=$(EFATE_CORR_VIEWS) \
-	NUM_CORES=4 \
+	NUM_CORES=6 \
 	DONT_USE_CELLS='$(EFATE_CORR_DONT_USE)' \
 	$(EFATE_CORR_ARGS)
 
@@ -33,11 +33,11 @@ efate_corr-floorplan:
 efate_corr-place:
 	$(EFATE_CORR_FLOW) floorplan
 	$(EFATE_CORR_FLOW) do-place
-	$(EFATE_CORR_FLOW) do-3_6_place_repair_timing
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb $(EFATE_CORR_RESULTS)/3_place.odb
 
-# hold into the register clock is repaired in a session of the fast corner
-# alone, where its latency is right
+# hold into and out of the register clock is repaired in a session of the
+# fast corner alone, where its latency is right
 efate_corr-cts:
 	$(EFATE_CORR_FLOW) do-cts
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold CORNERS=fast
@@ -56,7 +56,6 @@ efate_corr-do-%:
 	$(EFATE_CORR_FLOW) do-$*
 
 efate_corr-image:
-	$(EFATE_CORR_FLOW) place
 	EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb \
 	EFATE_CORR_IMAGE=$(EFATE_CORR_WORK)/efate_corr_$(EFATE_CORR_VARIANT)_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 4 \

@@ -54,11 +54,14 @@ export PRE_DETAIL_PLACE_TCL = $(EFATE_CORR_HOOKS)/top_regroup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# the control band of the west strip is filled to 60%
-export PLACE_DENSITY = 0.62
+# the fences' bands are sized at this density, and the register file, at
+# a little under it in its fence, then spreads over the whole height of the
+# west strip
+export PLACE_DENSITY = 0.5
 # cells that land over a partition reach the nearest channel or strip
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
-export HOLD_SLACK_MARGIN = 20
+# the hold margin covers the step from placement parasitics to extraction
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock trees: the trunk, the H-tree to the partitions' taps and the roots
@@ -70,12 +73,16 @@ export EFATE_CORR_FLOW_SDC = $(EFATE_CORR_CONSTRAINTS)/efate_corr_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # clock pins stay under 60 ps at the typical corner: small leaf clusters
-export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_REPORT_METRICS = 1
 
+# global routing repairs setup and the core and bus clocks' hold
+export PRE_GLOBAL_ROUTE_TCL = $(EFATE_CORR_HOOKS)/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(EFATE_CORR_HOOKS)/top_grt_post.tcl
+
 # routing and layout; the partition's layout joins the GDS once it exists
 export PRE_FINAL_REPORT_TCL = $(EFATE_CORR_HOOKS)/top_final_report_pre.tcl
-CORR_SLICE_GDS = $(EFATE_CORR_ROOT)/build/corr_slice/results/asap7/corr_slice/base/6_final.gds
+CORR_SLICE_GDS = $(EFATE_CORR_ROOT)/build/corr_slice/results/asap7/corr_slice/closed/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(CORR_SLICE_GDS))
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fake.*,fake.*|corr_slice)

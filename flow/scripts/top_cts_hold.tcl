@@ -6,9 +6,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the fast corner alone, where the register clock has its own latency
+# the platform bars the delay cells with the other xp67 cells; one of them
+# gives the hold delay of several small buffers
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# the fast corner alone, where the register clock has its own latency;
+# paths that neither start nor end on it were repaired with both corners
+# loaded, where setup is seen too
 set ::clock_tree_built 1
 source $::env(EFATE_CORR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_clocks {core_clk bus_clk}] -to [get_clocks {core_clk bus_clk}]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -min
+
+# shift mode: the clock mux passes core_clk to the register domain, whose
+# inputs and scan links the functional constraints do not time this way;
+# setup in shift has the 5 ns period to spare
+set ::clock_tree_built 1
+source [file join $::env(EFATE_CORR_CONSTRAINTS) efate_corr_shift.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
@@ -18,4 +40,12 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_worst_slack -min
+
+set holds 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr holds
+  }
+}
+utl::info FLW 974 "cts: $holds hold buffers"
 write_db $::env(RESULTS_DIR)/4_2_cts_hold.odb

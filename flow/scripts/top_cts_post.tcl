@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# sinks below a clock net, through the tree's buffers
+# sinks below a clock net, through the tree's buffers and clock gates
 proc top_clock_sinks {net} {
   set sinks {}
   set front [list $net]
@@ -11,9 +11,10 @@ proc top_clock_sinks {net} {
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
           # the builder's dummy loads drive nothing
-          set output [[$inst findITerm Y] getNet]
+          set output [[$inst getFirstOutput] getNet]
           if {$output ne "NULL"} {
             lappend next $output
           }
@@ -22,22 +23,26 @@ proc top_clock_sinks {net} {
         }
       }
     }
-    set front $next
+    set front [lsort -unique $next]
   }
   return $sinks
 }
 
-# mean late arrival at the sinks below a net, by the nets that feed them
-proc top_mean_arrival {net} {
+# mean arrival in ps at one corner of the sinks below a net, midway between
+# early and late as sign-off takes it
+source /opt/signoff/sdc.tcl
+proc top_mean_arrival {net corner} {
   set sum 0.0
   set count 0
   foreach leaf [lsort -unique [lmap sink [top_clock_sinks $net] { [lindex $sink 0] getName }]] {
     foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
-      if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
-      set sum [expr {$sum + $arrival}]
-      incr count
+      if {[regexp {^(BUF|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        if {[dict exists $corners $corner]} {
+          set sum [expr {$sum + [dict get $corners $corner] * 1e12}]
+          incr count
+        }
+      }
     }
   }
   return [expr {$count ? $sum / $count : 0.0}]
@@ -56,26 +61,32 @@ proc top_view_insertion {lib} {
 }
 set insertion [top_view_insertion $::env(CORR_SLICE_VIEWS)/corr_slice_SS.lib]
 
-# groups of sinks, each behind the buffer that a delay goes in front of:
-# the taps to the partitions, the roots of the top's core registers, and
-# the divider ahead of the register clock
+# groups of sinks {family name net offset}, each behind the buffer that a
+# delay goes in front of: the taps to the partitions, the roots of the
+# top's core registers, the divider ahead of the register clock, and the
+# bus stages. The first bus stage leads the other two, so that its input
+# ports, whose budget counts from the mean arrival of all bus registers,
+# keep their hold time; two thirds of the lead fall between it and the
+# mean, within the 5% of the period allowed to port registers.
+set bus_lead 55.0
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clock_tap_[0-9]+$} $name]} {
-    lappend groups [list $name [[$inst findITerm Y] getNet] $insertion]
-  } elseif {[regexp {^clock_root_(west|midpoint|east)$} $name]} {
-    lappend groups [list $name [[$inst findITerm Y] getNet] 0.0]
+    lappend groups [list core $name [[$inst findITerm Y] getNet] $insertion]
+  } elseif {[regexp {^clock_(registers|root_west|root_midpoint|root_east)$} $name]} {
+    lappend groups [list core $name [[$inst findITerm Y] getNet] 0.0]
+  } elseif {[regexp {^clock_bus_(tap|registers)_([0-9]+)$} $name -> kind stage]} {
+    lappend groups [list bus $name [[$inst findITerm Y] getNet] [expr {$stage == 0 ? $bus_lead : 0.0}]]
   }
 }
-set register_clock [[[$block findInst clock_reset/reg_clock_mux/mux_cell] findITerm Y] getNet]
-lappend groups [list clock_root_divider $register_clock 0.0]
+set mux [$block findInst clock_reset/reg_clock_mux/mux_cell]
+lappend groups [list core clock_root_divider [[$mux findITerm Y] getNet] 0.0]
 
-proc top_delay_buffer {inst index} {
+proc top_delay_buffer {input name} {
   set block [ord::get_db_block]
-  set input [$inst findITerm A]
   set net [$input getNet]
-  set name [$inst getName]_delay_$index
+  set inst [$input getInst]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
   lassign [$inst getLocation] x y
   $delay setOrient [$inst getOrient]
@@ -89,35 +100,79 @@ proc top_delay_buffer {inst index} {
   $input connect $output
 }
 
-# balance the groups to the latest one at the slow corner, a small buffer
-# at a time in front of each early group
+# balance each family's groups to its latest one at the slow corner with
+# small delay buffers in front of each early group; first the top's core
+# registers as a whole, then their roots. With both corners loaded the
+# register clock carries the slow corner's latency at the fast corner too,
+# so only the slow corner's arrivals are right here. The target stays as
+# measured at the start of a phase, so that a buffer that overshoots does
+# not raise it.
 set_propagated_clock [all_clocks]
-set step 8.0
+set step 10.0
 set added [dict create]
-for {set round 0} {$round < 40} {incr round} {
+proc top_arrivals {groups} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set arrivals {}
   foreach group $groups {
-    lassign $group name net offset
-    lappend arrivals [expr {[top_mean_arrival $net] + $offset}]
+    lassign $group family name net offset
+    lappend arrivals [expr {[top_mean_arrival $net slow] + $offset}]
   }
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set early 0
-  foreach group $groups arrival $arrivals {
-    set name [lindex $group 0]
-    if {$arrival < $target - $step} {
-      dict incr added $name
-      top_delay_buffer [$block findInst $name] [dict get $added $name]
-      incr early
+  return $arrivals
+}
+foreach phase [list \
+  [lsearch -all -inline -not -regexp $groups {clock_root_(west|midpoint|east) }] \
+  [lsearch -all -inline -not -regexp $groups {clock_registers }]] {
+  set arrivals [top_arrivals $phase]
+  set target [dict create]
+  foreach group $phase arrival $arrivals {
+    set family [lindex $group 0]
+    if {![dict exists $target $family] || $arrival > [dict get $target $family]} {
+      dict set target $family $arrival
     }
   }
-  if {!$early} break
+  for {set round 0} {$round < 30} {incr round} {
+    set early 0
+    foreach group $phase arrival $arrivals {
+      lassign $group family name
+      set behind [expr {[dict get $target $family] - $arrival}]
+      if {$behind > $step} {
+        # a delay buffer gives 15 to 30 ps here; far behind, several go in at once
+        for {set count 0} {$count < max(1, int($behind / 60.0))} {incr count} {
+          dict incr added $name
+          top_delay_buffer [[$block findInst $name] findITerm A] ${name}_delay_[dict get $added $name]
+        }
+        incr early
+      }
+    }
+    if {!$early} break
+    set arrivals [top_arrivals $phase]
+  }
 }
-foreach group $groups arrival $arrivals {
-  set name [lindex $group 0]
-  utl::info FLW 972 [format "cts: %-20s arrival %6.1f ps at SS, %2d delay buffers" $name $arrival \
+foreach group $phase arrival $arrivals {
+  lassign $group family name net offset
+  utl::info FLW 972 [format "cts: %-20s arrival %6.1f ps at SS, %2d delay buffers" $name \
+    [expr {$arrival - $offset}] \
     [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]]
 }
+
+# in test the clock mux passes the core clock straight to the register
+# domain; its test input is delayed as much as the divider delays the
+# functional one, so that shift and capture between the register and core
+# domains see the skew of mission mode
+set test_input [$mux findITerm A1]
+set test_pin [get_pins clock_reset/reg_clock_mux/mux_cell/A1]
+set functional_pin [get_pins clock_reset/reg_clock_mux/mux_cell/B1]
+set count 0
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set lag [expr {[get_property $functional_pin arrival_max_rise] - [get_property $test_pin arrival_max_rise]}]
+  if {$lag < $step} break
+  incr count
+  top_delay_buffer $test_input clock_test_delay_$count
+}
+utl::info FLW 973 [format "cts: clock mux test input behind %d delay buffers, %+.1f ps from the functional input" \
+  $count [expr {-$lag}]]
 detailed_placement
 
 # port budgets count from the built tree's mean arrival, so the SDC is
@@ -126,14 +181,21 @@ set ::clock_tree_built 1
 source $::env(EFATE_CORR_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# with both corners loaded, the register clock takes the slow corner's
-# latency at the fast one too, and hold repair would pad hundreds of paths
-# into it that are met; those are repaired at the fast corner alone in the
-# next step
-set_false_path -hold -to [get_clocks reg_clk]
 global_connect
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold with both corners loaded, so that no hold buffer breaks setup at the
+# slow corner. Here the register clock takes the slow corner's latency at
+# the fast corner too: hold into and out of it is left to the next step, at
+# the fast corner alone. The platform bars the delay cells with the other
+# xp67 cells; one of them gives the hold delay of several small buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_false_path -hold -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk]
+repair_timing_helper -hold
+unset_path_exceptions -hold -to [get_clocks reg_clk]
+unset_path_exceptions -hold -from [get_clocks reg_clk]
 detailed_placement
 check_placement -verbose
 global_connect

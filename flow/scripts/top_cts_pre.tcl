@@ -23,6 +23,30 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# placement's repair buffers long nets, clock nets from the ports too; the
+# trees below are built from the bare port nets
+foreach port {core_clk bus_clk} {
+  set buffers {}
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers [$inst getName]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength $buffers]} {
+    utl::info FLW 964 "cts: [llength $buffers] repair buffers taken off $port"
+    remove_buffers {*}$buffers
+  }
+}
+
 # a clock buffer on the row under a point, driven by a net; it returns the
 # net it drives
 proc top_clock_buffer {name master x y input} {
@@ -152,6 +176,11 @@ proc top_repeaters {name from_x to_x y input repeat} {
   return $net
 }
 
+# the top's core registers share one buffer after the centre, so that the
+# delay that balances them to the partitions' registers goes on a common
+# path
+set registers [top_clock_buffer clock_registers $trunk_buffer $center_x $center_y $center]
+
 set ::top_register_roots [dict create]
 dict for {group iterms} $groups {
   if {![llength $iterms]} continue
@@ -164,17 +193,17 @@ dict for {group iterms} $groups {
     }
     west {
       if {![info exists west_feed]} {
-        set west_feed [top_repeaters clock_return_west $center_x [expr {$west_x1 - 3.0}] $center_y $center $repeat]
+        set west_feed [top_repeaters clock_return_west $center_x [expr {$west_x1 - 3.0}] $center_y $registers $repeat]
       }
       set feed $west_feed
       set x [expr {$west_x1 - 3.0}]
     }
     east {
-      set feed [top_repeaters clock_return_east $center_x [expr {$east_x0 + 3.0}] $center_y $center $repeat]
+      set feed [top_repeaters clock_return_east $center_x [expr {$east_x0 + 3.0}] $center_y $registers $repeat]
       set x [expr {$east_x0 + 3.0}]
     }
     midpoint {
-      set feed $center
+      set feed $registers
     }
   }
   set master [expr {$group eq "divider" ? "BUFx4_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
@@ -186,34 +215,68 @@ dict for {group iterms} $groups {
   dict set ::top_register_roots $group [$net getName]
 }
 
-# the bus clock gates stand by the middle of their flops
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      lappend loads $iterm
-    }
-  }
-  lassign [top_centroid $loads] x y
-  set x [expr {[tcl::mathfunc::max {*}[lmap iterm $loads { [[$iterm getInst] getBBox] xMax }]] / double($dbu) + 0.5}]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-}
-
-# the builder makes the leaf trees only: below the register roots, the
-# register clock and the bus clock with its gated nets; the trunk, the
-# H-tree and the taps stay as built here
-set leaf_nets [concat [lmap group {west midpoint east} { dict get $::top_register_roots $group }] \
-  [[[[$block findInst clock_reset/reg_clock_mux/mux_cell] findITerm Y] getNet] getName]]
+# the bus clock gates, which stand in the spine at their stages
 set bus_root [[$block findBTerm bus_clk] getNet]
-lappend leaf_nets [$bus_root getName]
+set gates {}
+set bus_registers {}
 foreach iterm [$bus_root getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gates $inst
+  } else {
+    lappend bus_registers $iterm
   }
 }
+set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
+
+# bus trunk: from the pin east along the spine, a row below the core
+# trunk, with a tap at each stage's clock gate. The stage's ungated
+# registers (its valid flop, and the bus reset synchronizer at the east
+# strip) get a buffer and a net of their own beside the gate.
+set bus_y [expr {$center_y - 4 * $::top_row_height}]
+set bus_box [[lindex [$bus_root getBTerms] 0] getBBox]
+set bus_x [expr {[$bus_box xMax] / double($dbu) + 2.0}]
+set bus_feed $bus_root
+set bus_nets {}
+set stage 0
+foreach gate $gates {
+  set gate_x [expr {double([lindex [$gate getLocation] 0]) / $dbu}]
+  if {$gate_x - $bus_x > $repeat / 2} {
+    set bus_feed [top_repeaters clock_bus_trunk_$stage $bus_x $gate_x $bus_y $bus_feed $repeat]
+    set bus_x $gate_x
+  }
+  set tap [top_clock_buffer clock_bus_tap_$stage BUFx12f_ASAP7_75t_L $gate_x $bus_y $bus_feed]
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $tap
+  lappend bus_nets [[[$gate findITerm GCLK] getNet] getName]
+
+  set stage_registers {}
+  foreach iterm $bus_registers {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set group [expr {$x < $west_x1 ? 0 : $x > $east_x0 ? 2 : 1}]
+    if {$group == $stage} {
+      lappend stage_registers $iterm
+    }
+  }
+  if {[llength $stage_registers]} {
+    lassign [top_centroid $stage_registers] x y
+    set net [top_clock_buffer clock_bus_registers_$stage BUFx4_ASAP7_75t_L $x $y $tap]
+    foreach iterm $stage_registers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend bus_nets [$net getName]
+  }
+  incr stage
+}
+
+# the builder makes the leaf trees only: below the register roots, the
+# register clock, the stage clocks and the bus registers; the trunks, the
+# H-tree and the taps stay as built here
+set leaf_nets [concat [lmap group {west midpoint east} { dict get $::top_register_roots $group }] \
+  [[[[$block findInst clock_reset/reg_clock_mux/mux_cell] findITerm Y] getNet] getName] $bus_nets]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $leaf_nets " "]]

@@ -39,21 +39,22 @@ set east_x0 [expr {[dict get $plan east_x0] + $::env(MACRO_ROWS_HALO_X)}]
 set east_x1 [expr {$core_x1 - $::top_port_band}]
 
 # the sequencer, code generator and clock generator in a band of the west
-# strip about the spine's centre line, at 60% density; the register file and
-# the AXI4-Lite slave fill the strip above and below it
-set half [expr {[dict get $areas control] / (0.6 * ($west_x1 - $west_x0)) / 2}]
+# strip about the spine's centre line, at the placement density; the
+# register file and the AXI4-Lite slave fill the strip above and below it
+set density $::env(PLACE_DENSITY)
+set half [expr {[dict get $areas control] / ($density * ($west_x1 - $west_x0)) / 2}]
 set control_y0 [expr {$spine_center - $half}]
 set control_y1 [expr {$spine_center + $half}]
 
-# the map readout in a band of the east strip about the spine, at half density
-set half [expr {[dict get $areas readout] / (0.5 * ($east_x1 - $east_x0)) / 2}]
+# the map readout in a band of the east strip about the spine
+set half [expr {[dict get $areas readout] / ($density * ($east_x1 - $east_x0)) / 2}]
 set readout_y0 [expr {$spine_center - $half}]
 set readout_y1 [expr {$spine_center + $half}]
 
-# the midpoint stage in the spine about the middle channel, at half density
+# the midpoint stage in the spine about the middle channel
 set spine_rows [expr {$spine_y1 - $spine_y0 - 2 * $::env(MACRO_ROWS_HALO_Y)}]
 set midpoint_x [expr {([dict get $plan middle_x0] + [dict get $plan middle_x1]) / 2.0}]
-set half [expr {max([dict get $areas midpoint] / (0.5 * $spine_rows),
+set half [expr {max([dict get $areas midpoint] / ($density * $spine_rows),
   [dict get $plan middle_x1] - [dict get $plan middle_x0]) / 2.0}]
 
 set boxes [dict create \

@@ -10,10 +10,11 @@ set spine_y0 [dict get $plan spine_y0]
 set spine_y1 [dict get $plan spine_y1]
 set spine_center [dict get $plan spine_center]
 
-# bus bits: one M6 track each over the partition rows, clear of the M6
+# bus data bits: one M6 track each over the partition rows, clear of the M6
 # straps and of the tracks next to the spine, with the input on the west
 # edge and the output on the east edge at the same height, so that each bit
-# runs straight across
+# runs straight across. The valid bits go with the other ports by the
+# spine, next to the stage clock gates that they enable.
 set spine_clearance 10.0
 set edge_clearance 2.0
 lassign [dict get $::top_straps M6] strap_width strap_pitch
@@ -32,7 +33,7 @@ foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
   }
 }
 
-set bits [list valid]
+set bits {}
 for {set bit 0} {$bit < 576} {incr bit} {
   lappend bits "data\[$bit\]"
 }
@@ -128,7 +129,7 @@ set placed 0
 dict for {stage flops} $stage_flops {
   foreach flop $flops {
     set bit [dict get $bit_of $flop]
-    set index [expr {[regexp {\[([0-9]+)\]} $bit -> number] ? $number + 1 : 0}]
+    regexp {\[([0-9]+)\]} $bit -> index
     set y [expr {round(($core_y0 + [top_snap [expr {[dict get $bit_y $bit] - $core_y0}] $::top_row_height floor]) * $dbu)}]
     set x [expr {round(([dict get $columns $stage] + ($index % 2) * $column_pitch) * $dbu)}]
     if {![dict exists $orients $stage $y]} {
@@ -142,6 +143,37 @@ dict for {stage flops} $stage_flops {
 }
 puts "bus flops placed on the rows of their pins: $placed"
 
+# each stage's clock gate and valid flop stand in the spine at the stage's
+# columns: the gate's clock runs a whole stage tree ahead of its flops, so
+# its enable logic has to be near, and the valid flop feeds it
+set spine_y [expr {round(($core_y0 + [top_snap [expr {$spine_center - $core_y0}] $::top_row_height floor]) * $dbu)}]
+set row_step [expr {round($::top_row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^cube_bus/stage\[([0-2])\]\.} $name -> stage] && [string match ICG* [[$inst getMaster] getName]]} {
+    set y [expr {$spine_y + 2 * $row_step}]
+  } elseif {[regexp {^cube_bus/stage_valid\[([0-2])\]} $name -> stage]} {
+    set y [expr {$spine_y + 5 * $row_step}]
+  } else {
+    continue
+  }
+  set x [expr {round([dict get $columns $stage] * $dbu)}]
+  set found 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "no row in the spine for $name"
+  }
+}
+
 # the core clock enters on the spine's centre line, which carries its trunk
 place_pin -pin_name core_clk -layer M4 -pin_size [list $pin_length 0.024] \
   -location [list [expr {$die_x0 + $pin_length / 2}] $spine_center] -force_to_die_boundary
@@ -151,10 +183,10 @@ set west {}
 set east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [string match cube_* $name] || $name eq "core_clk"} {
+  if {[$bterm getSigType] in {POWER GROUND} || [string match cube_*_data* $name] || $name eq "core_clk"} {
     continue
   }
-  if {[regexp {^(res_|scan_out)} $name]} {
+  if {[regexp {^(res_|scan_out|cube_out)} $name]} {
     lappend east $name
   } else {
     lappend west $name

@@ -1,4 +1,4 @@
-set ::top_west_strip 20.0
+set ::top_west_strip 40.0
 set ::top_east_strip 10.0
 set ::top_channel 10.0
 set ::top_spine 10.0

@@ -7,9 +7,11 @@ set center [expr {round([dict get $plan spine_center] * $dbu)}]
 set west_x1 [expr {round([dict get $plan west_x1] * $dbu)}]
 set east_x0 [expr {round([dict get $plan east_x0] * $dbu)}]
 
-# scan flops {inst x y} by domain and place: the bus stages, the west
-# strip, and the spine with the east strip
+# scan flops {inst x y} by domain and place: the bus stages, the register
+# domain, the rest of the west strip, and the spine with the east strip
+set register_clock [[[$block findInst clock_reset/reg_clock_mux/mux_cell] findITerm Y] getNet]
 set bus {}
+set registers {}
 set west {}
 set spine {}
 foreach inst [$block getInsts] {
@@ -18,6 +20,8 @@ foreach inst [$block getInsts] {
   set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[string match {cube_bus/*} [string map {\\ {}} [$inst getName]]]} {
     lappend bus $flop
+  } elseif {[[$inst findITerm CLK] getNet] eq $register_clock} {
+    lappend registers $flop
   } elseif {[lindex $flop 1] < $west_x1} {
     lappend west $flop
   } else {
@@ -43,18 +47,29 @@ proc top_loop {flops outward} {
   return [concat [lsort -integer $away -index 2 $out] [lsort -integer $toward -index 2 $back]]
 }
 
-# core chains: the west strip in four parts, two to each side of the
-# spine, each walked as a loop from the spine; then a lane of the spine
-# flops, east on its lower half and back west on its upper half
-lassign [top_parts [lsort -integer -index 2 $west] 2] south north
-lassign [top_parts [lsort -integer -index 1 $south] 2] west_part(0) west_part(1)
-lassign [top_parts [lsort -integer -index 1 $north] 2] west_part(3) west_part(2)
+# four parts of a set of flops, two to each side of the spine
+proc top_quarters {flops} {
+  lassign [top_parts [lsort -integer -index 2 $flops] 2] south north
+  lassign [top_parts [lsort -integer -index 1 $south] 2] first second
+  lassign [top_parts [lsort -integer -index 1 $north] 2] fourth third
+  return [list $first $second $third $fourth]
+}
+
+# core chains: the rest of the west strip and then the register domain,
+# each in four parts walked as loops from the spine, so that the register
+# flops form one stretch of each chain between core flops; then a lane of
+# the spine flops, east on its lower half and back west on its upper half.
+# The chain starts on a core flop: hold from its port is repaired with both
+# corners loaded, where setup is seen too.
+set register_parts [top_quarters $registers]
+set west_parts [top_quarters $west]
 set lanes [top_parts [lsort -integer -index 2 $spine] 4]
 set order {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set side [expr {$chain < 2 ? "south" : "north"}]
   lassign [top_parts [lsort -integer -index 2 [lindex $lanes $chain]] 2] lower upper
-  lappend order [concat [top_loop $west_part($chain) $side] \
+  lappend order [concat [top_loop [lindex $west_parts $chain] $side] \
+    [top_loop [lindex $register_parts $chain] $side] \
     [lsort -integer -index 1 $lower] [lsort -integer -decreasing -index 1 $upper]]
 }
 
@@ -149,5 +164,6 @@ for {set chain 0} {$chain < 6} {incr chain} {
   lappend lengths [llength $flops]
 }
 utl::info FLW 952 "scan: top segments of core chains 0 to 3 hold [join [lrange $lengths 0 3] {, }] flops\
-  ([llength $west] in the west strip, [llength $spine] in the spine and east strip);\
+  ([llength $registers] of the register domain, [llength $west] more in the west strip,\
+  [llength $spine] in the spine and east strip);\
   bus chains 4 and 5 hold [join [lrange $lengths 4 5] {, }]"
