@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-check test ci lock bench signoff sources sources-check clean
+.PHONY: all cases model-check test ci lock bench signoff sources sources-check macro-views clean
 
 all: signoff
 
@@ -32,10 +32,14 @@ signoff:
 	$(MAKE) corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
 	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
 	$(MAKE) efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-route efate_corr-final
-	$(MAKE) sources-check
+	$(MAKE) sources-check macro-views
 	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
 	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
 	bash scripts/signoff_checks.sh
+
+# the memories' views for sign-off, without the kit's internal power
+macro-views:
+	$(PYTHON) flow/scripts/macro_power_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM build/macro_views
 
 # the partition's feed points are the top's M5 to M6 vias on it; the
 # committed file must match the top's grid

@@ -37,6 +37,8 @@ signoff_step() {
 }
 
 # function checks of both levels, and the flow of the partition, side by side
+make macro-views >"$logs/macro_views.log" 2>&1 || { echo "FAIL  macro_views"; exit 1; }
+
 (
   step lock signoff lock
   step model make model-check

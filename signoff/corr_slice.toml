@@ -10,10 +10,16 @@ gds = "build/corr_slice/results/asap7/corr_slice/closed/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+# the kit's typical view without internal power, since power.macro_mw
+# states the whole of the memory's power
+lib = { slow = "build/macro_views/fakeram_256x64.lib", typical = "build/macro_views/fakeram_256x64.lib", fast = "build/macro_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
+# the kit's typical view without internal power, since power.macro_mw
+# states the whole of the memory's power
+lib = { slow = "build/macro_views/fakeregfile_32x46.lib", typical = "build/macro_views/fakeregfile_32x46.lib", fast = "build/macro_views/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
