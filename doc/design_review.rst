@@ -63,7 +63,9 @@ First review
        it rises. The register-domain reset is held for two ``reg_clk`` edges
        after that. Clock gates are enabled in reset.
      - ``test=resets`` at the minimum length from a random start, and the
-       four-state Icarus reset simulation (open).
+       four-state Icarus reset simulation (``scripts/signoff/reset_x.py``),
+       which found ``res_last`` unknown until the first word; it is now reset
+       and the simulation passes.
    * - 6
      - ``axi_awready`` high at an edge and ``rst_n`` low 100 ps later: the
        master counts the address while the slave drops it. ``res_valid`` stays
@@ -89,15 +91,19 @@ First review
      - serious
      - Top landings at 10 um or less. The partition's own analysis is fed at
        those landing points.
-     - Sign-off IR drop at both levels with those sources and the summing
-       script (open until routing).
+     - The partition's sign-off IR run is fed at the top's M5 to M6 vias on
+       it (``signoff/corr_slice.sources.toml``, generated from the top's
+       grid); the summing script ``scripts/signoff/ir_sum.py``. The partition
+       read 1.22% against its 1.0% (open, see the README).
    * - 9
      - Sign-off adds the stated 6 and 2 mW to the macro views' own 2.96 and
        5.92 mW at 1.1 GHz.
      - serious
      - The power analysis reads run-time copies of the macro views without
        internal power, and the stated figures are added per instance.
-     - Sign-off power report (open until routing).
+     - Sign-off power report: the configurations read copies of the memory
+       views without internal power (``make macro-views``); the partition's
+       workload fell from 85.7 to 50.2 mW, 33.2 of it memories.
    * - 10
      - The locked cell ceilings are twice the estimates, so a partition could
        synthesize to 72,000 cells before the size check fires.
@@ -118,7 +124,9 @@ First review
      - minor
      - 53% is held on the final placement, and the outline is set from the
        first full pass.
-     - Floorplan check on the final layout (open until routing).
+     - ``scripts/signoff/floorplan_targets.py`` on the final layout: the first
+       full pass read 50.3%, the outline was set from it, and the second pass
+       reads 53.9% with a 2:1 core.
    * - 13
      - The bypass never fires at 4 lanes, since every entry returns after
        exactly four cycles.
@@ -188,8 +196,8 @@ Second reading
      - serious
      - The ``shift`` constraints set ``test_mode`` high and leave ``scan_en``
        free, so functional and scan paths are timed with the test clocks.
-     - Sign-off timing in mode ``shift`` (open until the clock trees; early
-       sign-off passes with these constraints).
+     - Sign-off timing in mode ``shift``: the partition passes setup and hold
+       at SS, TT and FF in both modes; the top is open.
    * - 20
      - Software that programs the next dwell while the current one runs
        changed the running dwell's code and rates.
