@@ -12,54 +12,94 @@ identical range-slice partitions (`corr_slice`, 64 bins each) and a top
 readout and a 576-bit pass-through bus. It is built on ASAP7 at 1.1 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed partition](runs/corr_slice_placed.png)
+![routed partition](runs/corr_slice_routed.png)
 
-The picture is the placed partition: chip buffers on the west edge, LTA banks
-on the east edge, both near the north pin edge, and the four pass-accumulator
-register files in the south half. The placed top, with its two rows of four
-partitions, is in runs/efate_corr_placed.png.
+The picture is the routed partition with its macros and clock nets: chip
+buffers on the west edge and LTA banks on the east edge, both near the north
+pin edge, each pair 2 um apart, and the four pass-accumulator register files
+in the south half. The placed top, with its two rows of four partitions, is
+in runs/efate_corr_placed.png.
 
 ## Status
 
-The design is not signed off. The trial netlist stage is done: specification,
-reference model, full RTL of both levels, testbench, constraints, and placement
-of the partition on its floorplan. The top is placed on the designed floorplan from the placed partition's
-views, without its own scan chains yet.
-Clock trees, routing, GDS and the full sign-off run are open.
+The design is not signed off. The partition `corr_slice` is at GDS and
+passes 26 of the sign-off command's checks in both modes at every corner;
+its static IR drop is open. The top `efate_corr` is placed with its scan
+chains and its clock trees are built, but it is not routed: its global route
+overflowed over the register file's output buses, and the west strip was
+widened for the run now in progress. RTL freeze is declared below.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 909 ps | partition placed WNS -3.5 ps at SS | corr_slice place 2, fef57c7 |
-| top timing at placement | within 5% of the period | WNS +33.1 ps at SS, hold +10.8 ps at FF | efate_corr place with repair, f5f576d |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC | constraints/ |
-| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; slack not measured after a clock tree | signoff --early, ea4e17e |
-| period processing time | 8,800 cycles | 8,341 cycles (`bench_period_cycles`) | signoff bench, b103b9d |
-| SLVT share | 28% of cells | partition 23.6%, top 19.6% placed (partition netlist 28.6%) | corr_slice place 2, fef57c7; efate_corr place, f5f576d |
-| partition utilization | 53% on the final placement | 48.9% after placement, before the tree and routing | corr_slice place 2, fef57c7 |
-| partition outline | 2:1 | 96.7 x 193.3 um core | corr_slice place 2, fef57c7 |
-| channels between partitions | 10 um or less | 9.99 um vertical and spine | efate_corr place with repair, f5f576d |
-| static IR drop | 3% per rail | not run | open |
-| bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, b103b9d |
-| accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, b103b9d |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,388, top 31,249 at synthesis | trial synthesis |
+| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
+| core clock, top | 909 ps | after the tree +15.5 ps at SS, hold -8.3 ps at FF (res_ready); not routed | top tree, 7f9cd1a |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
+| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
+| period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
+| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 20.7% after the tree | slvt_share on the closed partition, 71cb9bf; top tree, 7f9cd1a |
+| partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
+| partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
+| channels between partitions | 10 um or less | 9.99 um vertical and spine | floorplan_targets on the placed top, 41fe5bb |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (estimate: typical-only memory views); top not run | signoff power,ir, 86b37e5 |
+| partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 34.7 core, 21.2 reg, 24.5 bus after the tree | signoff corr_slice, 71cb9bf; top tree, 7f9cd1a |
+| bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
+| accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,2xx at synthesis (size check passes at the partition) | signoff corr_slice size, 71cb9bf |
+| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 03396eb, 71cb9bf |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 71cb9bf |
 
-Closed: the bench passes all nine runs at both levels (`signoff run --only
-lock,design,bench`), mutants pass (26 of 30 and 14 of 20 bars, three
-survivors listed below), and early sign-off passes on both levels.
+Figures that rest on the memories' typical-only views (every path into or out
+of a memory, and the memories' power and IR drop) are estimates.
+
+Closed:
+
+- partition: scan chains stitched by location (4 chains of 941 flops), clock
+  tree with the memories on the register tree, global and detailed routing
+  with no overflow and no violation, ECO by threshold-voltage swaps, GDS, and
+  its hand-off views (LEF, Liberty at SS, TT and FF written one corner a
+  session, netlist, SPEF, SDC) by `make corr_slice-final-views`;
+- partition sign-off: lock, design, bench, coverage, mutants, gatesim,
+  size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+  power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+  constrained and exceptions pass (`runs/signoff/corr_slice_second.txt`);
+- top: scan chains (four core chains of about 1,000 top flops continued
+  through partitions 0 to 7, two bus chains of 865 and 866 flops), clock
+  trunk and H-tree to four spine taps balanced to the partitions' pins plus
+  their views' insertion, own bus clock trunk;
+- the project's own checks (`scripts/signoff/`), each seen to fail on its bad
+  input: SLVT share, utilization and outline, channels, four-state reset of
+  the RTL, scan shift through every chain, IR drop summed over the levels,
+  and flat timing; run by `make signoff` through `scripts/signoff_checks.sh`.
+  On the partition: slvt_share, floorplan_targets, scan_shift and reset_x
+  pass.
 
 Open:
 
-- clock trees, routing, GDS, the hand-off views of the routed partition and the
-  full sign-off run of both levels in both modes;
-- the top's cell count of 31,249 is over the locked plan of 26,000, within the
-  1.5 times that synthesis may hold; the register file is 16,554 of it;
-- the synthesized partition is 28.6% SLVT, over 28% before placement removes
-  buffers; the figure is judged on the final layout;
-- scan of the top is not stitched yet (the partition's four chains are);
-- the four-state reset simulation, the scan shift simulation, flat timing,
-  the IR summing script and the clock-pin slew script are not written;
-- LANES = 6 is specified and modelled but not built in RTL;
-- figures that rest on the typical-only SRAM views are estimates.
+- the top is not routed and has no GDS; its sign-off run, flat timing, the
+  IR sum over the levels and the top's scan shift simulation have not been
+  run on a final top (see the run table in runs/);
+- the partition's static drop (1.22%) is over its 1.0% share; a denser M5
+  grid over the register files is written (`corr_slice_pdn.tcl`) and was in
+  its run when this was written;
+- the top's cell count of about 31,000 at synthesis is over the locked plan
+  of 26,000, within the 1.5 times that the size check allows;
+- LANES = 6 is specified and modelled but the RTL builds only the chosen 4;
+- the clock-pin slew script is not written: the sign-off SDCs set no slew
+  limit on clock paths, and sign-off's clocks check measures the clock-pin
+  slew at the typical corner itself.
+
+## RTL freeze
+
+The RTL is frozen at commit a8861ec (the rotator's input register), with the
+reset of `res_last` from 54890c7 before it. Each later RTL change needs a
+reason from a report, a review or a failing test. The changes of this pass
+and their reasons: `res_last` reset (the four-state reset simulation found it
+unknown after reset); rotator input register and the LTA's read one cycle
+later (global route on the 53% outline missed by 27 ps in the rotator's first
+multiply stage); the top's scan wiring through the partitions (the scan
+plan). The partition's outline from this pass is a goal on `die_area_um2`
+(18,364 um2) in signoff/corr_slice.toml.
 
 Mutant survivors (from `signoff run --only mutants` on the top):
 
@@ -108,8 +148,9 @@ checks (a reset in the last drain of a period in `test=resets`, and the
 | tests/cases/ | generated bench inputs and expected results, and the flow checks' bad inputs |
 | constraints/ | SDC per level and mode |
 | flow/ | ORFS configurations, make rules and hook scripts per level |
-| signoff/ | sign-off configurations and the specification's locked limits |
-| runs/ | run table, run records and pictures |
+| signoff/ | sign-off configurations, the specification's locked limits, the partition's feed points (generated) and the open items (pending) |
+| scripts/ | CI checks, and the project's own sign-off checks (signoff/) |
+| runs/ | run table, run records, sign-off excerpts, recorded figures and pictures |
 
 ## Tools and commands
 
@@ -122,12 +163,19 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs the reference model's checks, `signoff run --only
-lock,design,bench,mutants` on the top and `--only lock,design,bench` on the
+It writes the memory views for power, runs the reference model's checks, `signoff run --only
+lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the
 partition, the partition flow through global placement with the constraint,
 macro, supply and floorplan checks (each also run on its bad input), the
 partition's timing views, the top's synthesis, and `signoff run --early` on
 both levels. It ends with a line of passed and failed steps.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (partition:
+synthesis, floorplan, placement, clock tree, global and detailed route,
+finish, ECO, hand-off views; then the top), checks that the committed feed
+points match the top's grid, writes the memory views for power, runs
+`signoff run` on both configurations and then the project's own checks
+(`scripts/signoff_checks.sh`), each also on its bad input.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
