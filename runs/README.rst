@@ -117,3 +117,43 @@ give the tool's lines, the diagnosis and the fix.
      - 2 router markers; DRC deck clean
      - 50.3% utilization, 85.3 mW
      - corr_slice_route.rst, signoff/corr_slice_first.txt
+   * - 53% outline alone
+     - corr_slice
+     - GDS (not kept)
+     - -27.4 ps at global route
+     - -279.2 ps
+     - not kept
+     - 0
+     - 2 router markers
+     - core 94.2 x 188.5 um
+     - corr_slice_second_pass.rst
+   * - second pass, closed
+     - corr_slice
+     - GDS, ECO, full sign-off
+     - +6.3 ps
+     - 0
+     - +0.8 ps (FF)
+     - 0
+     - 0 router markers; DRC deck clean
+     - 53.9% utilization, 47,965 cells, 50.2 mW
+     - corr_slice_second_pass.rst, signoff/corr_slice_second.txt
+   * - top, scan and first tree
+     - efate_corr
+     - clock tree, global route stopped
+     - +88.7 ps placed
+     - 0
+     - about 10,000 hold buffers
+     - 350,834 (stopped)
+     - not routed
+     - 46,838 cells after the tree
+     - efate_corr_tree.rst
+   * - top, tree at its causes
+     - efate_corr
+     - clock tree, global route stopped
+     - +15.5 ps after the tree
+     - 0
+     - -8.3 ps (FF), 875 hold buffers
+     - 196,363 (stopped)
+     - not routed
+     - 35,444 cells, 20.7% SLVT
+     - efate_corr_tree.rst
