@@ -41,7 +41,8 @@ efate_corr-place:
 efate_corr-cts:
 	$(EFATE_CORR_FLOW) do-cts
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold CORNERS=fast
-	cp $(EFATE_CORR_RESULTS)/4_2_cts_hold.odb $(EFATE_CORR_RESULTS)/4_cts.odb
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold_shift.tcl RUN_LOG_NAME_STEM=4_3_cts_hold_shift CORNERS=fast
+	cp $(EFATE_CORR_RESULTS)/4_3_cts_hold_shift.odb $(EFATE_CORR_RESULTS)/4_cts.odb
 
 efate_corr-route:
 	$(EFATE_CORR_FLOW) do-grt

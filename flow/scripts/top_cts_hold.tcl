@@ -26,21 +26,6 @@ global_connect
 estimate_parasitics -placement
 report_worst_slack -min
 
-# shift mode: the clock mux passes core_clk to the register domain, whose
-# inputs and scan links the functional constraints do not time this way;
-# setup in shift has the 5 ns period to spare
-set ::clock_tree_built 1
-source [file join $::env(EFATE_CORR_CONSTRAINTS) efate_corr_shift.sdc]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_worst_slack -min
-
 set holds 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
