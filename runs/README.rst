@@ -157,3 +157,13 @@ give the tool's lines, the diagnosis and the fix.
      - not routed
      - 35,444 cells, 20.7% SLVT
      - efate_corr_tree.rst
+   * - top, 40 um west strip
+     - efate_corr
+     - clock tree, global route stopped
+     - -91.4 ps after the tree
+     - -3513.6 ps
+     - -6.1 ps (FF), 347 more hold buffers
+     - not finished
+     - not routed
+     - 35,040 cells, 20.9% SLVT
+     - efate_corr_tree.rst

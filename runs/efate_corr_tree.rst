@@ -53,3 +53,33 @@ buses (code, coefficients, delay rates, phases) leaving a 20 um west strip
 vertically. The strip is now 40 um wide; shift mode gets its own hold pass
 at FF, and ``scan_en``'s hold is checked against the clock of the flop it
 reaches.
+
+Third run: 40 um west strip
+---------------------------
+
+The same scripts on a 40 um west strip (die 467.5 x 393.4 um), with the
+routed partition's views (insertion 332 ps at SS, 208 ps at FF). After the
+tree, the hold pass at FF alone for ``reg_clk`` paths added 153 buffers and
+the new pass for shift mode 194. One corner a session
+(``efate_corr-clock-report``)::
+
+    SS: setup WNS -91.4 ps, TNS -3513.6 ps; hold WNS 10.0 ps
+    TT: setup WNS 111.4 ps; hold WNS 9.9 ps
+    FF: setup WNS 212.6 ps; hold WNS -6.1 ps, TNS -9.9 ps
+    core_clk registers at SS: mean 849.9 ps (min 386.4, max 909.4); partitions' registers 719.0 ps
+    clock-pin slew at TT: core 34.9 ps, reg 27.6 ps, bus 33.3 ps (SS figures are larger)
+
+The FF-only passes cannot see setup, and they put 111 ps delay cells
+(HB4xp67) on paths that are critical at SS, such as ``map_readout``; the
+wider strip also left the top's core registers about 130 ps after the
+partitions' registers at SS. The placement picture
+(``runs/efate_corr_placed.png``, density in 6 um bins) shows the register
+file still packed in the middle third of the strip's height. Global route
+was stopped at its 18th extra iteration of 30, with overflow left; the top
+was not routed in this pass.
+
+Next steps that these figures call for: spread the register file fence over
+the whole strip height; repair the shift-mode and ``reg_clk`` hold with the
+slow corner loaded for setup (one session a mode, with the divided clock's
+latency taken from a one-corner session); rebalance the top's register
+roots to the partitions' registers after the strip change.
