@@ -17,30 +17,33 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 The picture is the routed partition with its macros and clock nets: chip
 buffers on the west edge and LTA banks on the east edge, both near the north
 pin edge, each pair 2 um apart, and the four pass-accumulator register files
-in the south half. The placed top, with its two rows of four partitions, is
-in runs/efate_corr_placed.png.
+in the south half. The placed top (40 um west strip, placement density in 6 um bins),
+with its two rows of four partitions, is in runs/efate_corr_placed.png.
 
 ## Status
 
 The design is not signed off. The partition `corr_slice` is at GDS and
 passes 26 of the sign-off command's checks in both modes at every corner;
-its static IR drop is open. The top `efate_corr` is placed with its scan
-chains and its clock trees are built, but it is not routed: its global route
-overflowed over the register file's output buses, and the west strip was
-widened for the run now in progress. RTL freeze is declared below.
+its static IR drop (1.22% against its 1.0%) is open. The top `efate_corr` is
+placed with its scan chains and its clock trees are built, but it is not
+routed: global route overflowed over the register file's output buses in a
+20 um west strip, and the run on a 40 um strip was stopped before global
+route converged. Its sign-off run judges only the function checks (bench,
+coverage, mutants pass); the rest are listed in signoff/pending. RTL freeze
+is declared below.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
-| core clock, top | 909 ps | after the tree +15.5 ps at SS, hold -8.3 ps at FF (res_ready); not routed | top tree, 7f9cd1a |
+| core clock, top | 909 ps | not routed; after the tree on the 20 um strip +15.5 ps at SS and hold -8.3 ps at FF (7f9cd1a); on the 40 um strip -91.4 ps at SS after hold passes at FF alone | top trees, efate_corr_tree.rst |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 20.7% after the tree | slvt_share on the closed partition, 71cb9bf; top tree, 7f9cd1a |
+| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 20.9% of 35,040 after the tree | slvt_share on the closed partition, 71cb9bf, and on the top's tree database of the 40 um strip |
 | partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
-| channels between partitions | 10 um or less | 9.99 um vertical and spine | floorplan_targets on the placed top, 41fe5bb |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (estimate: typical-only memory views); top not run | signoff power,ir, 86b37e5 |
+| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the top's tree database of the 40 um strip |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (estimate: typical-only memory views); top not run, so the sum over the levels is open | signoff power,ir, 86b37e5 |
 | partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
 | clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 34.7 core, 21.2 reg, 24.5 bus after the tree | signoff corr_slice, 71cb9bf; top tree, 7f9cd1a |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
@@ -76,12 +79,18 @@ Closed:
 
 Open:
 
-- the top is not routed and has no GDS; its sign-off run, flat timing, the
-  IR sum over the levels and the top's scan shift simulation have not been
-  run on a final top (see the run table in runs/);
-- the partition's static drop (1.22%) is over its 1.0% share; a denser M5
-  grid over the register files is written (`corr_slice_pdn.tcl`) and was in
-  its run when this was written;
+- the top is not routed and has no GDS; its layout and timing checks, flat
+  timing, the IR sum over the levels and the top's scan shift simulation have
+  not been run on a final top (runs/efate_corr_tree.rst gives the state and
+  the next steps);
+- the top's gate simulation on its synthesized netlist fails: the partitions
+  are simulated as RTL from random starts, and the LTA's bank-conflict
+  assertion fires before the partition's reset arrives through the broadcast
+  pipeline;
+- the partition's static drop (1.22%) is over its 1.0% share, at the lane
+  register files, which one M5 strap a net crosses; a denser grid over them
+  was tried and left them unconnected (its straps must also reach the rows'
+  rails), so it is not in the flow;
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4;
