@@ -170,6 +170,11 @@ module efate_corr_tb;
       finish_run();
   endfunction
 
+  // the design's own assertions hold from reset on: flops of any start
+  // value, as in a gate-level run, break them until the partitions' reset,
+  // which comes from a top register, has reached them (power_up)
+  initial $assertoff;
+
   // clocks
   initial begin
     realtime high;
@@ -1169,6 +1174,7 @@ module efate_corr_tb;
     ticks(2);
     bench_on = 1'b1;
     ticks(4);
+    $asserton;
     #(CHECK_DELAY);
     avoid_bus_edge();
     rst_n = 1'b1;
