@@ -54,10 +54,11 @@ export PRE_DETAIL_PLACE_TCL = $(EFATE_CORR_HOOKS)/top_regroup.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# the fences' bands are sized at this density, and the register file, at
-# a little under it in its fence, then spreads over the whole height of the
-# west strip
-export PLACE_DENSITY = 0.5
+# the fences' bands are sized at this density. The west strip's fence holds
+# about 3,100 um2 of cells in 14,700 um2: at 0.5 the placer packed the
+# register file into the middle third of the strip, and at this density it
+# spreads them over about 60% of it
+export PLACE_DENSITY = 0.35
 # cells that land over a partition reach the nearest channel or strip
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 # the hold margin covers the step from placement parasitics to extraction

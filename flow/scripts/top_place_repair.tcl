@@ -5,6 +5,8 @@ load_design 3_5_place_dp.odb 3_place.sdc
 # hold is set by the clock tree
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+# new buffers join the fence they were put in, as in the placement step
+source $::env(EFATE_CORR_HOOKS)/top_regroup.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
