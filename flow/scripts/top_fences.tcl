@@ -11,11 +11,16 @@ set spine_center [dict get $plan spine_center]
 # units by instance name; the first pattern that matches a cell decides.
 # The core and bus reset synchronizers stand by the east outputs, res_valid
 # and cube_out_valid, which they gate within the port budget; the bus stages
-# are placed with the bus pins.
+# are placed with the bus pins. The west strip is one fence: the register
+# file's settings (the 1,024-bit code and the pass parameters, about 2,200
+# bits) feed the code generator's and the sequencer's selects, and in a
+# fence of their own those selects drew every bit into a band about the
+# spine's centre line, which overflowed the strip's vertical tracks at
+# global route. In one fence the placer puts each select stage by the
+# settings that it reads.
 set units {
   readout {{^map_readout/} {^clock_reset/core_reset_sync/} {^clock_reset/bus_reset_sync/}}
-  control {{^clock_reset/} {^sequencer/} {^code_generator/}}
-  registers {{^register_file/} {^axi_lite_slave/}}
+  west {{^clock_reset/} {^sequencer/} {^code_generator/} {^register_file/} {^axi_lite_slave/}}
   midpoint {{^broadcast_pipeline/}}
 }
 
@@ -32,21 +37,78 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The map readout's merge of the eight partitions' map data (an AND-OR of
+# 8 x 50 bits into 50) goes to the midpoint, beside the stage registers
+# that feed it, so that 50 bits travel east to the readout instead of 400:
+# with the merge in the readout's band, the 400 return bits and their
+# repair buffers filled the spine's east half and overflowed M6 over the
+# partitions next to it at global route. The merge is the readout's
+# combinational cone from the stage's map registers up to its registers.
+proc top_is_register {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+}
+set merge {}
+set front {}
+foreach inst [dict get $members midpoint] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^broadcast_pipeline/map_(data|valid)\[} $name] && [top_is_register $inst]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+}
+set seen [dict create]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      # the stage's own output inverters lie on the way, in the midpoint
+      if {[top_is_register $inst] || [dict exists $seen $name] || \
+          !([string match map_readout/* $name] || [string match broadcast_pipeline/* $name])} continue
+      dict set seen $name 1
+      if {[string match map_readout/* $name]} {
+        lappend merge $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+set readout {}
+foreach inst [dict get $members readout] {
+  if {![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+    lappend readout $inst
+  }
+}
+dict set members readout $readout
+dict set members midpoint [concat [dict get $members midpoint] $merge]
+set merge_area 0.0
+foreach inst $merge {
+  set master [$inst getMaster]
+  set merge_area [expr {$merge_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+dict set areas readout [expr {[dict get $areas readout] - $merge_area}]
+dict set areas midpoint [expr {[dict get $areas midpoint] + $merge_area}]
+puts [format "fence: the readout's map merge, %d cells of %.1f um2, joins the midpoint" [llength $merge] $merge_area]
+
 # rows of the strips, inside the partitions' halo and the port bands
 set west_x0 [expr {$core_x0 + $::top_port_band}]
 set west_x1 [expr {[dict get $plan west_x1] - $::env(MACRO_ROWS_HALO_X)}]
 set east_x0 [expr {[dict get $plan east_x0] + $::env(MACRO_ROWS_HALO_X)}]
 set east_x1 [expr {$core_x1 - $::top_port_band}]
 
-# the sequencer, code generator and clock generator in a band of the west
-# strip about the spine's centre line, at the placement density; the
-# register file and the AXI4-Lite slave fill the strip above and below it
+# the map readout in a band of the east strip about the spine, at the
+# placement density
 set density $::env(PLACE_DENSITY)
-set half [expr {[dict get $areas control] / ($density * ($west_x1 - $west_x0)) / 2}]
-set control_y0 [expr {$spine_center - $half}]
-set control_y1 [expr {$spine_center + $half}]
-
-# the map readout in a band of the east strip about the spine
 set half [expr {[dict get $areas readout] / ($density * ($east_x1 - $east_x0)) / 2}]
 set readout_y0 [expr {$spine_center - $half}]
 set readout_y1 [expr {$spine_center + $half}]
@@ -59,10 +121,7 @@ set half [expr {max([dict get $areas midpoint] / ($density * $spine_rows),
 
 set boxes [dict create \
   readout [list [list $east_x0 $readout_y0 $east_x1 $readout_y1]] \
-  control [list [list $west_x0 $control_y0 $west_x1 $control_y1]] \
-  registers [list \
-    [list $west_x0 $core_y0 $west_x1 $control_y0] \
-    [list $west_x0 $control_y1 $west_x1 $core_y1]] \
+  west [list [list $west_x0 $core_y0 $west_x1 $core_y1]] \
   midpoint [list [list [expr {$midpoint_x - $half}] $spine_y0 \
     [expr {$midpoint_x + $half}] $spine_y1]]]
 
