@@ -80,9 +80,6 @@ export SKIP_REPORT_METRICS = 1
 
 # global routing repairs setup and the core and bus clocks' hold
 export PRE_GLOBAL_ROUTE_TCL = $(EFATE_CORR_HOOKS)/top_grt_pre.tcl
-# the last overflows over the partitions next to the spine went in the
-# second half of the 30 extra iterations, and came back there
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(EFATE_CORR_HOOKS)/top_grt_post.tcl
 
 # routing and layout; the partition's layout joins the GDS once it exists

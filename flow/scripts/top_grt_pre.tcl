@@ -9,8 +9,9 @@ set_false_path -hold -from [get_clocks reg_clk]
 # no cells below: the platform's 25% reserve for pin access is kept on M2
 # to M5 only. At 25% the global route of the 40 um strip overflowed
 # horizontally on M6 over the partitions next to the spine, where the map
-# data to and from the midpoint, the broadcast and the bus cross; at 10%
-# (with the readout's merge at the midpoint) 46 to 91 overflows were left,
-# in M6 gcells under the top's M6 straps, which keep one track of nine
+# data to and from the midpoint, the broadcast and the bus cross. At 10%,
+# with the readout's merge at the midpoint, the last overflows (25 to 91,
+# in M6 gcells under the top's M6 straps, which keep one track of nine)
+# went at the 30th extra iteration; 5% changed nothing up to the 15th
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.10
