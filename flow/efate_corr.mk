@@ -17,8 +17,8 @@ EFATE_CORR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(EFATE_CORR_DONT_USE)' \
 	$(EFATE_CORR_ARGS)
 
-.PHONY: efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-route efate_corr-final \
-  efate_corr-image efate_corr-report
+.PHONY: efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
+  efate_corr-route efate_corr-final efate_corr-image efate_corr-picture efate_corr-report
 
 # each target reruns its own stage and builds the earlier ones only if missing
 efate_corr-synth:
@@ -36,16 +36,20 @@ efate_corr-place:
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 	cp $(EFATE_CORR_RESULTS)/3_6_place_repair_timing.odb $(EFATE_CORR_RESULTS)/3_place.odb
 
-# hold into and out of the register clock is repaired in a session of the
-# fast corner alone, where its latency is right
+# the register domain is balanced in a session of the slow corner alone,
+# and hold into and out of it is repaired in one of the fast corner alone,
+# where its latency is right
 efate_corr-cts:
 	$(EFATE_CORR_FLOW) do-cts
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_balance.tcl RUN_LOG_NAME_STEM=4_1_cts_balance CORNERS=slow
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold CORNERS=fast
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold_shift.tcl RUN_LOG_NAME_STEM=4_3_cts_hold_shift CORNERS=fast
 	cp $(EFATE_CORR_RESULTS)/4_3_cts_hold_shift.odb $(EFATE_CORR_RESULTS)/4_cts.odb
 
+efate_corr-global-route:
+	$(EFATE_CORR_FLOW) do-5_1_grt
+
 efate_corr-route:
-	$(EFATE_CORR_FLOW) do-grt
 	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 efate_corr-final:
@@ -61,6 +65,13 @@ efate_corr-image:
 	EFATE_CORR_IMAGE=$(EFATE_CORR_WORK)/efate_corr_$(EFATE_CORR_VARIANT)_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 4 \
 		$(CURDIR)/flow/scripts/top_image.tcl
+
+# the routed top: cells, macros and signal and clock wires, without supply
+efate_corr-picture:
+	EFATE_CORR_ODB=$(EFATE_CORR_RESULTS)/6_final.odb \
+	EFATE_CORR_IMAGE=$(EFATE_CORR_WORK)/efate_corr_$(EFATE_CORR_VARIANT)_routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads 4 \
+		$(CURDIR)/flow/scripts/top_picture.tcl
 
 efate_corr-report:
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_timing_report.tcl RUN_LOG_NAME_STEM=report_func \

@@ -1,14 +1,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/4_1_cts_balance.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the platform bars the delay cells with the other xp67 cells; one of them
-# gives the hold delay of several small buffers
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# the delay cells stay barred here: this session sees no setup at the slow
+# corner, and an HB4 cell (about 110 ps at FF) put on a path that is
+# critical at SS cost 91 ps of setup there; plain buffers add what hold needs
 
 # the fast corner alone, where the register clock has its own latency;
 # paths that neither start nor end on it were repaired with both corners

@@ -5,7 +5,8 @@ read_db $::env(RESULTS_DIR)/4_2_cts_hold.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# no delay cells in a session that sees no setup at the slow corner (see
+# top_cts_hold.tcl)
 
 # shift mode in a session of its own, since a port's input delay with a
 # reference pin can't be replaced: the clock mux passes core_clk to the

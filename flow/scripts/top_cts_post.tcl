@@ -1,52 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# sinks below a clock net, through the tree's buffers and clock gates
-proc top_clock_sinks {net} {
-  set sinks {}
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-          # the builder's dummy loads drive nothing
-          set output [[$inst getFirstOutput] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
-        } else {
-          lappend sinks [list $net $iterm]
-        }
-      }
-    }
-    set front [lsort -unique $next]
-  }
-  return $sinks
-}
+source $::env(EFATE_CORR_HOOKS)/top_clock_lib.tcl
 
-# mean arrival in ps at one corner of the sinks below a net, midway between
-# early and late as sign-off takes it
-source /opt/signoff/sdc.tcl
-proc top_mean_arrival {net corner} {
-  set sum 0.0
-  set count 0
-  foreach leaf [lsort -unique [lmap sink [top_clock_sinks $net] { [lindex $sink 0] getName }]] {
-    foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
-      if {[regexp {^(BUF|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        if {[dict exists $corners $corner]} {
-          set sum [expr {$sum + [dict get $corners $corner] * 1e12}]
-          incr count
-        }
-      }
-    }
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
 
 # the partition's registers lie the insertion delay of its view behind
 # its clock pin
@@ -73,32 +29,24 @@ set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^clock_tap_[0-9]+$} $name]} {
-    lappend groups [list core $name [[$inst findITerm Y] getNet] $insertion]
+    lappend groups [list core $name [[$inst findITerm Y] getNet] $insertion core_clk]
   } elseif {[regexp {^clock_(registers|root_west|root_midpoint|root_east)$} $name]} {
-    lappend groups [list core $name [[$inst findITerm Y] getNet] 0.0]
+    lappend groups [list core $name [[$inst findITerm Y] getNet] 0.0 core_clk]
   } elseif {[regexp {^clock_bus_(tap|registers)_([0-9]+)$} $name -> kind stage]} {
-    lappend groups [list bus $name [[$inst findITerm Y] getNet] [expr {$stage == 0 ? $bus_lead : 0.0}]]
+    lappend groups [list bus $name [[$inst findITerm Y] getNet] [expr {$stage == 0 ? $bus_lead : 0.0}] bus_clk]
   }
 }
+# The register domain's delays stand ahead of the divider, so that the
+# divider flop's own inputs (its reset from the east strip, scan_en and its
+# scan input) keep their time; put after the clock mux, they left the
+# divider clocked 640 ps before the core registers, and those inputs 365 ps
+# short. With both corners loaded a generated clock takes its source
+# latency (from the port through the divider) from one corner only, so the
+# register domain reads about 200 ps early at SS here: its balance is set
+# again in a session of the slow corner alone (top_cts_balance.tcl).
 set mux [$block findInst clock_reset/reg_clock_mux/mux_cell]
-lappend groups [list core clock_root_divider [[$mux findITerm Y] getNet] 0.0]
+lappend groups [list core clock_root_divider [[$mux findITerm Y] getNet] 0.0 reg_clk]
 
-proc top_delay_buffer {input name} {
-  set block [ord::get_db_block]
-  set net [$input getNet]
-  set inst [$input getInst]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-  lassign [$inst getLocation] x y
-  $delay setOrient [$inst getOrient]
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  $input disconnect
-  [$delay findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$delay findITerm Y] connect $output
-  $input connect $output
-}
 
 # balance each family's groups to its latest one at the slow corner with
 # small delay buffers in front of each early group; first the top's core
@@ -115,8 +63,8 @@ proc top_arrivals {groups} {
   sta::worst_slack_cmd max
   set arrivals {}
   foreach group $groups {
-    lassign $group family name net offset
-    lappend arrivals [expr {[top_mean_arrival $net slow] + $offset}]
+    lassign $group family name net offset clock
+    lappend arrivals [expr {[top_mean_arrival $net slow $clock] + $offset}]
   }
   return $arrivals
 }
@@ -188,9 +136,10 @@ repair_timing_helper -setup
 # hold with both corners loaded, so that no hold buffer breaks setup at the
 # slow corner. Here the register clock takes the slow corner's latency at
 # the fast corner too: hold into and out of it is left to the next step, at
-# the fast corner alone. The platform bars the delay cells with the other
-# xp67 cells; one of them gives the hold delay of several small buffers.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# the fast corner alone. The delay cells (HB*xp67) stay barred, as the
+# platform has them: an HB4 put at the res_ready input's buffer for its
+# shortest load gave 115 ps at SS to every load, and res_data missed setup
+# by 58 ps there; plain buffers add hold in steps of about 10 ps at FF.
 set_false_path -hold -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk]
 repair_timing_helper -hold

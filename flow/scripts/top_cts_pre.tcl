@@ -112,6 +112,10 @@ set net $root
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + $stage * ($center_x - $start_x) / $stages}]
   set net [top_clock_buffer clock_trunk_$stage $trunk_buffer $x $center_y $net]
+  if {$stage == 0} {
+    set first_trunk_x $x
+    set first_trunk $net
+  }
 }
 set last_trunk_x $x
 set last_trunk $net
@@ -134,9 +138,11 @@ foreach side {0 1} {
 
 # the top's own registers branch off at the centre, so that they share the
 # trunk with the partitions; the west and east strips are reached by
-# repeaters back along the spine. The divider branches off before the
-# centre, since its clock-to-output and the register clock's tree put the
-# register domain about 170 ps behind the core registers of the strip.
+# repeaters back along the spine. The divider branches off the first trunk
+# stage, by the west strip: its clock-to-output, the clock mux and the
+# register clock's tree put the register domain 135 ps behind the core
+# registers even when fed from the last trunk stage, and from the first it
+# comes early enough for delay buffers to balance it.
 set groups [dict create west {} midpoint {} east {} divider {}]
 foreach sink $sinks {
   lassign $sink iterm x y
@@ -187,8 +193,8 @@ dict for {group iterms} $groups {
   lassign [top_centroid $iterms] x y
   switch $group {
     divider {
-      set feed [top_repeaters clock_divider_feed $last_trunk_x [expr {$west_x1 - 3.0}] $center_y $last_trunk \
-        [expr {$last_trunk_x - $west_x1}]]
+      set feed [top_repeaters clock_divider_feed $first_trunk_x [expr {$west_x1 - 3.0}] $center_y $first_trunk \
+        $repeat]
       set x [expr {$west_x1 - 3.0}]
     }
     west {
