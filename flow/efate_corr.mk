@@ -44,10 +44,16 @@ efate_corr-cts:
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_balance.tcl RUN_LOG_NAME_STEM=4_1_cts_balance CORNERS=slow
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_hold CORNERS=fast
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold_shift.tcl RUN_LOG_NAME_STEM=4_3_cts_hold_shift CORNERS=fast
-	cp $(EFATE_CORR_RESULTS)/4_3_cts_hold_shift.odb $(EFATE_CORR_RESULTS)/4_cts.odb
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_setup.tcl RUN_LOG_NAME_STEM=4_4_cts_setup CORNERS=slow
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts_hold.tcl RUN_LOG_NAME_STEM=4_5_cts_hold CORNERS=fast \
+	  EFATE_CORR_HOLD_ALL=1
+	cp $(EFATE_CORR_RESULTS)/4_5_cts_hold.odb $(EFATE_CORR_RESULTS)/4_cts.odb
 
+# the router and the repair in a step of the project's own (see
+# top_global_route.tcl); EFATE_CORR_GRT_ROUTED=5_1_grt_routed.odb repeats
+# only the repair on the router's result of an earlier run
 efate_corr-global-route:
-	$(EFATE_CORR_FLOW) do-5_1_grt
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 efate_corr-route:
 	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

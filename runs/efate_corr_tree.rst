@@ -83,3 +83,53 @@ the whole strip height; repair the shift-mode and ``reg_clk`` hold with the
 slow corner loaded for setup (one session a mode, with the divided clock's
 latency taken from a one-corner session); rebalance the top's register
 roots to the partitions' registers after the strip change.
+
+Fourth run: one west fence and the readout's merge at the midpoint
+------------------------------------------------------------------
+
+Placement. The west strip is one fence at placement density 0.35, so the
+code generator's and the sequencer's selects sit among the register file's
+settings that they read; the readout's merge of the eight partitions' map
+data (293 cells) stands in the midpoint fence, so 50 bits travel east
+instead of 400. Placement slack with the flow SDC: +90.1 ps (run ``v3``;
+-2.9 ps with the merge in the readout's band). The placement picture shows
+the west strip's cells spread over most of its height.
+
+Global route, overflow after extra iterations 5, 10, 15, 20, 25 and 30:
+
+    fences fixed, merge in the readout, 25% reserve (base): 10,964, 3,198, 804, 3,581, 932, 727 (M6 700); stopped with GRT-0116
+    merge at the midpoint, 10% reserve on M6 and M7 (v3):     454, 128, 46, 91, 25, 0
+    the same with 5% (v4, stopped at the 15th):               478, 164, 46
+
+The last overflows lay over the partitions next to the midpoint and the
+bus's middle stage, in M6 gcells that the router counts at one to three
+free tracks (one gcell row holds an M6 strap, the other none). Two more
+runs of the same flow (``v4`` with plain hold buffers, 2,301 of them, and
+``v5`` with 1,342) ended with 765 and 1,177 overflows after 30 iterations,
+so the step now ends with what is left (``-allow_congestion``) and detailed
+routing judges it. The stock repair at global route, with the router's
+parasitics, rerouted nets at every buffer it put in; in run ``v3``
+repair_design had not ended 25 minutes in, at 29,000 of 38,000 nets. With
+both corners loaded the register clock read about 140 ps early at SS, and
+3,091 endpoints into the register domain seemed to miss setup. Setup is
+now repaired before global route in a session of the slow corner alone
+(SS -150.3 to -11.6 ps, placement parasitics, ``v5``), then hold in one of
+the fast corner alone (-27.7 to +10.0 ps), and global route only routes.
+
+Clock tree. A session of the slow corner alone found the register domain
+late by +72.2 ps (delays after the clock mux, ``v3``) and +139.7 ps (delays
+ahead of the divider, ``v4``) where the two-corner tree step had it
+balanced; it took out 4 and 8 delay buffers (-1.2 and -5.5 ps). With the
+delays after the mux the divider itself was clocked about 640 ps before the
+core registers and missed setup by 200.8 ps at SS, so they stand ahead of
+the divider again. After the tree of ``v4``, one corner a session with
+placement parasitics::
+
+    SS: setup WNS -67.6 ps, TNS -2045.6 ps; hold WNS -14.0 ps (SS)
+    FF: setup WNS 227.5 ps; hold WNS 10.0 ps
+    SS arrivals: partitions' registers 729.4 ps, top core registers about 764 ps, register domain 761.6 ps
+
+The setup misses at SS are the divider's reset input (-67.6 ps: the core
+reset synchronizer stands in the east strip, 420 um away, behind three
+BUFx3) and the result data behind ``res_ready`` (-61.1 ps: five hold
+buffers from the shift-mode pass, then a BUFx3 with a fanout of 23).

@@ -136,10 +136,12 @@ repair_timing_helper -setup
 # hold with both corners loaded, so that no hold buffer breaks setup at the
 # slow corner. Here the register clock takes the slow corner's latency at
 # the fast corner too: hold into and out of it is left to the next step, at
-# the fast corner alone. The delay cells (HB*xp67) stay barred, as the
-# platform has them: an HB4 put at the res_ready input's buffer for its
-# shortest load gave 115 ps at SS to every load, and res_data missed setup
-# by 58 ps there; plain buffers add hold in steps of about 10 ps at FF.
+# the fast corner alone. The platform bars the delay cells with the other
+# xp67 cells; one of them gives the hold delay of several small buffers,
+# and this session sees setup at the slow corner. With plain buffers only,
+# the hold buffers rose from 1,365 to 2,301, and global route, which had
+# reached no overflow, ended with 765 next to the bus's middle stage.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_false_path -hold -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk]
 repair_timing_helper -hold

@@ -1,10 +1,3 @@
-# with both corners loaded, the register clock takes the slow corner's
-# latency at the fast corner too; hold into and out of it was repaired at
-# the fast corner alone after the tree, and the repair after global routing
-# would pad those paths again
-set_false_path -hold -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk]
-
 # on M6 and M7 the top's wires run over the partitions, with no pins and
 # no cells below: the platform's 25% reserve for pin access is kept on M2
 # to M5 only. At 25% the global route of the 40 um strip overflowed
