@@ -78,3 +78,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in after floorplan and stitched after global placement"
+
+# the interface manual (AXI4-Lite port): registers are word-aligned, and
+# the two low address bits are ignored
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits wide at a word-aligned address; the interface manual has axi_awaddr[1:0] and axi_araddr[1:0] ignored"
+
+# the specification's map word has bits 63:62 at 0
+[[allow]]
+what = "constant_output"
+names = ["res_data[62]", "res_data[63]"]
+reason = "bits 63:62 of a map word are 0 by the specification (Map word)"
+
+# the two reset inputs: asserted at once, released through two flops of
+# the clock that each synchronizer serves
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clock_reset.core_reset_sync.first_stage", "clock_reset.core_reset_sync.synchronized_reset_n", "clock_reset.register_reset_sync.first_stage", "clock_reset.register_reset_sync.synchronized_reset_n"]
+reason = "rst_n is asynchronous to both clocks; each reset synchronizer asserts at once and releases after two flops of its own clock (core_clk, reg_clk)"
+
+[[crossing]]
+scheme = "reset"
+from = ["bus_rst_n"]
+to = ["clock_reset.bus_reset_sync.first_stage", "clock_reset.bus_reset_sync.synchronized_reset_n"]
+reason = "bus_rst_n is asynchronous to bus_clk; its synchronizer asserts at once and releases after two flops of bus_clk"

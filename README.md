@@ -17,38 +17,44 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 The picture is the routed partition with its macros and clock nets: chip
 buffers on the west edge and LTA banks on the east edge, both near the north
 pin edge, each pair 2 um apart, and the four pass-accumulator register files
-in the south half. The placed top (40 um west strip, placement density in 6 um bins),
-with its two rows of four partitions, is in runs/efate_corr_placed.png.
+in the south half. The routed top, with its two rows of four partitions, the
+bus on M6 over them and the west strip, is in runs/efate_corr_routed.png; its
+placement density is in runs/efate_corr_placed.png.
 
 ## Status
 
-The design is not signed off. The partition `corr_slice` is at GDS and
-passes 26 of the sign-off command's checks in both modes at every corner;
-its static IR drop (1.22% against its 1.0%) is open. The top `efate_corr` is
-placed with its scan chains and its clock trees are built, but it is not
-routed: global route overflowed over the register file's output buses in a
-20 um west strip, and the run on a 40 um strip was stopped before global
-route converged. Its sign-off run judges only the function checks (bench,
-coverage, mutants pass); the rest are listed in signoff/pending. RTL freeze
-is declared below.
+The design is not signed off. Both levels are at GDS. The partition
+`corr_slice` passes 26 of the sign-off command's checks in both modes at
+every corner; its static IR drop (1.22% against its 1.0%) is open. The top
+`efate_corr` is routed with no violation and passes the layout checks (drc,
+lvs, routing, grid, macros), the function checks (bench, coverage, mutants,
+gate simulation of the synthesized and the final netlists), power and the
+constraint checks; its timing (setup -357.7 ps at SS on one reset path,
+hold up to -59.6 ps), slew (1,028 pins over), two clocks' port skew and its
+IR drop (11.5%) are open, with every miss in signoff/pending. No repair with
+routed parasitics has run on the top yet. RTL freeze is declared below.
+Figures of the top come from the run of a09718c (runs/efate_corr_route.rst,
+runs/signoff/efate_corr_first.txt).
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
-| core clock, top | 909 ps | not routed; after the tree on the 20 um strip +15.5 ps at SS and hold -8.3 ps at FF (7f9cd1a); on the 40 um strip -91.4 ps at SS after hold passes at FF alone | top trees, efate_corr_tree.rst |
+| core clock, top | 909 ps | setup -357.7 ps at SS (77 endpoints; the core reset synchronizer to the register-clock divider), hold -25.7 ps at SS, -49.9 ps at FF, -59.6 ps in shift at FF: open | signoff efate_corr, a09718c |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 20.9% of 35,040 after the tree | slvt_share on the closed partition, 71cb9bf, and on the top's tree database of the 40 um strip |
+| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 19.8% of 37,039 | slvt_share on the closed partition, 71cb9bf, and on the routed top, a09718c |
 | partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
-| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the top's tree database of the 40 um strip |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (estimate: typical-only memory views); top not run, so the sum over the levels is open | signoff power,ir, 86b37e5 |
+| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, a09718c |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings; top 11.52% VDD, 5.91% VSS over its M9 pins, with each partition at 85.68 mW (estimates: typical-only memory views); open | signoff power,ir, 86b37e5; signoff efate_corr, a09718c |
 | partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 34.7 core, 21.2 reg, 24.5 bus after the tree | signoff corr_slice, 71cb9bf; top tree, 7f9cd1a |
+| top power | (workload) | 694.3 mW at TT, each partition counted at 85.68 mW of an older partition run (estimate) | signoff efate_corr power, a09718c |
+| slew and load | Liberty's limits | partition met; top 1,028 pins over 320 ps at SS (worst 1.018 ns), one output over its capacitance: open | signoff electrical, 71cb9bf, a09718c |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 52.4 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, a09718c |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,2xx at synthesis (size check passes at the partition) | signoff corr_slice size, 71cb9bf |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,285 at synthesis; 37,039 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, a09718c |
 | coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 03396eb, 71cb9bf |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 71cb9bf |
 
@@ -69,24 +75,51 @@ Closed:
 - top: scan chains (four core chains of about 1,000 top flops continued
   through partitions 0 to 7, two bus chains of 865 and 866 flops), clock
   trunk and H-tree to four spine taps balanced to the partitions' pins plus
-  their views' insertion, own bus clock trunk;
+  their views' insertion, the register domain balanced in a session of the
+  slow corner alone, own bus clock trunk, global and detailed route (no
+  violation) and GDS with the partitions' layout (runs/efate_corr_route.rst);
+- top sign-off (runs/signoff/efate_corr_first.txt): lock, design, bench,
+  coverage, mutants, gatesim (synthesized and final netlists), size,
+  placement, macros, grid, routing, power, parasitics, corners, sdc,
+  constrained, drc (376 of 1,880 windows), lvs and goals pass; the nine
+  checks marked failed there failed only because their pending rows were
+  stale, and structure and crossings pass since the ignored address bits,
+  the map word's zero bits and the reset synchronizers are listed
+  (`signoff run --only structure,crossings`, after a09718c);
 - the project's own checks (`scripts/signoff/`), each seen to fail on its bad
   input: SLVT share, utilization and outline, channels, four-state reset of
   the RTL, scan shift through every chain, IR drop summed over the levels,
   and flat timing; run by `make signoff` through `scripts/signoff_checks.sh`.
   On the partition: slvt_share, floorplan_targets, scan_shift and reset_x
-  pass.
+  pass; on the routed top, slvt_share (19.8%) and floorplan_targets
+  (channels 9.99 um) pass.
 
 Open:
 
-- the top is not routed and has no GDS; its layout and timing checks, flat
-  timing, the IR sum over the levels and the top's scan shift simulation have
-  not been run on a final top (runs/efate_corr_tree.rst gives the state and
-  the next steps);
-- the top's gate simulation on its synthesized netlist fails: the partitions
-  are simulated as RTL from random starts, and the LTA's bank-conflict
-  assertion fires before the partition's reset arrives through the broadcast
-  pipeline;
+- top timing: setup -357.7 ps at SS from the core reset synchronizer in the
+  east strip to the register-clock divider in the west strip, and hold
+  misses of up to 59.6 ps at FF (the bus's first to second stage, the
+  register file's code to the code generator); no repair with the routed
+  parasitics has run, since the stock repair at global route did not end;
+- top slew: 1,028 pins over 320 ps at SS; long nets of the reset and of the
+  bus's first stage were routed on M2 to M4 through the spine and the
+  channels around the partitions;
+- top clocks: port skew of bus_clk (162.4 ps at SS against 50) at the bus
+  reset synchronizer, and of core_clk in shift mode at the divider's
+  branch (390.0 ps against 250);
+- top IR drop: 11.52% on VDD against 2%; the top's mesh and its sources are
+  still to be set for it, and the top's power counts each partition at the
+  85.68 mW of an older partition run;
+- top equiv and rtl: partition 0's scan inputs differ from the synthesized
+  netlist and the RTL with scan_en = 0, since the top's chains run through
+  the top's flops added after placement;
+- top exceptions: the two hold exceptions on scan_en in the shift SDC match
+  no path of the routed top;
+- global route of the top ends with overflow (996 in this run, in M6 gcells
+  next to the midpoint and the bus's middle stage that the router counts at
+  one to three tracks); detailed routing cleared it, but runs of the same
+  flow ended with 0 to 1,177, and detailed routing is started with what is
+  left, not from a global route without overflow;
 - the partition's static drop (1.22%) is over its 1.0% share, at the lane
   register files, which one M5 strap a net crosses; a denser grid over them
   was tried and left them unconnected (its straps must also reach the rows'
