@@ -167,3 +167,33 @@ give the tool's lines, the diagnosis and the fix.
      - not routed
      - 35,040 cells, 20.9% SLVT
      - efate_corr_tree.rst
+   * - top, one west fence (base)
+     - efate_corr
+     - global route
+     - -91.4 ps after the tree (earlier tree)
+     -
+     -
+     - 727 after 30 iterations (M6 700)
+     - not routed
+     - 35,000 cells
+     - efate_corr_tree.rst
+   * - top, merge at the midpoint (v3, v4, v5)
+     - efate_corr
+     - global route
+     - -67.6 ps after the tree (v4)
+     - -2045.6 ps (v4)
+     - +10.0 ps (FF, v4)
+     - 0, 765, 1,177 after 30 iterations
+     - not routed
+     - 1,342 to 2,301 hold buffers
+     - efate_corr_tree.rst
+   * - top routed, a09718c
+     - efate_corr
+     - GDS, sign-off
+     - -357.7 ps (signoff)
+     - -7.2 ns (77 endpoints)
+     - -59.6 ps (shift, FF)
+     - 996 at global route, 0 violations after detailed route
+     - drc and lvs pass
+     - 37,039 cells, 19.8% SLVT
+     - efate_corr_route.rst
