@@ -81,7 +81,8 @@ Closed:
 - top sign-off (runs/signoff/efate_corr_first.txt): lock, design, bench,
   coverage, mutants, gatesim (synthesized and final netlists), size,
   placement, macros, grid, routing, power, parasitics, corners, sdc,
-  constrained, drc (376 of 1,880 windows), lvs and goals pass; the nine
+  constrained, drc (376 of 1,880 windows; at 1,673 s it was most of the
+  run's 28 minutes, and ran in the same run), lvs and goals pass; the nine
   checks marked failed there failed only because their pending rows were
   stale, and structure and crossings pass since the ignored address bits,
   the map word's zero bits and the reset synchronizers are listed
@@ -92,7 +93,10 @@ Closed:
   and flat timing; run by `make signoff` through `scripts/signoff_checks.sh`.
   On the partition: slvt_share, floorplan_targets, scan_shift and reset_x
   pass; on the routed top, slvt_share (19.8%) and floorplan_targets
-  (channels 9.99 um) pass.
+  (channels 9.99 um) pass, while flat_timing (setup -87.4 ps at SS, hold
+  -163.9 ps, both levels' own figures off the flat ones by up to 270 ps)
+  and ir_sum (12.74% on VDD against 3%) fail and are listed in
+  signoff/pending.
 
 Open:
 
@@ -214,7 +218,9 @@ both levels. It ends with a line of passed and failed steps.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (partition:
 synthesis, floorplan, placement, clock tree, global and detailed route,
-finish, ECO, hand-off views; then the top), checks that the committed feed
+finish, ECO, hand-off views; then the top: synthesis, floorplan, placement,
+clock tree with its one-corner balance, setup and hold sessions, global
+route, detailed route, finish and the routed picture), checks that the committed feed
 points match the top's grid, writes the memory views for power, runs
 `signoff run` on both configurations and then the project's own checks
 (`scripts/signoff_checks.sh`), each also on its bad input.
