@@ -1,7 +1,8 @@
 #!/bin/bash
 # the project's own checks on the final databases and sign-off runs, each
-# also run once on its bad input; a miss listed in signoff/pending under
-# efate_corr:own:NAME is open, any other is a failure
+# also run once on its bad input; a miss listed in scripts/signoff/pending
+# under efate_corr:own:NAME is open, any other is a failure (signoff/pending
+# holds only the sign-off command's own checks)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +15,7 @@ open=0
 failed=0
 
 listed() {
-  grep -q "^efate_corr:own:$1[[:space:]]" signoff/pending 2>/dev/null
+  grep -q "^efate_corr:own:$1[[:space:]]" scripts/signoff/pending 2>/dev/null
 }
 
 check() {

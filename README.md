@@ -96,7 +96,7 @@ Closed:
   (channels 9.99 um) pass, while flat_timing (setup -87.4 ps at SS, hold
   -163.9 ps, both levels' own figures off the flat ones by up to 270 ps)
   and ir_sum (12.74% on VDD against 3%) fail and are listed in
-  signoff/pending.
+  scripts/signoff/pending, the own checks' list of open items.
 
 Open:
 
