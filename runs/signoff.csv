@@ -7,7 +7,7 @@ corr_slice,excepted_endpoints,0
 corr_slice,exceptions,1
 corr_slice,hold_slack_ns,0.00076
 corr_slice,period_ns,0.909
-corr_slice,power_mw,85.679
+corr_slice,power_mw,50.1645
 corr_slice,setup_slack_ns,0.0063
 corr_slice,synth_cells,43763
 corr_slice,timed_endpoints,19998

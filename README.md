@@ -24,8 +24,10 @@ placement density is in runs/efate_corr_placed.png.
 ## Status
 
 The design is not signed off. Both levels are at GDS. The partition
-`corr_slice` passes 26 of the sign-off command's checks in both modes at
-every corner; its static IR drop (1.22% against its 1.0%) is open. The top
+`corr_slice` passes 27 of the sign-off command's checks in both modes at
+every corner (SIGNOFF OPEN, runs/signoff/corr_slice_rerun.txt, the closed
+layout of 71cb9bf with the memory views of 86b37e5, figures recorded); its
+static IR drop (1.22% against its 1.0%) is open. The top
 `efate_corr` is routed with no violation and passes the layout checks (drc,
 lvs, routing, grid, macros), the function checks (bench, coverage, mutants,
 gate simulation of the synthesized and the final netlists), power and the
