@@ -95,7 +95,9 @@ Closed:
   and flat timing; run by `make signoff` through `scripts/signoff_checks.sh`.
   On the partition: slvt_share, floorplan_targets, scan_shift and reset_x
   pass; on the routed top, slvt_share (19.8%) and floorplan_targets
-  (channels 9.99 um) pass, while flat_timing (setup -87.4 ps at SS, hold
+  (channels 9.99 um) pass, scan_shift passes through all six chains (four
+  core chains of about 1,000 top flops and 8 x 941 partition flops each, two
+  bus chains; 5,728 of 5,728 top scan flops), while flat_timing (setup -87.4 ps at SS, hold
   -163.9 ps, both levels' own figures off the flat ones by up to 270 ps)
   and ir_sum (12.74% on VDD against 3%) fail and are listed in
   scripts/signoff/pending, the own checks' list of open items.
