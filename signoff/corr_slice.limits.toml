@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# the outline at RTL freeze: 53% utilization of the frozen netlist on a 2:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 18364

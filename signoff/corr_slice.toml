@@ -46,7 +46,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
-# the outline from the first full pass, set at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 18364

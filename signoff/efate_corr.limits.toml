@@ -78,3 +78,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_period_cycles"
 max = 8800
+
+# the outline at RTL freeze: two rows of four partitions, 10 um channels and
+# the spine, and the west and east strips
+[[goal]]
+figure = "die_area_um2"
+max = 183902
