@@ -72,7 +72,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # the top's own flops join the chains after placement: each core chain runs
-# through them and then through partitions 0 to 7, which the RTL connects
+# through partitions 0 to 7, which the RTL connects, and then through them
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -92,16 +92,17 @@ what = "constant_output"
 names = ["res_data[62]", "res_data[63]"]
 reason = "bits 63:62 of a map word are 0 by the specification (Map word)"
 
-# the two reset inputs: asserted at once, released through two flops of
-# the clock that each synchronizer serves
+# the two reset inputs: each region with a handshake output or a bus stage
+# has its own synchronizer, asserted at once and released through two flops
+# of the clock that it serves
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["clock_reset.core_reset_sync.first_stage", "clock_reset.core_reset_sync.synchronized_reset_n", "clock_reset.register_reset_sync.first_stage", "clock_reset.register_reset_sync.synchronized_reset_n"]
-reason = "rst_n is asynchronous to both clocks; each reset synchronizer asserts at once and releases after two flops of its own clock (core_clk, reg_clk)"
+to = ["clock_reset.core_reset_sync.first_stage", "clock_reset.core_reset_sync.synchronized_reset_n", "clock_reset.register_reset_sync.first_stage", "clock_reset.register_reset_sync.synchronized_reset_n", "map_readout.reset_sync.first_stage", "map_readout.reset_sync.synchronized_reset_n"]
+reason = "rst_n is asynchronous to both clocks; each of its three reset synchronizers (core_clk in the west strip, reg_clk in the west strip, core_clk in the east strip) asserts at once and releases after two flops of its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["bus_rst_n"]
-to = ["clock_reset.bus_reset_sync.first_stage", "clock_reset.bus_reset_sync.synchronized_reset_n"]
-reason = "bus_rst_n is asynchronous to bus_clk; its synchronizer asserts at once and releases after two flops of bus_clk"
+to = ["cube_bus.stage[0].reset_sync.first_stage", "cube_bus.stage[0].reset_sync.synchronized_reset_n", "cube_bus.stage[1].reset_sync.first_stage", "cube_bus.stage[1].reset_sync.synchronized_reset_n", "cube_bus.stage[2].reset_sync.first_stage", "cube_bus.stage[2].reset_sync.synchronized_reset_n"]
+reason = "bus_rst_n is asynchronous to bus_clk; the reset synchronizer of each of the three bus stages asserts at once and releases after two flops of bus_clk"

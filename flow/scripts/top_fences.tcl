@@ -9,17 +9,18 @@ set spine_y1 [dict get $plan spine_y1]
 set spine_center [dict get $plan spine_center]
 
 # units by instance name; the first pattern that matches a cell decides.
-# The core and bus reset synchronizers stand by the east outputs, res_valid
-# and cube_out_valid, which they gate within the port budget; the bus stages
-# are placed with the bus pins. The west strip is one fence: the register
-# file's settings (the 1,024-bit code and the pass parameters, about 2,200
-# bits) feed the code generator's and the sequencer's selects, and in a
-# fence of their own those selects drew every bit into a band about the
-# spine's centre line, which overflowed the strip's vertical tracks at
-# global route. In one fence the placer puts each select stage by the
-# settings that it reads.
+# Each reset synchronizer stands with the unit it serves (the readout's in
+# the east band, the clock generator's in the west strip), since one that
+# served both had its release cross the die at 357 ps over the period; the
+# bus stages and their synchronizers are placed with the bus pins. The west
+# strip is one fence: the register file's settings (the 1,024-bit code and
+# the pass parameters, about 2,200 bits) feed the code generator's and the
+# sequencer's selects, and in a fence of their own those selects drew every
+# bit into a band about the spine's centre line, which overflowed the
+# strip's vertical tracks at global route. In one fence the placer puts each
+# select stage by the settings that it reads.
 set units {
-  readout {{^map_readout/} {^clock_reset/core_reset_sync/} {^clock_reset/bus_reset_sync/}}
+  readout {{^map_readout/}}
   west {{^clock_reset/} {^sequencer/} {^code_generator/} {^register_file/} {^axi_lite_slave/}}
   midpoint {{^broadcast_pipeline/}}
 }

@@ -143,9 +143,10 @@ dict for {stage flops} $stage_flops {
 }
 puts "bus flops placed on the rows of their pins: $placed"
 
-# each stage's clock gate and valid flop stand in the spine at the stage's
-# columns: the gate's clock runs a whole stage tree ahead of its flops, so
-# its enable logic has to be near, and the valid flop feeds it
+# each stage's clock gate, valid flop and reset synchronizer stand in the
+# spine at the stage's columns: the gate's clock runs a whole stage tree
+# ahead of its flops, so its enable logic has to be near, and the valid
+# flop and the synchronizer feed it
 set spine_y [expr {round(($core_y0 + [top_snap [expr {$spine_center - $core_y0}] $::top_row_height floor]) * $dbu)}]
 set row_step [expr {round($::top_row_height * $dbu)}]
 foreach inst [$block getInsts] {
@@ -154,6 +155,8 @@ foreach inst [$block getInsts] {
     set y [expr {$spine_y + 2 * $row_step}]
   } elseif {[regexp {^cube_bus/stage_valid\[([0-2])\]} $name -> stage]} {
     set y [expr {$spine_y + 5 * $row_step}]
+  } elseif {[regexp {^cube_bus/stage\[([0-2])\]\.reset_sync/(first_stage|synchronized)} $name -> stage flop]} {
+    set y [expr {$spine_y + ($flop eq "first_stage" ? 8 : 11) * $row_step}]
   } else {
     continue
   }

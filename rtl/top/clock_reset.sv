@@ -1,24 +1,22 @@
 module clock_reset (
   input  logic core_clk,
   input  logic rst_n,
-  input  logic bus_clk,
-  input  logic bus_rst_n,
   input  logic test_mode,
   output logic reg_clk,
-  output logic core_sync_reset_n,
   output logic core_reset_n,
+  output logic readout_release,
   output logic slice_reset_n,
   output logic register_sync_reset_n,
   output logic register_reset_n,
-  output logic bus_reset_n,
   output logic reg_clock_high,
   output logic axi_phase
 );
 
+  logic       core_sync_reset_n;
   logic       divided_clock;
   logic [3:0] core_release;
 
-  // core domain
+  // core domain, west
   reset_synchronizer core_reset_sync (
     .clock                (core_clk),
     .reset_n              (rst_n),
@@ -35,6 +33,9 @@ module clock_reset (
   end
 
   assign core_reset_n = core_release[3];
+
+  // the map readout's release flop in the east strip stands in for the fourth count stage
+  assign readout_release = core_release[2];
 
   // partitions leave reset through the broadcast pipeline
   always_ff @(posedge core_clk) begin
@@ -72,12 +73,5 @@ module clock_reset (
   // unchanged; it keeps the register domain defined when rst_n starts low
   // with no falling edge while reg_clk is stopped
   assign register_reset_n = register_sync_reset_n & core_release[3];
-
-  // bus domain
-  reset_synchronizer bus_reset_sync (
-    .clock                (bus_clk),
-    .reset_n              (bus_rst_n),
-    .synchronized_reset_n (bus_reset_n)
-  );
 
 endmodule

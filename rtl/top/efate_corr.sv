@@ -44,12 +44,11 @@ module efate_corr (
 );
 
   logic              reg_clk;
-  logic              core_sync_reset_n;
   logic              core_reset_n;
+  logic              readout_release;
   logic              slice_reset_n;
   logic              register_sync_reset_n;
   logic              register_reset_n;
-  logic              bus_reset_n;
   logic              reg_clock_high;
 
   logic              write_valid;
@@ -134,16 +133,13 @@ module efate_corr (
   clock_reset clock_reset (
     .core_clk              (core_clk),
     .rst_n                 (rst_n),
-    .bus_clk               (bus_clk),
-    .bus_rst_n             (bus_rst_n),
     .test_mode             (test_mode),
     .reg_clk               (reg_clk),
-    .core_sync_reset_n     (core_sync_reset_n),
     .core_reset_n          (core_reset_n),
+    .readout_release       (readout_release),
     .slice_reset_n         (slice_reset_n),
     .register_sync_reset_n (register_sync_reset_n),
     .register_reset_n      (register_reset_n),
-    .bus_reset_n           (bus_reset_n),
     .reg_clock_high        (reg_clock_high),
     .axi_phase             (axi_phase)
   );
@@ -262,8 +258,8 @@ module efate_corr (
 
   map_readout map_readout (
     .clock            (core_clk),
-    .reset_n          (core_reset_n),
-    .sync_reset_n     (core_sync_reset_n),
+    .rst_n            (rst_n),
+    .core_release     (readout_release),
     .dwell_ended      (dwell_ended),
     .accepted_any     (accepted_any),
     .hypothesis_ready (hypothesis_ready),
@@ -355,7 +351,7 @@ module efate_corr (
   // bus domain
   cube_bus cube_bus (
     .bus_clk        (bus_clk),
-    .reset_n        (bus_reset_n),
+    .bus_rst_n      (bus_rst_n),
     .scan_en        (scan_en),
     .cube_in_valid  (cube_in_valid),
     .cube_in_data   (cube_in_data),
@@ -363,7 +359,7 @@ module efate_corr (
     .cube_out_data  (cube_out_data)
   );
 
-  // the flow puts the top's own core flops ahead of partition 0 and
+  // the flow puts the top's own core flops after partition 7 and
   // stitches the bus chains
   assign scan_out[3:0] = scan_chain[8];
   assign scan_out[5:4] = 2'b00;

@@ -1,7 +1,7 @@
 module map_readout (
   input  logic             clock,
-  input  logic             reset_n,
-  input  logic             sync_reset_n,
+  input  logic             rst_n,
+  input  logic             core_release,
 
   input  logic             dwell_ended,
   input  logic             accepted_any,
@@ -20,6 +20,10 @@ module map_readout (
 );
 
   localparam int DEPTH = 4;
+
+  logic                   sync_reset_n;
+  logic                   reset_release;
+  logic                   reset_n;
 
   logic                   zero_map;
   logic [11:0]            request_index;
@@ -45,6 +49,21 @@ module map_readout (
   logic                   hold_enable;
   logic                   load;
   logic                   output_valid;
+
+  // east reset: the local synchronizer asserts it at once, and the release
+  // waits for the core count, so the readout leaves reset at edge 6 with the
+  // rest of the core domain whichever edge its synchronizer resolves
+  reset_synchronizer reset_sync (
+    .clock                (clock),
+    .reset_n              (rst_n),
+    .synchronized_reset_n (sync_reset_n)
+  );
+
+  always_ff @(posedge clock) begin
+    reset_release <= sync_reset_n & core_release;
+  end
+
+  assign reset_n = sync_reset_n & reset_release;
 
   // requests, at most four ahead; a new partition waits until the previous
   // one has answered, so the words stay in order
