@@ -147,7 +147,7 @@ set groups [dict create west {} midpoint {} east {} divider {}]
 foreach sink $sinks {
   lassign $sink iterm x y
   set name [string map {\\ {}} [[$iterm getInst] getName]]
-  if {[string match clock_reset/reg_clock_* $name]} {
+  if {[string match clock_reset/reg_clock_divider/* $name]} {
     set group divider
   } elseif {$x < $west_x1} {
     set group west

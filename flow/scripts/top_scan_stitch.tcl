@@ -55,12 +55,11 @@ proc top_quarters {flops} {
   return [list $first $second $third $fourth]
 }
 
-# core chains: the rest of the west strip and then the register domain,
-# each in four parts walked as loops from the spine, so that the register
-# flops form one stretch of each chain between core flops; then a lane of
-# the spine flops, east on its lower half and back west on its upper half.
-# The chain starts on a core flop: hold from its port is repaired with both
-# corners loaded, where setup is seen too.
+# core chains: partitions 0 to 7 first, as the RTL connects them, then the
+# top's own flops from partition 7 at the east end of the north row: a lane
+# of the spine flops west on its upper half, the rest of the west strip and
+# the register domain, each in four parts walked as loops from the spine,
+# and the lower half of the lane east to the scan outputs on the east edge
 set register_parts [top_quarters $registers]
 set west_parts [top_quarters $west]
 set lanes [top_parts [lsort -integer -index 2 $spine] 4]
@@ -68,9 +67,10 @@ set order {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set side [expr {$chain < 2 ? "south" : "north"}]
   lassign [top_parts [lsort -integer -index 2 [lindex $lanes $chain]] 2] lower upper
-  lappend order [concat [top_loop [lindex $west_parts $chain] $side] \
+  lappend order [concat [lsort -integer -decreasing -index 1 $upper] \
+    [top_loop [lindex $west_parts $chain] $side] \
     [top_loop [lindex $register_parts $chain] $side] \
-    [lsort -integer -index 1 $lower] [lsort -integer -decreasing -index 1 $upper]]
+    [lsort -integer -index 1 $lower]]
 }
 
 # bus chains: one to each side of the spine, through the three stages from
@@ -100,46 +100,39 @@ proc top_output_net {inst} {
   return $net
 }
 
-# the first partition in slice order takes the core chains after the top's flops
+# the last partition in slice order hands the core chains to the top's flops
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "corr_slice"} {
     lappend partitions [$inst getName]
   }
 }
-set first_partition [$block findInst [lindex [lsort -dictionary $partitions] 0]]
+set last_partition [$block findInst [lindex [lsort -dictionary $partitions] end]]
 
 set lengths {}
 for {set chain 0} {$chain < 6} {incr chain} {
   set flops [lindex $order $chain]
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
-  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # the core chain's RTL net runs from the port to the partition: the
-  # partition pin leaves it and takes the last of the top's flops
   if {$chain < 4} {
-    set sink [$first_partition findITerm "scan_in\[$chain\]"]
-    if {[$sink getNet] ne $previous} {
-      utl::error FLW 951 "scan: scan_in\[$chain\] does not reach [$first_partition getName]"
+    # the RTL net from the last partition to the port stays on the
+    # partition and feeds the top's first flop; the port takes the last
+    set previous [$scan_out getNet]
+    set source [$last_partition findITerm "scan_out\[$chain\]"]
+    if {$previous eq "NULL" || [$source getNet] ne $previous} {
+      utl::error FLW 951 "scan: scan_out\[$chain\] is not driven by [$last_partition getName]"
     }
-    $sink disconnect
-  }
-
-  foreach flop $flops {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $previous
-    set previous [top_output_net $inst]
-  }
-
-  if {$chain < 4} {
-    $sink connect $previous
+    $scan_out disconnect
+    $previous rename "partition_scan_out_$chain"
   } else {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
+    }
+
     # the tie that held the output low goes with its net
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
       $scan_out disconnect
@@ -159,8 +152,14 @@ for {set chain 0} {$chain < 6} {incr chain} {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $previous
   }
+
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [top_output_net $inst]
+  }
+  $scan_out connect $previous
   lappend lengths [llength $flops]
 }
 utl::info FLW 952 "scan: top segments of core chains 0 to 3 hold [join [lrange $lengths 0 3] {, }] flops\

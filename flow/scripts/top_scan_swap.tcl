@@ -3,8 +3,13 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SDFH's QN inverts D as DFFHQN's does, so the swap keeps the function
 # and the chains shift inverted data
+# the register-clock divider stays plain: in test the clock mux bypasses
+# it, so its output is never observed, and as a scan flop on its early
+# branch scan_en made it a port register 390 ps off the mean in shift
+set divider {clock_reset/reg_clock_divider/divided_clock*}
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[string match $divider [string map {\\ {}} [$inst getName]]]} continue
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt]} continue
   set scan_master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
@@ -34,6 +39,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFASRHQN* $master]} {
     incr synchronizers
+  } elseif {[string match $divider [string map {\\ {}} [$inst getName]]]} {
+    continue
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     lappend plain "[$inst getName] ($master)"
   }

@@ -153,7 +153,7 @@ def body():
                    f"chains hold {sum(lengths.values())} flops of the netlist's {slice_flops} scan flops")
         return
 
-    # core chains: the top's own flops, then the partitions in order
+    # core chains: the partitions in order, then the top's own flops
     names = [name.lstrip("\\") for name in slice_names]
     segments = {}
     own = 0
@@ -163,15 +163,15 @@ def body():
         if chain not in lengths or min(entries + exits) < 0:
             check.item(False, f"chain {chain}: no pattern through every partition, so its segments are not known")
             continue
-        own += entries[0]
-        check.item(entries[0] > 0, f"chain {chain}: {entries[0]} flops of the top before {names[0]}")
+        check.item(entries[0] == 0, f"chain {chain}: {entries[0]} flops between scan_in and {names[0]}")
         for index, name in enumerate(names):
             segment = exits[index] - entries[index]
             segments.setdefault(chain, set()).add(segment)
             follows = index == 0 or entries[index] == exits[index - 1]
             check.item(segment > 0 and follows,
                        f"chain {chain}: {name} from cycle {entries[index]} to {exits[index]}, {segment} flops")
-        check.item(lengths[chain] == exits[-1], f"chain {chain}: scan_out right after {names[-1]}")
+        own += lengths[chain] - exits[-1]
+        check.item(lengths[chain] > exits[-1], f"chain {chain}: {lengths[chain] - exits[-1]} flops of the top after {names[-1]}")
     for chain, sizes in sorted(segments.items()):
         check.item(len(sizes) == 1, f"chain {chain}: {', '.join(map(str, sorted(sizes)))} flops in each partition")
     if len(segments) == TOP_CORE_CHAINS:
