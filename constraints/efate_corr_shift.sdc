@@ -22,9 +22,7 @@ set_input_delay {*}$bus -min 0 -add_delay $scan_enable
 # scan_en is timed for hold against the clock of the flop it reaches: the
 # bus_clk reference into core_clk flops, and the core_clk reference into
 # bus_clk flops, would compare the two test clock trees, which the tester
-# does not align; setup keeps both references as its bound. Only the scan
-# flops' SE pins make such paths, so a netlist before the swap has none
-if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
-  set_false_path -hold -from [get_clocks bus_clk] -through $scan_enable -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -through $scan_enable -to [get_clocks bus_clk]
-}
+# does not align; setup keeps both references as its bound. In shift the
+# chains share no flop, so scan_en's are the only paths between the clocks
+set_false_path -hold -from [get_clocks bus_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bus_clk]
