@@ -63,6 +63,7 @@ module efate_corr_tb;
   localparam int BUS_STREAM = 1;
   localparam int BUS_ALTERNATE = 2;
   localparam int BUS_BURSTS = 3;
+  localparam int BUS_HELD = 4;
 
   // ports
   logic         core_clk;
@@ -175,7 +176,10 @@ module efate_corr_tb;
   // which comes from a top register, has reached them (power_up)
   initial $assertoff;
 
-  // clocks
+  // clocks, which stay low on their edge grid while held
+  logic core_clock_held = 1'b0;
+  logic bus_clock_held = 1'b0;
+
   initial begin
     realtime high;
     realtime low;
@@ -186,7 +190,8 @@ module efate_corr_tb;
     core_clk = 1'b0;
     forever begin
       #(low);
-      core_clk = 1'b1;
+      if (!core_clock_held)
+        core_clk = 1'b1;
       #(high);
       core_clk = 1'b0;
     end
@@ -198,7 +203,8 @@ module efate_corr_tb;
     #0.237;
     forever begin
       #(BUS_PERIOD / 2.0);
-      bus_clk = 1'b1;
+      if (!bus_clock_held)
+        bus_clk = 1'b1;
       #(BUS_PERIOD / 2.0);
       bus_clk = 1'b0;
     end
@@ -294,6 +300,19 @@ module efate_corr_tb;
       if (axi_phase !== expected_phase)
         fail($sformatf("axi_phase %0b, expected %0b, %0d edges after reset release", axi_phase, expected_phase, core_since_reset));
     end
+  end
+
+  // handshake outputs against the raw resets, also between clock edges and
+  // with the clock held
+  always @(posedge res_valid or posedge axi_awready or posedge axi_wready or posedge axi_arready or
+           posedge axi_bvalid or posedge axi_rvalid) begin
+    if (bench_on && !rst_n)
+      check_core_outputs_quiet("while rst_n is low");
+  end
+
+  always @(posedge cube_out_valid) begin
+    if (bench_on && !bus_rst_n)
+      fail("cube_out_valid rose while bus_rst_n is low");
   end
 
   // register map
@@ -1023,6 +1042,15 @@ module efate_corr_tb;
   int           bus_run;
   logic         bus_run_valid;
   int           bus_words;
+  logic [575:0] bus_reset_data;
+  logic [575:0] bus_held_data;
+
+  function automatic logic [575:0] random_bus_word();
+    logic [575:0] word;
+    for (int i = 0; i < 18; i++)
+      word[32 * i +: 32] = $urandom;
+    return word;
+  endfunction
 
   always @(posedge bus_clk or negedge bus_rst_n) begin
     if (!bus_rst_n) begin
@@ -1052,8 +1080,10 @@ module efate_corr_tb;
     if (cube_out_valid)
       bus_words++;
 
-    for (int i = 0; i < 18; i++)
-      cube_in_data[32 * i +: 32] = $urandom;
+    if (bus_mode == BUS_HELD)
+      cube_in_data = bus_since_reset == 0 ? bus_reset_data : bus_held_data;
+    else
+      cube_in_data = random_bus_word();
     case (bus_mode)
       BUS_STREAM: cube_in_valid = 1'b1;
       BUS_ALTERNATE: cube_in_valid = !cube_in_valid;
@@ -1068,7 +1098,7 @@ module efate_corr_tb;
       default: cube_in_valid = 1'b0;
     endcase
     // the first cycle in which the bus takes data after its reset
-    if (bus_since_reset == 2)
+    if (bus_since_reset == 2 && bus_mode != BUS_HELD)
       cube_in_valid = 1'b1;
   endfunction
 
@@ -1156,6 +1186,16 @@ module efate_corr_tb;
     while (bus_since_reset < 8)
       bus_tick();
     tick();
+  endtask
+
+  // called at the release with cube_in_valid high in every cycle, so the
+  // first word out is the one taken in the cycle that ends at edge 3
+  task automatic check_bus_first_word(input string what);
+    while (!cube_out_valid && bus_since_reset < 12)
+      bus_tick();
+    if (bus_since_reset != 5)
+      fail($sformatf("%s: first cube_out_valid at bus edge %0d after the release, expected edge 5", what,
+                     bus_since_reset));
   endtask
 
   task automatic reset_core(input int periods);
@@ -1698,6 +1738,50 @@ module efate_corr_tb;
     expect_read(STATUS_ADDR, 32'h0, OKAY, "STATUS after a long period");
   endtask
 
+  // a bus stage's clock gate is enabled while the stage is in reset, so two
+  // edges into a reset the output holds the first stage's word from before
+  // it. the first stage's gate also passes its release edge, which ends a
+  // cycle in reset, and the words sent in the last two cycles of the first
+  // reset differ, so the first and second stages then hold different words
+  task automatic bus_gates_in_reset();
+    bus_reset_data = random_bus_word();
+    bus_held_data = random_bus_word();
+    bus_mode = BUS_HELD;
+    repeat (4) bus_tick();
+    pulse_bus_reset(2);
+    while (bus_since_reset < 8)
+      bus_tick();
+    bus_reset_data = random_bus_word();
+    pulse_bus_reset(2);
+    if (cube_out_data !== bus_held_data)
+      fail("cube_out_data two bus_clk edges into a reset is not the first stage's word from before it");
+    while (bus_since_reset < 8)
+      bus_tick();
+  endtask
+
+  // bus_rst_n with every stage full and bus_clk held low
+  task automatic bus_reset_clock_held();
+    bus_mode = BUS_STREAM;
+    repeat (8) bus_tick();
+    if (!cube_out_valid)
+      fail("bus not streaming before a reset with bus_clk held");
+    bus_clock_held = 1'b1;
+    @(negedge bus_clk);
+    #(BUS_PERIOD);
+    bus_rst_n = 1'b0;
+    #(CHECK_DELAY);
+    if (cube_out_valid)
+      fail("cube_out_valid high just after bus_rst_n fell with bus_clk held");
+    #(2 * BUS_PERIOD);
+    if (cube_out_valid)
+      fail("cube_out_valid high in a reset with bus_clk held");
+    bus_clock_held = 1'b0;
+    repeat (2) bus_tick();
+    bus_rst_n = 1'b1;
+    check_bus_first_word("bus_rst_n with bus_clk held");
+    repeat (50) bus_tick();
+  endtask
+
   task automatic test_bus();
     int words;
     bus_mode = BUS_STREAM;
@@ -1709,7 +1793,10 @@ module efate_corr_tb;
     bus_mode = BUS_STREAM;
     repeat (50) bus_tick();
     pulse_bus_reset(2);
+    check_bus_first_word("bus_rst_n with every stage full");
     repeat (300) bus_tick();
+    bus_reset_clock_held();
+    bus_gates_in_reset();
     bus_mode = BUS_IDLE;
     repeat (20) bus_tick();
     words = bus_words;
@@ -1727,6 +1814,46 @@ module efate_corr_tb;
     play_chips(0, chip_count);
   endtask
 
+  // rst_n while a map word waits at a stalled sink; a word taken after the
+  // release would be a stale transfer
+  task automatic reset_with_word_waiting(input logic clock_held);
+    string what;
+    what = clock_held ? "rst_n with a word waiting and core_clk held" : "rst_n with a word waiting";
+    start_dropped_dwell(READY_LOW);
+    for (int i = 0; i < 2000 && !res_valid; i++)
+      tick();
+    ticks($urandom_range(8, 1));
+    if (!res_valid || res_ready)
+      fail($sformatf("%s: no word waiting before the reset (res_valid %0b res_ready %0b)", what, res_valid, res_ready));
+
+    if (clock_held) begin
+      core_clock_held = 1'b1;
+      @(negedge core_clk);
+      #(core_period);
+      rst_n = 1'b0;
+      res_limit = res_count;
+      axi_flush();
+      shadow_reset();
+      #(CHECK_DELAY);
+      check_core_outputs_quiet("just after rst_n fell with core_clk held");
+      #(2 * core_period);
+      check_core_outputs_quiet("in a reset with core_clk held");
+      core_clock_held = 1'b0;
+      ticks(2);
+      #(CHECK_DELAY);
+      rst_n = 1'b1;
+    end else begin
+      pulse_core_reset(2, 0.1 + 0.001 * $urandom_range(600, 0));
+    end
+
+    res_mode = READY_HIGH;
+    check_first_access(what);
+    expect_read(STATUS_ADDR, 32'h0, OKAY, {what, ", STATUS"});
+    ticks(200);
+    if (res_count != res_limit)
+      fail($sformatf("%s: %0d result words taken after the release", what, res_count - res_limit));
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     int          id;
@@ -1738,6 +1865,7 @@ module efate_corr_tb;
     make_zero_map();
 
     // both resets together at their minimum length
+    bus_mode = BUS_STREAM;
     tick();
     fork
       pulse_core_reset(2, CHECK_DELAY);
@@ -1746,7 +1874,11 @@ module efate_corr_tb;
         pulse_bus_reset(2);
       end
     join
-    check_first_access("both resets at minimum length");
+    fork
+      check_first_access("both resets at minimum length");
+      check_bus_first_word("both resets at minimum length");
+    join
+    bus_mode = BUS_BURSTS;
     wait_bus_released();
 
     // bus reset alone in a burst, during a readout and register traffic
@@ -1796,6 +1928,9 @@ module efate_corr_tb;
     ticks(200);
     if (res_count != res_limit)
       fail("result words after a reset in a readout");
+
+    reset_with_word_waiting(1'b0);
+    reset_with_word_waiting(1'b1);
 
     // rst_n in a period, during a counter clear, in each reg_clk phase
     for (int phase = 0; phase < 2; phase++) begin
