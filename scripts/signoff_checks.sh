@@ -71,6 +71,8 @@ bad_case ir_sum_bad python3 scripts/signoff/ir_sum.py tests/cases/signoff_ir_rai
 check flat_timing python3 scripts/signoff/flat_timing.py
 bad_case flat_timing_bad python3 scripts/signoff/flat_timing.py --extra-sdc tests/cases/signoff_flat_uncertainty.sdc \
   --work build/checks/flat_timing_bad
+bad_case flat_timing_unannotated python3 scripts/signoff/flat_timing.py --slice-run tests/cases/signoff_flat_unannotated \
+  --slice-netlist build/signoff/corr_slice/layout/final.v --work build/checks/flat_timing_unannotated
 
 check scan_shift_partition python3 scripts/signoff/scan_shift.py partition build/signoff/corr_slice/layout/final.v \
   --work build/checks/scan_shift_partition

@@ -17,7 +17,7 @@ set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(CORR_SLICE_CONSTRAINTS)/corr_slice_func.sdc
+read_sdc $::env(CORR_SLICE_CONSTRAINTS)/corr_slice_views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree_built} {
   set_propagated_clock [all_clocks]

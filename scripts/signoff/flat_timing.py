@@ -21,6 +21,7 @@ parser.add_argument("--libraries-from", help="a top sign-off run whose timing se
                                              "default: the top run")
 parser.add_argument("--placed", action="store_true",
                     help="netlists before the clock tree: no parasitics, ideal clocks")
+parser.add_argument("--constraints", default="constraints", help="folder of efate_corr_MODE.sdc")
 parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--work", default="build/checks/flat_timing")
@@ -41,26 +42,59 @@ def libraries(run_folder, mode, corner):
     return [need_file(path, "Liberty") for path in found]
 
 
-def session(mode, corner, top_netlist, slice_netlist):
+def parasitics(level, run_folder, corner):
+    # the netlists' flat names hold slashes, which read_verilog escapes; sta
+    # matches a SPEF name to them only with / as the divider and each slash
+    # in a name escaped, so the copy read here is rewritten that way
+    source = need_file(os.path.join(run_folder, "parasitics", f"{corner}.spef"), "parasitics")
+    target = os.path.join(args.work, f"{level}_{corner}.spef")
+    divider = None
+    with open(source) as text, open(target, "w") as copy:
+        for number, line in enumerate(text, 1):
+            if line.startswith("*DIVIDER"):
+                divider = line.split()[1]
+                copy.write("*DIVIDER /\n")
+            elif divider in (None, "/"):
+                copy.write(line)
+            elif divider in line:
+                raise Failure(f"{source} line {number} names a hierarchy with the divider {divider}")
+            else:
+                copy.write(line.replace("/", "\\/"))
+    if divider is None:
+        raise Failure(f"no *DIVIDER in {source}")
+    return target
+
+
+def session(mode, corner, top_netlist, slice_netlist, spefs):
     library_run = args.libraries_from or args.top_run
-    spefs = {"top": "", "slice": ""}
-    if not args.placed:
-        spefs = {"top": need_file(os.path.join(args.top_run, "parasitics", f"{corner}.spef"), "parasitics"),
-                 "slice": need_file(os.path.join(args.slice_run, "parasitics", f"{corner}.spef"), "parasitics")}
     env = {"CHECK_LIBS": "\n".join(libraries(library_run, mode, corner)),
            "CHECK_TOP_NETLIST": top_netlist, "CHECK_SLICE_NETLIST": slice_netlist,
            "CHECK_TOP_SPEF": spefs["top"], "CHECK_SLICE_SPEF": spefs["slice"],
-           "CHECK_SDC": need_file(f"constraints/efate_corr_{mode}.sdc", "constraints"),
+           "CHECK_SDC": need_file(os.path.join(args.constraints, f"efate_corr_{mode}.sdc"), "constraints"),
            "CHECK_EXTRA_SDC": need_file(args.extra_sdc, "constraints") if args.extra_sdc else "",
            "CHECK_TREE": "0" if args.placed else "1"}
     log = os.path.join(args.work, f"{mode}_{corner}.log")
-    text = tool(["sta", "-no_splash", "-no_init", "-exit", os.path.join(HERE, "flat_timing.tcl")], log, 3600, env)
+    text = tool(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(HERE, "flat_timing.tcl")],
+                log, 3600, env)
     missing = re.findall(r"module (\S+) not found", text)
     if [name for name in missing if not re.match(r"(TAPCELL|FILLER|DECAP)", name)]:
         raise Failure(f"{mode} {corner}: modules not found: {sorted(set(missing))[:5]} (log {log})")
     slices = records(text, "slices")
     if not slices or int(slices[0][0]) != SLICES:
         raise Failure(f"{mode} {corner}: {slices[0][0] if slices else 'no'} partition instances, not {SLICES}")
+    if not args.placed:
+        unknown = records(text, "unannotated_unknown")
+        if unknown:
+            raise Failure(f"{mode} {corner}: {len(unknown)} unannotated drivers not found by name, "
+                          f"such as {unknown[0][0]} (log {log})")
+        annotation = records(text, "annotation")
+        if len(annotation) != 1:
+            raise Failure(f"{mode} {corner}: no parasitic annotation count (log {log})")
+        loaded, partial = (int(count) for count in annotation[0])
+        if loaded or partial:
+            named = records(text, "unannotated_loaded")
+            raise Failure(f"{mode} {corner}: {loaded} loaded drivers without parasitics and {partial} partly without"
+                          f"{', such as ' + named[0][0] if named else ''} (log {log})")
     worst = {}
     for row in records(text, "worst"):
         if row[1] == "none":
@@ -85,9 +119,13 @@ def body():
     os.makedirs(args.work, exist_ok=True)
     if args.placed:
         check.note("placed netlists: no parasitics and ideal clocks, so the figures are not the sign-off's")
+    spefs = {corner: {"top": "", "slice": ""} for corner in CORNERS}
+    if not args.placed:
+        spefs = {corner: {"top": parasitics("top", args.top_run, corner),
+                          "slice": parasitics("slice", args.slice_run, corner)} for corner in CORNERS}
     sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {key: pool.submit(session, *key, top_netlist, slice_netlist) for key in sessions}
+        futures = {key: pool.submit(session, *key, top_netlist, slice_netlist, spefs[key[1]]) for key in sessions}
         results = {key: future.result() for key, future in futures.items()}
 
     for mode, corner in sessions:

@@ -8,18 +8,48 @@ link_design efate_corr
 set slices [get_cells -filter "ref_name == corr_slice" *]
 puts "slices [llength $slices]"
 
-# the top's parasitics, then each partition copy's under its instance; the
-# divider is the one each file names
-proc read_parasitics {spef args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef {*}$args $spef
-  sta::set_path_divider /
-}
+# the top's parasitics, then each partition copy's under its instance
 if {$::env(CHECK_TOP_SPEF) ne ""} {
-  read_parasitics $::env(CHECK_TOP_SPEF)
+  read_spef $::env(CHECK_TOP_SPEF)
   foreach slice $slices {
-    read_parasitics $::env(CHECK_SLICE_SPEF) -path [get_full_name $slice]
+    read_spef -path [get_full_name $slice] $::env(CHECK_SLICE_SPEF)
   }
+
+  # a driver without parasitics counts only where it has a load
+  sta::with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set unannotated 0
+  set partial 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set partial $count
+      continue
+    }
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::find_port $name]
+    }
+    if {$pin eq "NULL"} {
+      puts "unannotated_unknown $name"
+      continue
+    }
+    set loads 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        $edges next
+        incr loads
+      }
+      $edges finish
+    }
+    if {$loads} {
+      incr unannotated
+      puts "unannotated_loaded $name"
+    }
+  }
+  puts "annotation $unannotated $partial"
 }
 
 source /opt/signoff/sdc.tcl
@@ -31,6 +61,11 @@ if {$::env(CHECK_EXTRA_SDC) ne ""} {
 if {$::env(CHECK_TREE)} {
   set_propagated_clock [all_clocks]
 }
+
+# analysis settings as in the levels' own timing sessions
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set_cmd_units -time ns
 foreach side {max min} {
