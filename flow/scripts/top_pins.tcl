@@ -155,7 +155,8 @@ foreach inst [$block getInsts] {
     set y [expr {$spine_y + 2 * $row_step}]
   } elseif {[regexp {^cube_bus/stage_valid\[([0-2])\]} $name -> stage]} {
     set y [expr {$spine_y + 5 * $row_step}]
-  } elseif {[regexp {^cube_bus/stage\[([0-2])\]\.reset_sync/(first_stage|synchronized)} $name -> stage flop]} {
+  } elseif {[regexp {^cube_bus/stage\[([0-2])\]\.reset_sync/(first_stage|synchronized)} $name -> stage flop] &&
+            [string match DFF* [[$inst getMaster] getName]]} {
     set y [expr {$spine_y + ($flop eq "first_stage" ? 8 : 11) * $row_step}]
   } else {
     continue
