@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all cases model-check test ci lock bench signoff sources sources-check macro-views clean
+.PHONY: all cases model-check test ci lock bench signoff sources sources-check bump-sources macro-views clean
 
 all: signoff
 
@@ -53,6 +53,12 @@ sources-check:
 	TOP_ODB=$(SOURCES_ODB) SOURCES_TOML=build/corr_slice.sources.toml \
 	  openroad -no_init -exit flow/scripts/top_partition_sources.tcl
 	cmp build/corr_slice.sources.toml signoff/corr_slice.sources.toml
+	tclsh flow/scripts/top_bump_sources.tcl build/corr_slice/views/corr_slice.lef build/efate_corr.sources.toml
+	cmp build/efate_corr.sources.toml signoff/efate_corr.sources.toml
+
+# the top's feed points are the SoC's bumps over the block
+bump-sources:
+	tclsh flow/scripts/top_bump_sources.tcl build/corr_slice/views/corr_slice.lef signoff/efate_corr.sources.toml
 
 ci:
 	bash scripts/ci_checks.sh

@@ -1,4 +1,4 @@
-include = "signoff/efate_corr.limits.toml"
+include = ["signoff/efate_corr.limits.toml", "signoff/efate_corr.sources.toml"]
 design = "design.json"
 patience = 6
 

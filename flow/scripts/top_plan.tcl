@@ -13,18 +13,21 @@ set ::top_row_height 0.27
 set ::top_macro_step 0.432
 
 # supply straps {width pitch}, the pitch per net with VDD and VSS half a
-# pitch apart; the M6 pitch is the landing pitch on the partitions' M5 straps
+# pitch apart; the M6 pitch is the landing pitch on the partitions' M5 straps.
+# M8 and M9 take the widest straps that the deck allows (2.0 um) at the least
+# spacing that it allows between long wires (1.0 um), which gives each rail a
+# third of the layer.
 set ::top_straps {
   M6 {0.288 9.6}
   M7 {0.544 10.0}
-  M8 {1.6 8.0}
-  M9 {1.6 8.0}
+  M8 {2.0 6.0}
+  M9 {2.0 6.0}
 }
 
-# copper-pillar micro-bumps on a 40 um array with 16 um pads, VDD and VSS in
-# a checkerboard, so that each rail has a bump every 56.6 um
-set ::top_bump_pitch 40.0
-set ::top_bump_pad 16.0
+# fine-pitch copper pillars on an 80 um array with 40 um round pads, VDD and
+# VSS in a checkerboard, so that each rail has a bump every 113 um
+set ::top_bump_pitch 80.0
+set ::top_bump_pad 40.0
 
 proc top_snap {value step {mode round}} {
   set guard [dict get {round 0 ceil -1e-6 floor 1e-6} $mode]
@@ -113,7 +116,7 @@ proc top_bumps {plan} {
 # line plus whole pitches and VSS half a pitch off them. M6 takes the spine's
 # centre line, so that the mirrored row gets the landing points of the
 # unmirrored one; M8 and M9 put a VDD and a VSS strap a quarter pitch to
-# either side of each bump centre.
+# either side of the first bump's centre.
 proc top_strap_start {plan layer} {
   lassign [dict get $::top_straps $layer] width pitch
   lassign [dict get $plan core] x0 y0
@@ -130,21 +133,24 @@ proc top_strap_start {plan layer} {
   return [list $net [top_round [expr {$line + $index * $step}]]]
 }
 
-# sign-off feed points: each bump's net straps on M9 under its pad, at the
-# pad's centre line and a quarter pad above and below it
+# sign-off feed points: the straps of each bump's net on M9 that run under
+# its round pad, each at the pad's centre line and halfway to either end of
+# its chord
 proc top_bump_sources {plan} {
   lassign [dict get $::top_straps M9] width pitch
   lassign [top_strap_start $plan M9] net start
   set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
   set first($net) $start
   set first($other) [expr {$start + $pitch / 2.0}]
-  set reach [expr {($::top_bump_pad - $width) / 2.0}]
+  set radius [expr {$::top_bump_pad / 2.0}]
+  set reach [expr {$radius - $width / 2.0}]
   set sources {}
   foreach bump [top_bumps $plan] {
     lassign $bump net x y
     set strap [expr {$first($net) + ceil(($x - $reach - $first($net)) / $pitch) * $pitch}]
     for {} {$strap <= $x + $reach} {set strap [expr {$strap + $pitch}]} {
-      foreach dy [list [expr {-$::top_bump_pad / 4.0}] 0 [expr {$::top_bump_pad / 4.0}]] {
+      set chord [expr {sqrt($radius ** 2 - ($strap - $x) ** 2)}]
+      foreach dy [list [expr {-$chord / 2.0}] 0 [expr {$chord / 2.0}]] {
         lappend sources [list $net M9 [top_round $strap] [top_round [expr {$y + $dy}]]]
       }
     }
@@ -181,22 +187,9 @@ proc top_format_box {box} {
   return [join [lmap value $box { format %.3f $value }] " "]
 }
 
-# from make or a shell: tclsh top_plan.tcl die|core|sources LEF
+# from make or a shell: tclsh top_plan.tcl die|core LEF
 if {[info exists ::argv0] && [file tail $::argv0] eq "top_plan.tcl"} {
   lassign $::argv what lef
   set plan [top_make_plan {*}[top_lef_size $lef corr_slice]]
-  if {$what eq "sources"} {
-    foreach net {VDD VSS} {
-      set points {}
-      foreach source [top_bump_sources $plan] {
-        lassign $source source_net layer x y
-        if {$source_net eq $net} {
-          lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
-        }
-      }
-      puts "sources.$net = \[[join $points {, }]\]"
-    }
-  } else {
-    puts [top_format_box [dict get $plan $what]]
-  }
+  puts [top_format_box [dict get $plan $what]]
 }

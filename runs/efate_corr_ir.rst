@@ -1,0 +1,138 @@
+Top supply mesh and bumps
+=========================
+
+Sign-off of the routed top of a09718c read a static drop of 11.52% on VDD
+and 5.91% on VSS at partition 2, against the top's 2.0%. It was fed at the
+58 M9 pin shapes, each a strap over the whole height of the die, and counted
+each partition at the 85.68 mW of an older partition run (the partition now
+reads 50.2 mW)::
+
+    drop/VDD  11.516 % (at most 2), 80.6 mV at partition[2].slice (301.296, 96.39)
+    drop/VSS  5.9137 % (at most 2), 41.4 mV at partition[2].slice (301.104, 96.39)
+
+Cause
+-----
+
+Scratch runs of OpenROAD's static solver on 6_final.odb of a09718c, with
+sign-off's resistances and the top's cells at the power of that run, give the
+same 11.52% with the same inputs (run ``check_a09718c``). The solver loads a
+partition as one instance, and puts its whole current into the 18 M5 straps
+of each net along one row through the partition's centre, at y = 96.39 for
+partition 2. From there it runs 4.3 to 5.3 um along 0.12 um M5 to the
+nearest landings. At 50.2 mW the same run reads 6.75% (47.2 mV), and 36 M5
+segments on that row carry the 71.7 mA of partition 2 (run
+``check_a09718c_50``). Spread evenly over the partition's 360 landing vias,
+the same grid and pins read 0.52% (run ``check_a09718c_50_land``). Nearly
+all of the reported drop therefore lies inside the partition's M5 straps,
+which the partition's own analysis covers from its landing points, and the
+M9 pins fed the mesh far more densely than any bump array can.
+
+Fix
+---
+
+The mesh and the bumps are sized in the integration document (Efate-CORR
+integration, Supply and bump plan). M8 and M9 go from 1.6 um straps at 8.0 um
+to 2.0 um straps at 6.0 um, the widest strap and the least spacing between
+long wires that the kit's rules allow. M6 and M7 are unchanged, and so are
+the landings (``make sources-check`` passes on the floorplan rebuilt with the
+new grid, variant ``ir_b80``). The bumps become fine-pitch copper pillars on
+an 80 um array with 40 um round pads, 15 a rail, and sign-off is fed at 285
+points a rail on the M9 straps under the pads, written by
+``flow/scripts/top_bump_sources.tcl``.
+
+Each figure below comes from a scratch run on 6_final.odb of a09718c with
+its supply wires replaced by the grid of ``top_pdn.tcl`` (run name in the
+last column), partitions at 50.2 mW spread over their landing vias, the top's
+cells at 8.8 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - sources
+     - VDD
+     - VSS
+     - run
+   * - a09718c, one load a partition at 85.68 mW
+     - 58 M9 pins
+     - 11.52%
+     - 5.91% (sign-off)
+     - ``check_a09718c``
+   * - a09718c, one load a partition
+     - 58 M9 pins
+     - 6.75%
+     -
+     - ``check_a09718c_50``
+   * - a09718c
+     - 58 M9 pins
+     - 0.52%
+     -
+     - ``check_a09718c_50_land``
+   * - a09718c
+     - 40 um bumps, 16 um pads
+     - 1.00%
+     -
+     - ``old_b40``
+   * - a09718c
+     - 80 um bumps
+     - 2.84%
+     -
+     - ``old_b80``
+   * - new
+     - 40 um bumps, 16 um pads
+     - 0.76%
+     -
+     - ``plan_b40``
+   * - new
+     - 80 um bumps
+     - 1.68%
+     - 1.45%
+     - ``plan_b80``
+   * - new
+     - 90 um bumps, 45 um pads
+     - 2.82%
+     -
+     - ``plan_b90``
+   * - new
+     - 100 um bumps, 50 um pads
+     - 2.40%
+     -
+     - ``plan_b100``
+   * - new
+     - 130 um bumps, 65 um pads
+     - 4.11%
+     - 3.14%
+     - ``plan_b130``
+   * - new, one load a partition
+     - 80 um bumps
+     - 8.29%
+     - 4.89%
+     - ``plan_b80_instance``
+
+At 80 um the largest drop on VDD is 11.8 mV at the south-east corner of
+partition 3 (448.07, 4.70), next to a VSS bump, and on VSS 10.1 mV at the
+spine's midpoint register stage (213.46, 198.72). With the kit's extraction
+values for M8 and M9 (0.34 and 0.36 ohm/sq) in place of sign-off's 0.40,
+VDD reads 1.51% (run ``plan_b80_kit``). At 130 um, the usual pitch of copper
+pillars on an organic substrate, no mesh that the rules allow meets 2.0%.
+
+Open and unchecked
+------------------
+
+- Sign-off of the top must wait for the next full top run, since no routed
+  database has this grid. As it stands, sign-off loads each partition as one
+  instance and will read about 8.3% on VDD with these bumps (run
+  ``plan_b80_instance``), so its ir check cannot show the top's share. The
+  figures above are the top's own estimate, not a sign-off result.
+- DRC of the new mesh needs the routed top. No 2.0 um strap on M8 or M9 has
+  been through the deck yet, and the V7 and V8 arrays on them are the same
+  kind as on the 1.6 um straps that passed.
+- The scratch runs rebuilt the grid on the routed database of a09718c. The
+  floorplan built by the flow's own PDN step (variant ``ir_b80``) was only
+  compared for its landings, not analysed.
+- The 80 um pitch and the array's place on the block are requirements on the
+  package and the SoC's floorplan, which nothing here checks. An array
+  shifted against the block was not analysed.
+- Bump current (39 mA a bump on average) and current density in the mesh
+  were not judged.
+- Every figure rests on the memories' typical-only views and is an estimate.
