@@ -65,8 +65,14 @@ check reset_x python3 scripts/signoff/reset_x.py
 bad_case reset_x_bad python3 scripts/signoff/reset_x.py --extra tests/cases/signoff_reset_lost.sv \
   --work build/checks/reset_x_bad
 
-check ir_sum python3 scripts/signoff/ir_sum.py build/signoff/corr_slice build/signoff/efate_corr
-bad_case ir_sum_bad python3 scripts/signoff/ir_sum.py tests/cases/signoff_ir_rail_missing build/signoff/efate_corr
+check top_ir python3 scripts/signoff/top_ir.py --work build/checks/top_ir
+bad_case top_ir_one_bump python3 scripts/signoff/top_ir.py --sources tests/cases/signoff_top_ir_one_bump.toml \
+  --work build/checks/top_ir_one_bump
+bad_case top_ir_no_power python3 scripts/signoff/top_ir.py --partition-run tests/cases/signoff_top_ir_no_power \
+  --work build/checks/top_ir_no_power
+
+check ir_sum python3 scripts/signoff/ir_sum.py build/signoff/corr_slice build/checks/top_ir
+bad_case ir_sum_bad python3 scripts/signoff/ir_sum.py tests/cases/signoff_ir_rail_missing build/checks/top_ir
 
 check flat_timing python3 scripts/signoff/flat_timing.py
 bad_case flat_timing_bad python3 scripts/signoff/flat_timing.py --extra-sdc tests/cases/signoff_flat_uncertainty.sdc \

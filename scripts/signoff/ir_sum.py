@@ -10,12 +10,12 @@ RAILS = ["VDD", "VSS"]
 
 parser = argparse.ArgumentParser(description="static drop of each rail summed over the partition and the top")
 parser.add_argument("partition", help="the partition's sign-off folder, e.g. build/signoff/corr_slice")
-parser.add_argument("top", help="the top's sign-off folder, e.g. build/signoff/efate_corr")
+parser.add_argument("top", help="the output folder of the top's own drop check (top_ir.py), e.g. build/checks/top_ir")
 args = parser.parse_args()
 check = Check("ir_sum")
 
 
-def drops(folder):
+def signoff_drops(folder):
     report = json.load(open(need_file(os.path.join(folder, "report.json"), "report")))
     ir = report.get("checks", {}).get("ir")
     if ir is None:
@@ -37,9 +37,29 @@ def drops(folder):
     return found
 
 
+# sign-off loads each partition of the top as one instance, so the top's
+# share comes from its own check, which feeds the partitions at their landings
+def top_drops(folder):
+    result = json.load(open(need_file(os.path.join(folder, "top_ir.json"), "top drop result")))
+    rails = result.get("rails", {})
+    missing = [rail for rail in RAILS if rail not in rails]
+    if missing:
+        raise Failure(f"{folder}/top_ir.json: no drop of rail {', '.join(missing)}")
+    found = {}
+    for rail in RAILS:
+        figure = rails[rail]
+        if figure["inputs_failed"]:
+            raise Failure(f"{folder}: the top's {rail} figure rests on a failed input: {figure['inputs_failed'][0]}")
+        need_file(os.path.join(folder, figure["voltage_file"]), "voltage file")
+        where = f"{figure['where']} ({figure['x']:.3f}, {figure['y']:.3f})"
+        found[rail] = (figure["drop_pct"], figure["limit_pct"], figure["drop_mv"], where, figure["status"])
+    return found
+
+
 def body():
+    check.note(f"partition from its sign-off run {args.partition}, top from its own drop check {args.top}")
     levels = [("partition", args.partition), ("top", args.top)]
-    figures = {name: drops(folder) for name, folder in levels}
+    figures = {"partition": signoff_drops(args.partition), "top": top_drops(args.top)}
     for rail in RAILS:
         parts = []
         for name, _ in levels:
