@@ -49,11 +49,10 @@ efate_corr-cts:
 	  EFATE_CORR_HOLD_ALL=1
 	cp $(EFATE_CORR_RESULTS)/4_5_cts_hold.odb $(EFATE_CORR_RESULTS)/4_cts.odb
 
-# the router and the repair in a step of the project's own (see
-# top_global_route.tcl); EFATE_CORR_GRT_ROUTED=5_1_grt_routed.odb repeats
-# only the repair on the router's result of an earlier run
+# the router and the clock balance on its parasitics in a step of the
+# project's own, at the slow corner alone (top_global_route.tcl)
 efate_corr-global-route:
-	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt CORNERS=slow
 
 efate_corr-route:
 	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -93,3 +92,4 @@ efate_corr-clock-report:
 	    EFATE_CORR_CORNER=$$corner EFATE_CORR_ODB=$(EFATE_CORR_CLOCK_ODB) EFATE_CORR_SDC=$(CURDIR)/constraints/efate_corr_func.sdc \
 	    EFATE_CORR_PARASITICS=$(EFATE_CORR_CLOCK_PARASITICS) || exit 1; \
 	done
+

@@ -78,14 +78,12 @@ export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_REPORT_METRICS = 1
 
-# global routing, then the repair of setup and of the core and bus clocks'
-# hold, in a step of the project's own (top_global_route.tcl). Runs of the
-# same flow ended with 0, 765 and 1,177 overflows after 30 extra
-# iterations, all in M6 gcells over the partitions that the router counts
-# at one to three free tracks, beside the midpoint and the bus's middle
-# stage; the route goes on with them, and detailed routing judges them
+# global routing in a step of the project's own (top_global_route.tcl),
+# which routes the partitions as core cells: as blocks, the router counted 3
+# of the 8 free M6 tracks a gcell over them, and runs ended with 765 to
+# 1,177 overflows next to the spine. Any overflow stops the step
 export PRE_GLOBAL_ROUTE_TCL = $(EFATE_CORR_HOOKS)/top_grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # routing and layout; the partition's layout joins the GDS once it exists
 export PRE_FINAL_REPORT_TCL = $(EFATE_CORR_HOOKS)/top_final_report_pre.tcl

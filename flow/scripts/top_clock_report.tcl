@@ -20,13 +20,7 @@ if {$::env(EFATE_CORR_PARASITICS) eq "global_routing"} {
   estimate_parasitics -placement
 }
 
-proc top_view_insertion {lib} {
-  set file [open $lib r]
-  set text [read $file]
-  close $file
-  regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay
-  return $delay
-}
+source $::env(EFATE_CORR_HOOKS)/top_clock_lib.tcl
 
 proc top_spread {name pins offset} {
   set arrivals {}

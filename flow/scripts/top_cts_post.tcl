@@ -3,50 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(EFATE_CORR_HOOKS)/top_clock_lib.tcl
 
-
-# the partition's registers lie the insertion delay of its view behind
-# its clock pin
-proc top_view_insertion {lib} {
-  set file [open $lib r]
-  set text [read $file]
-  close $file
-  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
-    utl::error FLW 971 "cts: no clock insertion delay of core_clk in $lib"
-  }
-  return $delay
-}
 set insertion [top_view_insertion $::env(CORR_SLICE_VIEWS)/corr_slice_SS.lib]
-
-# groups of sinks {family name net offset}, each behind the buffer that a
-# delay goes in front of: the taps to the partitions, the roots of the
-# top's core registers, the divider ahead of the register clock, and the
-# bus stages. The first bus stage leads the other two, so that its input
-# ports, whose budget counts from the mean arrival of all bus registers,
-# keep their hold time; two thirds of the lead fall between it and the
-# mean, within the 5% of the period allowed to port registers.
-set bus_lead 55.0
-set groups {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clock_tap_[0-9]+$} $name]} {
-    lappend groups [list core $name [[$inst findITerm Y] getNet] $insertion core_clk]
-  } elseif {[regexp {^clock_(registers|root_west|root_midpoint|root_east)$} $name]} {
-    lappend groups [list core $name [[$inst findITerm Y] getNet] 0.0 core_clk]
-  } elseif {[regexp {^clock_bus_(tap|registers)_([0-9]+)$} $name -> kind stage]} {
-    lappend groups [list bus $name [[$inst findITerm Y] getNet] [expr {$stage == 0 ? $bus_lead : 0.0}] bus_clk]
-  }
-}
-# The register domain's delays stand ahead of the divider, so that the
-# divider flop's own inputs (its reset from the east strip, scan_en and its
-# scan input) keep their time; put after the clock mux, they left the
-# divider clocked 640 ps before the core registers, and those inputs 365 ps
-# short. With both corners loaded a generated clock takes its source
-# latency (from the port through the divider) from one corner only, so the
-# register domain reads about 200 ps early at SS here: its balance is set
-# again in a session of the slow corner alone (top_cts_balance.tcl).
-set mux [$block findInst clock_reset/reg_clock_mux/mux_cell]
-lappend groups [list core clock_root_divider [[$mux findITerm Y] getNet] 0.0 reg_clk]
-
+set groups [top_clock_groups $insertion]
 
 # balance each family's groups to its latest one at the slow corner with
 # small delay buffers in front of each early group; first the top's core

@@ -236,22 +236,34 @@ foreach iterm [$bus_root getITerms] {
 set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
 
 # bus trunk: from the pin east along the spine, a row below the core
-# trunk, with a tap at each stage's clock gate. The stage's ungated
-# registers (its valid flop, and the bus reset synchronizer at the east
-# strip) get a buffer and a net of their own beside the gate.
+# trunk, to the second stage's clock gate in the middle channel; the first
+# and third stages branch off there by chains of as many repeaters west and
+# east. The three stages then share the trunk, so that on-chip variation acts
+# only on the branches: fed from the pin and from the trunk apart, the first
+# two stages had only the pin in common, and after routing the second
+# stage's clock came 125 ps after the first's, against a data path of 185 ps
+# at SS. Each stage's ungated registers (its valid flop and its reset
+# synchronizer) get a buffer and a net of their own beside the gate.
 set bus_y [expr {$center_y - 4 * $::top_row_height}]
 set bus_box [[lindex [$bus_root getBTerms] 0] getBBox]
 set bus_x [expr {[$bus_box xMax] / double($dbu) + 2.0}]
-set bus_feed $bus_root
+set gate_x [lmap gate $gates { expr {double([lindex [$gate getLocation] 0]) / $dbu} }]
+if {[llength $gates] != 3} {
+  utl::error FLW 964 "cts: [llength $gates] bus clock gates, expected one a stage"
+}
+set bus_center [top_repeaters clock_bus_trunk $bus_x [lindex $gate_x 1] $bus_y $bus_root $repeat]
+set branch [expr {max([lindex $gate_x 1] - [lindex $gate_x 0], [lindex $gate_x 2] - [lindex $gate_x 1])}]
+set branch_stages [expr {max(1, int(ceil($branch / $repeat)))}]
+set feeds [list \
+  [top_repeaters clock_bus_west [lindex $gate_x 1] [lindex $gate_x 0] $bus_y $bus_center \
+    [expr {1.0001 * ([lindex $gate_x 1] - [lindex $gate_x 0]) / $branch_stages}]] \
+  $bus_center \
+  [top_repeaters clock_bus_east [lindex $gate_x 1] [lindex $gate_x 2] $bus_y $bus_center \
+    [expr {1.0001 * ([lindex $gate_x 2] - [lindex $gate_x 1]) / $branch_stages}]]]
+
 set bus_nets {}
-set stage 0
-foreach gate $gates {
-  set gate_x [expr {double([lindex [$gate getLocation] 0]) / $dbu}]
-  if {$gate_x - $bus_x > $repeat / 2} {
-    set bus_feed [top_repeaters clock_bus_trunk_$stage $bus_x $gate_x $bus_y $bus_feed $repeat]
-    set bus_x $gate_x
-  }
-  set tap [top_clock_buffer clock_bus_tap_$stage BUFx12f_ASAP7_75t_L $gate_x $bus_y $bus_feed]
+foreach gate $gates x $gate_x feed $feeds stage {0 1 2} {
+  set tap [top_clock_buffer clock_bus_tap_$stage BUFx12f_ASAP7_75t_L $x $bus_y $feed]
   set gate_clock [$gate findITerm CLK]
   $gate_clock disconnect
   $gate_clock connect $tap
@@ -260,22 +272,21 @@ foreach gate $gates {
   set stage_registers {}
   foreach iterm $bus_registers {
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set group [expr {$x < $west_x1 ? 0 : $x > $east_x0 ? 2 : 1}]
+    set register_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set group [expr {$register_x < $west_x1 ? 0 : $register_x > $east_x0 ? 2 : 1}]
     if {$group == $stage} {
       lappend stage_registers $iterm
     }
   }
   if {[llength $stage_registers]} {
-    lassign [top_centroid $stage_registers] x y
-    set net [top_clock_buffer clock_bus_registers_$stage BUFx4_ASAP7_75t_L $x $y $tap]
+    lassign [top_centroid $stage_registers] register_x register_y
+    set net [top_clock_buffer clock_bus_registers_$stage BUFx4_ASAP7_75t_L $register_x $register_y $tap]
     foreach iterm $stage_registers {
       $iterm disconnect
       $iterm connect $net
     }
     lappend bus_nets [$net getName]
   }
-  incr stage
 }
 
 # the builder makes the leaf trees only: below the register roots, the
