@@ -2,10 +2,13 @@ include = ["signoff/efate_corr.limits.toml", "signoff/efate_corr.sources.toml"]
 design = "design.json"
 patience = 6
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/efate_corr/results/asap7/efate_corr/base/1_2_yosys.v"
-odb = "build/efate_corr/results/asap7/efate_corr/base/6_final.odb"
-gds = "build/efate_corr/results/asap7/efate_corr/base/6_final.gds"
+synth = "build/efate_corr/results/asap7/efate_corr/$variant/1_2_yosys.v"
+odb = "build/efate_corr/results/asap7/efate_corr/$variant/6_final.odb"
+gds = "build/efate_corr/results/asap7/efate_corr/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
