@@ -1,0 +1,223 @@
+Partition power grid over the register files
+============================================
+
+The closed layout of the second pass met every sign-off bar of ``corr_slice``
+except the static drop, which read 1.22% on VDD (8.57 mV at the
+``lanes[1]`` register file) and 1.17% on VSS (8.18 mV at ``lanes[3]``)
+against the partition's 1.0% (``runs/signoff/corr_slice_rerun.txt``). The
+feed points are the top's M5 to M6 vias on the partition
+(``signoff/corr_slice.sources.toml``), which this change leaves as they are.
+
+Cause
+-----
+
+Each ``fakeregfile_32x46`` is taken at 2 mW, which is 2.86 mA at 0.7 V, or
+0.26 mA in each of its eleven M4 supply bars per net. The IR solver ties the
+macro's supply terminal to the middle of each bar through 1 mOhm, so the
+current runs from a landing point down a 0.12 um M5 strap, through a
+two-cut V4 and along the bar to its middle. With the resistances that
+sign-off uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - resistance
+   * - M5 strap, 0.12 um (0.463 ohm a square)
+     - 3.86 ohm/um
+   * - M5 strap, 0.216 um
+     - 2.14 ohm/um
+   * - V4 under a 0.12 um strap (two cuts of 11.8 ohm)
+     - 5.9 ohm
+   * - M4 bar, 0.096 um (0.487 ohm a square)
+     - 5.07 ohm/um
+   * - ``lanes[1]`` bar, from its VDD strap to the middle (2.42 um)
+     - 12.3 ohm
+
+The 5.4 um pitch puts one pair of straps over most register files. At
+``lanes[1]`` the eleven via and bar branches in parallel come to 1.65 ohm,
+or 4.7 mV, and the strap between two landings 9.6 um apart gave most of the
+rest.
+
+The denser grid tried before was a macro grid with its own M5 straps at
+1.52 um over each register file. pdngen then cuts the core's M5 straps
+0.072 um short of the macro (at y = 39.768 and 56.712 um over a register
+file from 39.84 to 56.64 um), and trims the macro's straps to their vias
+(40.656 to 56.112 um on VDD). Those straps touch nothing but the register
+file's own bars, so each register file is an island. Rebuilt on the closed
+layout, the grid check reads::
+
+    [WARNING PSM-0038] Unconnected shape on net VDD at (10.244um, 40.656um) - (10.364um, 56.112um), layer: M5.
+    [WARNING PSM-0039] Unconnected instance lanes\[1\].accumulator.entries/macro/VDD at location (36.396um, 48.384um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The cut also takes away the strap under the top's landing points over the
+register files, such as (33.972, 42.015) on VDD. Where the old straps were
+kept, straps between the bars changed nothing (1.20% against 1.21% in the
+estimate below), since the solver already joins the middles of the bars.
+
+Grid
+----
+
+The core keeps its pairs at 5.4 um, ground first. A pair over a register
+file's bars is widened from 0.12 to 0.216 um about its gap, the ground strap
+to the left and the power strap to the right, so every landing point stays
+on its strap and the top's plan needs no change. These are the pairs at
+x = 12.024, 33.624, 39.024, 60.624 and 82.224 um (ground strap's left edge,
+``lanes[1]`` has two). A widening that would take in the end of a bar is
+left out, since pdngen puts a via narrower than the strap there.
+
+The rows beside a register file stop 2 um short of it, and their rails ran
+3 to 5 um past their last strap. The memory clock buffers at those ends
+read 6.5 mV in the rerun, next in line after the register files. Five pairs
+of 0.12 um are added 0.4 um inside such row ends, at x = 18.24, 30.696,
+41.784, 54.24 and 88.872 um. Global route then had 3.1% less M5 resource
+(371,585 against 383,604) and 2.3% less M3, with no overflow.
+
+A first run widened the pairs to 0.408 um, the widest M5 that the kit's
+deck allows. Its rails' via stacks are as wide as the strap, which took 4%
+of the M3 resource, and after 64 iterations the router left one marker::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net6360
+        bbox = (38.8800, 109.5890) - (38.8980, 109.6030) on Layer M3
+
+Limiting the stack to three columns (``add_pdn_connect -max_columns 3``)
+made pdngen remove every stack on the wide straps (PDN-0195) and left
+``lanes[1]`` unconnected. The 0.216 um straps estimate within 0.8 mV of the
+0.408 um ones.
+
+Runs and figures
+----------------
+
+Estimates come from ``analyze_power_grid`` on the database with a source
+file at the same 360 VDD and 342 VSS landing points, sign-off's layer
+resistances, the memories at 6 and 2 mW, and the cells at a switching
+activity of 0.01 (41.6 mW in all against sign-off's 50.2 mW). On the closed
+layout of the second pass it read 1.21% and 1.16%, against sign-off's 1.22%
+and 1.17%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - VDD
+     - VSS
+   * - sign-off rerun (``build/signoff/corr_slice``)
+     - ``build/corr_slice``, closed ``6_final.odb``
+     - 1.22%, 8.57 mV, ``lanes[1]``
+     - 1.17%, 8.18 mV, ``lanes[3]``
+   * - estimate
+     - the same
+     - 1.21%
+     - 1.16%
+   * - estimate, 0.408 um straps
+     - ``build/helper_pdn``, ``4_cts.odb``
+     - 0.77%, 5.39 mV, ``lanes[1]``
+     - 0.54%, 3.80 mV, ``lanes[3]``
+   * - estimate, 0.216 um straps rebuilt on it
+     - the same
+     - 0.79%, 5.53 mV, ``lanes[1]``
+     - 0.65%, 4.57 mV, ``lanes[3]``
+   * - estimate, 0.216 um straps
+     - ``build/helper_pdn/grid216``, routed ``6_final.odb`` (base)
+     - 0.79%, 5.53 mV, ``lanes[1]``
+     - 0.65%, 4.57 mV, ``lanes[3]``
+   * - sign-off, 0.408 um straps (``build/signoff/helper_pdn_ir408``)
+     - ``build/helper_pdn``, closed ``6_final.odb``
+     - 0.78%, 5.46 mV, ``lanes[1]``
+     - 0.55%, 3.83 mV, ``lanes[3]``
+   * - sign-off, 0.216 um straps (``build/signoff/helper_pdn_ir_routed``)
+     - ``build/helper_pdn/grid216``, routed ``6_final.odb`` (base)
+     - 0.80%, 5.60 mV, ``lanes[1]``
+     - 0.66%, 4.61 mV, ``lanes[3]``
+
+Both runs started from the second pass's netlist at the floorplan, with 4
+threads and 8 for detailed routing. From their stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second pass
+     - 0.408 um straps
+     - 0.216 um straps
+   * - global route, setup WNS at SS
+     - -14.5 ps
+     - -8.9 ps
+     - -12.7 ps
+   * - detailed route, markers
+     - 0
+     - 1 (M3 spacing)
+     - 0 (16 minutes)
+   * - routed and extracted, setup WNS at SS
+     - -0.8 ps
+     - +1.3 ps
+     - -5.3 ps
+   * - routed and extracted, hold WNS at FF
+     - +5.7 ps
+     - +9.1 ps
+     - -1.9 ps
+   * - after the ECO, setup and hold
+     - +6.3 ps, +5.7 ps
+     - +1.3 ps, +9.1 ps
+     - no closed layout
+   * - cells (no fill, tap or macro), utilization
+     - 47,965, 53.86%
+     - 47,933, 53.81%
+     - 47,770, 53.74%
+
+The outline is the same in all three (core 94.2 x 188.5 um, die 18,364 um2).
+
+Open
+----
+
+The 0.216 um run has no closed layout. The ECO's threshold-voltage swaps
+took slow-corner setup from -5.3 to +4.2 ps (three swaps), and its hold
+loop then stopped with signal 11 in ``sta::PathExpanded``, reached from
+``get_property`` on a path in ``corr_slice_eco.tcl``::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    Signal 11 received
+     2# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
+     4# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+
+In the 0.408 um run fast-corner hold stood at +9.1 ps, above the loop's
+8 ps target, so the loop had no path to read. The crash has not been traced
+further. Fast-corner hold on the routed layout stands at -1.9 ps in the
+flow's own timing.
+
+Sign-off's timing on that routed layout (``build/signoff/helper_pdn_timing_routed``)
+fails three items, which the ECO did not get to mend::
+
+    fail setup/func/SS: -0.005302 ns (at least 0), control.coefficients[1]$_DFFE_PP_/QN to interpolate/product[1][190]$_DFF_P_/D; 1 of 8050 endpoints miss
+    fail hold/func/FF: -1.2e-05 ns (at least 0), pass_cos[7] to pass_cos_q[7]$_DFF_P_/D; 1 of 8050 endpoints miss
+    fail slew/func/TT: 69.821 ps (at most 60), rotator/input_tag[5]$_DFF_P_/CLK; 6 of 3764 pins over
+
+The clock slew miss is new to this run. The tree was built on the new
+placement with the same settings, and it has not been traced further.
+
+The pending row ``corr_slice:ir`` in ``signoff/pending`` still describes the
+old drop, and on the 0.408 um layout sign-off failed it as a row with
+nothing under it.
+
+Not checked
+-----------
+
+The kit's DRC deck ran on the 0.408 um layout alone, on 40 of the die's 200
+windows, and passed (``build/signoff/helper_pdn_drc408``). It did not run on
+the 0.216 um layout, and LVS ran on neither. The top was not rebuilt with the
+partition's new pins. A rebuilt top puts its M5 to M6 vias on the wider pins
+and can land on the five added pairs, so the sources that
+``top_partition_sources.tcl`` writes from it would change. Current density
+was not judged. The memories' power rests on typical-only views, so every
+drop figure here is an estimate.
+
+Where the grid is kept
+----------------------
+
+The flow of the main line keeps the earlier grid, since the new one has no
+closed layout yet and the top's runs of this pass read the earlier
+partition. The grid script of the 0.216 um run is commit a428bf9 on the
+branch ``corr_slice-grid``, and the runs of this record used it.
