@@ -18,7 +18,7 @@ EFATE_CORR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(EFATE_CORR_ARGS)
 
 .PHONY: efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
-  efate_corr-route efate_corr-final efate_corr-image efate_corr-picture efate_corr-report
+  efate_corr-grt-repair efate_corr-route efate_corr-final efate_corr-image efate_corr-picture efate_corr-report
 
 # each target reruns its own stage and builds the earlier ones only if missing
 efate_corr-synth:
@@ -50,9 +50,27 @@ efate_corr-cts:
 	cp $(EFATE_CORR_RESULTS)/4_5_cts_hold.odb $(EFATE_CORR_RESULTS)/4_cts.odb
 
 # the router and the clock balance on its parasitics in a step of the
-# project's own, at the slow corner alone (top_global_route.tcl)
+# project's own, at the slow corner alone (top_global_route.tcl), then the
+# repair on the router's parasitics one corner and mode a session: setup at
+# SS, hold at FF in func and in shift, and setup at SS again with the hold
+# buffers kept. Detailed routing reads the last session's database and guides
+EFATE_CORR_GRT_REPAIR = $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_repair.tcl
+
 efate_corr-global-route:
 	$(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt CORNERS=slow
+
+efate_corr-grt-repair:
+	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_1_grt_setup CORNERS=slow EFATE_CORR_GRT_MODE=func \
+	  EFATE_CORR_GRT_CHECK=setup EFATE_CORR_GRT_DESIGN=1 EFATE_CORR_GRT_FROM=5_1_0_grt EFATE_CORR_GRT_TO=5_1_1_grt_setup
+	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_2_grt_hold CORNERS=fast EFATE_CORR_GRT_MODE=func \
+	  EFATE_CORR_GRT_CHECK=hold EFATE_CORR_GRT_SLACK=5_1_1_grt_setup EFATE_CORR_GRT_FROM=5_1_1_grt_setup \
+	  EFATE_CORR_GRT_TO=5_1_2_grt_hold
+	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_3_grt_hold_shift CORNERS=fast EFATE_CORR_GRT_MODE=shift \
+	  EFATE_CORR_GRT_CHECK=hold EFATE_CORR_GRT_FROM=5_1_2_grt_hold EFATE_CORR_GRT_TO=5_1_3_grt_hold_shift
+	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_4_grt_setup CORNERS=slow EFATE_CORR_GRT_MODE=func \
+	  EFATE_CORR_GRT_CHECK=setup EFATE_CORR_GRT_DESIGN=0 EFATE_CORR_GRT_FROM=5_1_3_grt_hold_shift \
+	  EFATE_CORR_GRT_TO=5_1_4_grt_setup
+	cp $(EFATE_CORR_RESULTS)/5_1_4_grt_setup.odb $(EFATE_CORR_RESULTS)/5_1_grt.odb
 
 efate_corr-route:
 	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -93,3 +111,45 @@ efate_corr-clock-report:
 	    EFATE_CORR_PARASITICS=$(EFATE_CORR_CLOCK_PARASITICS) || exit 1; \
 	done
 
+# repair with the routed parasitics, one corner a session: slew,
+# capacitance and setup at SS, hold at FF in the mission and then the shift
+# mode, and setup at SS again with the hold buffers kept. The changed nets
+# are routed again, and the result takes the place of 5_route for the final
+# step. Each run starts again from the route's 5_3_fillcell.
+EFATE_CORR_ECO_RUN = $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts
+
+.PHONY: efate_corr-eco
+efate_corr-eco:
+	$(EFATE_CORR_ECO_RUN)/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EFATE_CORR_ECO_ODB=5_3_fillcell.odb EFATE_CORR_ECO_SPEF=5_4_eco.spef
+	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_1_eco_setup CORNERS=slow \
+	  EFATE_CORR_ECO_FROM=5_3_fillcell EFATE_CORR_ECO_PARASITICS=5_4_eco EFATE_CORR_ECO_TO=5_4_1_eco_setup \
+	  EFATE_CORR_ECO_DESIGN=1
+	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_2_eco_hold CORNERS=fast HOLD_SLACK_MARGIN=5 \
+	  EFATE_CORR_ECO_FROM=5_4_1_eco_setup EFATE_CORR_ECO_TO=5_4_2_eco_hold EFATE_CORR_ECO_MODE=func \
+	  EFATE_CORR_ECO_SLACK=5_4_1_eco_setup
+	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_3_eco_hold_shift CORNERS=fast HOLD_SLACK_MARGIN=5 \
+	  EFATE_CORR_ECO_FROM=5_4_2_eco_hold EFATE_CORR_ECO_TO=5_4_3_eco_hold_shift EFATE_CORR_ECO_MODE=shift
+	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_4_eco_setup CORNERS=slow \
+	  EFATE_CORR_ECO_FROM=5_4_3_eco_hold_shift EFATE_CORR_ECO_PARASITICS=5_4_3_eco_hold_shift \
+	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0
+	$(EFATE_CORR_ECO_RUN)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route EFATE_CORR_ECO_FROM=5_4_4_eco_setup
+	cp $(EFATE_CORR_RESULTS)/5_4_eco.odb $(EFATE_CORR_RESULTS)/5_route.odb
+	cp $(EFATE_CORR_RESULTS)/5_1_grt.sdc $(EFATE_CORR_RESULTS)/5_route.sdc
+
+# the routed result extracted again and timed one corner and one mode a
+# session, as sign-off reads it
+EFATE_CORR_ECO_REPORT_ODB ?= 5_4_eco.odb
+
+.PHONY: efate_corr-eco-report
+efate_corr-eco-report:
+	$(EFATE_CORR_ECO_RUN)/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_report_extract \
+	  EFATE_CORR_ECO_ODB=$(EFATE_CORR_ECO_REPORT_ODB) EFATE_CORR_ECO_SPEF=$(basename $(EFATE_CORR_ECO_REPORT_ODB))_extracted.spef
+	for corner in SS FF TT; do \
+	  for mode in func shift; do \
+	    $(EFATE_CORR_ECO_RUN)/top_eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report_$${corner}_$$mode \
+	      EFATE_CORR_CORNER=$$corner EFATE_CORR_ECO_ODB=$(EFATE_CORR_ECO_REPORT_ODB) \
+	      EFATE_CORR_ECO_SPEF=$(basename $(EFATE_CORR_ECO_REPORT_ODB))_extracted.spef \
+	      EFATE_CORR_ECO_SDC=$(CURDIR)/constraints/efate_corr_$$mode.sdc || exit 1; \
+	  done; \
+	done

@@ -66,6 +66,7 @@ foreach group $phase arrival $arrivals {
 # domain; its test input is delayed as much as the divider delays the
 # functional one, so that shift and capture between the register and core
 # domains see the skew of mission mode
+set mux [$block findInst clock_reset/reg_clock_mux/mux_cell]
 set test_input [$mux findITerm A1]
 set test_pin [get_pins clock_reset/reg_clock_mux/mux_cell/A1]
 set functional_pin [get_pins clock_reset/reg_clock_mux/mux_cell/B1]

@@ -25,5 +25,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/5_1_0_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,0 +1,46 @@
+source $::env(EFATE_CORR_HOOKS)/top_eco_lib.tcl
+set from $::env(EFATE_CORR_ECO_FROM)
+set to $::env(EFATE_CORR_ECO_TO)
+set mode $::env(EFATE_CORR_ECO_MODE)
+set results $::env(RESULTS_DIR)
+top_eco_read $from.odb
+
+# the fast corner alone, where the register clock has its own latency, and
+# the mode's own constraints, as sign-off judges them
+top_eco_constraints [file join $::env(EFATE_CORR_CONSTRAINTS) efate_corr_$mode.sdc] $from
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+
+# this session sees no setup at the slow corner. In the mission mode a hold
+# buffer must leave this corner's setup slack above the largest step from it
+# to the slow corner's, over the endpoints near the slow corner's limit. The
+# shift mode's own setup at 5 ns bounds nothing, and the slow corner's
+# session after it repairs the mission setup that its buffers take
+if {$mode eq "func"} {
+  set setup_margin [top_eco_setup_gap $results/$::env(EFATE_CORR_ECO_SLACK).slack]
+} else {
+  set setup_margin 0
+}
+utl::info FLW 997 [format "eco: setup margin %.1f ps in %s" $setup_margin $mode]
+
+set places [top_eco_places]
+set pins [top_eco_pins]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
+
+top_eco_legalize $places
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
+
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $places [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 993 "eco: $added hold buffers"
+top_eco_touched $pins $results/$from.nets $results/$to.nets
+top_eco_spef_without $results/$from.spef $results/$to.spef $results/$to.nets
+top_eco_write $to.odb

@@ -1,0 +1,202 @@
+# shared steps of the post-route repair
+
+proc top_eco_read {odb} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(PLATFORM_TCL)
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$odb
+  source $::env(EFATE_CORR_HOOKS)/top_final_report_pre.tcl
+  # the wire estimates of the nets that the repair changes
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# the SPEF is read after the SDC's loads; the repair keeps off the clock
+# nets, since repair_timing can crash where a clock is the data
+proc top_eco_constraints {sdc parasitics} {
+  set ::clock_tree_built 1
+  source $sdc
+  set_propagated_clock [all_clocks]
+
+  # the placement estimate makes the resizer estimate the nets that it
+  # changes. read_spef then drops every estimate, and the nets that earlier
+  # sessions changed, which the SPEF leaves out, would carry their pin loads
+  # alone (60 ps of hold too much on the bus), so they are estimated again
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$parasitics.spef
+  }
+  set estimated 0
+  foreach name [top_eco_read_list $::env(RESULTS_DIR)/$parasitics.nets] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  utl::info FLW 996 "eco: $estimated changed nets estimated from placement"
+
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets [get_nets [$net getName]]
+    }
+  }
+  set_dont_touch $clock_nets
+  set ::top_eco_clock_nets $clock_nets
+  utl::info FLW 990 "eco: [llength $clock_nets] clock nets kept"
+}
+
+# the database keeps a net's dont_touch, which would stop the route step
+proc top_eco_write {odb} {
+  unset_dont_touch $::top_eco_clock_nets
+  write_db $::env(RESULTS_DIR)/$odb
+}
+
+# each signal net's pins with their cell, place and orientation
+proc top_eco_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc top_eco_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# new and resized cells move, every other cell is held where it is
+proc top_eco_legalize {places} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  source $::env(EFATE_CORR_HOOKS)/top_regroup.tcl
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# nets whose pins changed or moved, and new nets, added to those of the
+# earlier sessions, for the next session and the route step
+proc top_eco_touched {before previous file} {
+  set after [top_eco_pins]
+  set touched {}
+  dict for {name terms} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+      lappend touched $name
+    }
+  }
+  set all [lsort -unique [concat $touched [top_eco_read_list $previous]]]
+  set stream [open $file w]
+  puts $stream [join $all \n]
+  close $stream
+  utl::info FLW 991 "eco: [llength $touched] nets changed, [llength $all] in all to route again, listed in [file tail $file]"
+  return $touched
+}
+
+# every signal net with two pins or more has wires
+proc top_eco_check_routed {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 &&
+        [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets without wires, first [lindex $unrouted 0]"
+  }
+  utl::info FLW 999 "eco: every signal net routed"
+}
+
+# a copy of the SPEF without the nets that a session changed, which the
+# next session then estimates from placement
+proc top_eco_spef_without {from to list} {
+  set skip [dict create]
+  foreach name [top_eco_read_list $list] {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set input [open $from]
+  set output [open $to w]
+  set mapped [dict create]
+  set dropping 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*D_NET (\S+)} $line -> key]} {
+      set dropping [expr {[dict exists $mapped $key] || [dict exists $skip [string map {\\ {}} $key]]}]
+      incr dropped $dropping
+    } elseif {!$dropping && [regexp {^(\*[0-9]+) (\S+)$} $line -> key name] &&
+              [dict exists $skip [string map {\\ {}} $name]]} {
+      dict set mapped $key 1
+    }
+    if {$dropping} {
+      if {$line eq "*END"} {
+        set dropping 0
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  utl::info FLW 992 "eco: $dropped nets left out of [file tail $to]"
+}
+
+proc top_eco_read_list {file} {
+  set stream [open $file]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  return [lsearch -all -inline -not -exact $names ""]
+}
+
+# endpoints within a window of setup slack at this session's corner; their
+# names are taken first, since a later timing update frees the path ends
+proc top_eco_write_slacks {file window} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $window -group_path_count 100000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  set stream [open $file w]
+  foreach pin $pins {
+    puts $stream [list $pin [get_property [get_pins $pin] slack_max]]
+  }
+  close $stream
+  utl::info FLW 998 "eco: [llength $pins] endpoints within $window ps of setup, listed in [file tail $file]"
+}
+
+# the largest step of setup slack from this corner to the one that wrote the
+# file, over the endpoints listed there
+proc top_eco_setup_gap {file} {
+  set gap 0
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    lassign $line pin slack
+    set gap [expr {max($gap, [get_property [get_pins $pin] slack_max] - $slack)}]
+  }
+  close $stream
+  return $gap
+}

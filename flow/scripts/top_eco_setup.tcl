@@ -1,0 +1,39 @@
+source $::env(EFATE_CORR_HOOKS)/top_eco_lib.tcl
+set from $::env(EFATE_CORR_ECO_FROM)
+set parasitics $::env(EFATE_CORR_ECO_PARASITICS)
+set to $::env(EFATE_CORR_ECO_TO)
+set results $::env(RESULTS_DIR)
+top_eco_read $from.odb
+
+# the mission constraints in a session of the slow corner alone, where the
+# register clock has its own latency
+top_eco_constraints [file join $::env(EFATE_CORR_CONSTRAINTS) efate_corr_func.sdc] $parasitics
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+remove_fillers
+set places [top_eco_places]
+set pins [top_eco_pins]
+
+# after the hold sessions the repair keeps their buffers, which the
+# unbuffering move would take out again
+if {$::env(EFATE_CORR_ECO_DESIGN)} {
+  repair_design -verbose
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+} else {
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+}
+
+top_eco_legalize $places
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# the endpoints that a hold buffer could break at this corner; the window
+# is about three hold buffers at the slow corner
+top_eco_write_slacks $results/$to.slack 100
+
+top_eco_touched $pins $results/$parasitics.nets $results/$to.nets
+top_eco_spef_without $results/$parasitics.spef $results/$to.spef $results/$to.nets
+top_eco_write $to.odb
