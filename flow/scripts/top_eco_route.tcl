@@ -34,8 +34,12 @@ utl::info FLW 994 "eco: [llength $touched] nets routed again"
 # changed (DRT-1231): that net's wires go too, and both routes run again
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
   -output_maze $results/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+# the partitions are routed as core cells, as in top_global_route.tcl
+set partition [[ord::get_db] findMaster corr_slice]
 for {set attempt 1} {1} {incr attempt} {
+  $partition setType CORE
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  $partition setType BLOCK
   if {![catch {detailed_route {*}$arguments} message]} break
   set stuck {}
   foreach word [regexp -all -inline {[^\s']+} $message] {

@@ -38,7 +38,11 @@ if {$::env(EFATE_CORR_GRT_CHECK) eq "setup"} {
   # after the hold sessions the repair keeps their buffers, which the
   # unbuffering move would take out again
   if {$::env(EFATE_CORR_GRT_DESIGN)} {
+    # the mission mode holds scan_en, whose nets then carry no slew; sign-off
+    # judges their slew all the same (0.85 ns on 946 enable pins of one net)
+    unset_case_analysis [get_ports scan_en]
     repair_design -verbose
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
   } else {
     repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
