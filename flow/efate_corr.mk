@@ -118,7 +118,20 @@ efate_corr-clock-report:
 # step. Each run starts again from the route's 5_3_fillcell.
 EFATE_CORR_ECO_RUN = $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts
 
-.PHONY: efate_corr-eco
+# the bus register roots brought to their stages' data flops by Vt twins of
+# their delay cells, on the routed result's own extraction
+define EFATE_CORR_ECO_CLOCKS
+$(EFATE_CORR_ECO_RUN)/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_routed_extract \
+	  EFATE_CORR_ECO_ODB=5_4_eco.odb EFATE_CORR_ECO_SPEF=5_4_eco_routed.spef
+	$(EFATE_CORR_ECO_RUN)/top_eco_clock_swap.tcl RUN_LOG_NAME_STEM=5_4_5_eco_clocks CORNERS=slow \
+	  EFATE_CORR_ECO_FROM=5_4_eco EFATE_CORR_ECO_PARASITICS=5_4_eco_routed EFATE_CORR_ECO_TO=5_4_5_eco_clocks
+endef
+
+.PHONY: efate_corr-eco efate_corr-eco-clocks
+efate_corr-eco-clocks:
+	$(EFATE_CORR_ECO_CLOCKS)
+	cp $(EFATE_CORR_RESULTS)/5_4_5_eco_clocks.odb $(EFATE_CORR_RESULTS)/5_route.odb
+
 efate_corr-eco:
 	$(EFATE_CORR_ECO_RUN)/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EFATE_CORR_ECO_ODB=5_3_fillcell.odb EFATE_CORR_ECO_SPEF=5_4_eco.spef
@@ -134,7 +147,8 @@ efate_corr-eco:
 	  EFATE_CORR_ECO_FROM=5_4_3_eco_hold_shift EFATE_CORR_ECO_PARASITICS=5_4_3_eco_hold_shift \
 	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0
 	$(EFATE_CORR_ECO_RUN)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route EFATE_CORR_ECO_FROM=5_4_4_eco_setup
-	cp $(EFATE_CORR_RESULTS)/5_4_eco.odb $(EFATE_CORR_RESULTS)/5_route.odb
+	$(EFATE_CORR_ECO_CLOCKS)
+	cp $(EFATE_CORR_RESULTS)/5_4_5_eco_clocks.odb $(EFATE_CORR_RESULTS)/5_route.odb
 	cp $(EFATE_CORR_RESULTS)/5_1_grt.sdc $(EFATE_CORR_RESULTS)/5_route.sdc
 
 # the routed result extracted again and timed one corner and one mode a
