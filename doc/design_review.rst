@@ -205,3 +205,71 @@ Second reading
      - The dwell settings are locked from the start command to the last pass,
        and writes to them are refused with SLVERR.
      - ``test=registers`` (locked writes refused during a dwell).
+
+Closure findings
+----------------
+
+The first routed top and its sign-off raised the cases below. Each row names
+the run that covers it; a row whose coverage is open says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - One core reset synchronizer served the divider in the west strip and
+       ``res_valid`` in the east strip. Placed by its east loads, its release
+       crossed the die to the divider, 357.7 ps over the period at SS, and the
+       bus synchronizer at the east end fed the first stage's clock gate.
+     - serious
+     - Each region with a handshake output or a bus stage has its own
+       synchronizer from the raw reset, placed with its loads. Only the
+       release is carried further: the readout's through one flop that loads
+       the core count, the bus stages' by their valid flops.
+     - ``test=resets`` (minimum length, mid-transfer with the sink stalled,
+       clock held), ``test=bus`` (every stage full, clock held; first word at
+       bus edge 5), the four-state reset simulation, crossings. Timing: the
+       routed top of this pass (run record Top closure, second pass).
+   * - 22
+     - The top's scan flops came ahead of partition 0 in each core chain, so
+       with ``scan_en`` low partition 0's scan inputs were not those of the
+       RTL and equivalence failed.
+     - moderate
+     - The chains enter partition 0 from their ports and take the top's flops
+       after partition 7.
+     - Sign-off equiv and rtl, and the scan shift check, on the routed top of
+       this pass.
+   * - 23
+     - The flat timing check left about half the nets of every copy without
+       parasitics (SPEF names with slashes against sta's divider), so it read
+       up to 270 ps away from the levels.
+     - serious
+     - The check rewrites each SPEF with ``/`` as divider and escaped names,
+       and fails on any loaded net without parasitics. The partition's views
+       now leave ``scan_en`` free, so the top's shift mode times it.
+     - Run record Flat timing against the levels: the flat figures equal the
+       top's own in func and in shift hold; shift setup still differs.
+   * - 24
+     - The global router halves the layer above a block's highest obstruction
+       over the whole block, so it counted 3 of 8 free M6 tracks over the
+       partitions and the spine overflowed by 0 to 1,177 from run to run.
+     - serious
+     - The partitions are routed as core cells, whose obstruction still
+       blocks M1 to M5; overflow now stops the step.
+     - Run record Top global route: 0 overflow after one iteration on the
+       same database, and on the run of this pass.
+   * - 25
+     - Sign-off's IR check loads a hardened partition as one instance at its
+       centre, so the partition's own strap drop reads as the top's (11.52%).
+     - moderate
+     - The top's sources are the SoC's bumps (80 um array, 40 um pads), the
+       M8 and M9 mesh is 2.0 um at 6.0 um, and the project's own check
+       ``top_ir`` spreads each partition's current over its landing vias.
+       Sign-off's item is open as a tool limitation.
+     - Run record Top static IR drop, and ``top_ir`` on the routed top of
+       this pass.

@@ -197,3 +197,43 @@ give the tool's lines, the diagnosis and the fix.
      - drc and lvs pass
      - 37,039 cells, 19.8% SLVT
      - efate_corr_route.rst
+   * - top, partitions routed as core cells (grt trials on the 4_cts of a09718c)
+     - efate_corr
+     - global route
+     - not timed
+     -
+     -
+     - 996 as blocks, 0 as core cells (one iteration, 11 s)
+     - not routed
+     - 662,627 um of wire
+     - efate_corr_grt.rst
+   * - partition grid, 0.216 um pairs over the register files (trial)
+     - corr_slice
+     - routed; ECO stopped (signal 11)
+     - -5.3 ps (signoff)
+     - not kept
+     - -0.012 ps (FF)
+     - 0
+     - 0 router violations
+     - 47,770 cells, IR 0.80% / 0.66%
+     - corr_slice_pdn.rst
+   * - kit update trial on the closed partition
+     - corr_slice
+     - timing only
+     - -10.94 ps, +0.03 ps after six swaps
+     - -26.46 ps before the swaps
+     - +1.99 ps (FF)
+     - not routed
+     - not run
+     - 679 banned instances
+     - corr_slice_kit_trial.rst
+   * - top routed, 2a452a4 (r2 to global route, base to GDS)
+     - efate_corr
+     - GDS, sign-off
+     - +6.8 ps (signoff)
+     - 0
+     - -9.9 ps (FF)
+     - 0 at global route, 0 violations after detailed route
+     - lvs pass; drc see record
+     - 37,829 cells, 16.2% SLVT
+     - efate_corr_second_pass.rst

@@ -27,36 +27,42 @@ The design is not signed off. Both levels are at GDS. The partition
 `corr_slice` passes 27 of the sign-off command's checks in both modes at
 every corner (SIGNOFF OPEN, runs/signoff/corr_slice_rerun.txt, the closed
 layout of 71cb9bf with the memory views of 86b37e5, figures recorded); its
-static IR drop (1.22% against its 1.0%) is open. The top
-`efate_corr` is routed with no violation and passes the layout checks (drc,
-lvs, routing, grid, macros), the function checks (bench, coverage, mutants,
-gate simulation of the synthesized and the final netlists), power and the
-constraint checks; its timing (setup -357.7 ps at SS on one reset path,
-hold up to -59.6 ps), slew (1,028 pins over), two clocks' port skew and its
-IR drop (11.5%) are open, with every miss in signoff/pending. No repair with
-routed parasitics has run on the top yet. RTL freeze is declared below.
-Figures of the top come from the run of a09718c (runs/efate_corr_route.rst,
-runs/signoff/efate_corr_first.txt).
+static IR drop (1.22% against its 1.0%) is open. A grid that meets 1.0% on a
+routed trial layout (0.80% VDD, 0.66% VSS) is kept on the branch
+`corr_slice-grid` until its layout closes (runs/corr_slice_pdn.rst).
+
+The top `efate_corr` of commit 2a452a4 (runs/efate_corr_second_pass.rst,
+runs/signoff/efate_corr_second.txt) meets setup in both modes at every
+corner, and passes equivalence with the RTL and the synthesized netlist,
+crossings, structure, exceptions, constraints, lvs, routing, grid, power,
+bench, coverage, mutants and gate simulation. Open there: hold by up to
+9.9 ps at FF, slew at 318 scan-enable pins, the bus clock's port skew (52.2 ps
+against 50), and the IR drop, which sign-off reads with each partition's
+current at one row of its straps (a tool limitation; the project's own
+top_ir check stands in). The post-route stage that repairs the first three
+runs on that layout as this is written; its result and sign-off will replace
+these figures. RTL freeze is declared below; the reset distribution changed
+after it, for the reason given there.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
-| core clock, top | 909 ps | setup -357.7 ps at SS (77 endpoints; the core reset synchronizer to the register-clock divider), hold -25.7 ps at SS, -49.9 ps at FF, -59.6 ps in shift at FF: open | signoff efate_corr, a09718c |
+| core clock, top | 909 ps | setup +6.8 ps at SS, met in both modes at every corner; hold -9.9 ps at FF (197 endpoints), -4.4 ps in shift at FF: open | signoff efate_corr, 2a452a4 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 19.8% of 37,039 | slvt_share on the closed partition, 71cb9bf, and on the routed top, a09718c |
+| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 16.2% of 37,829 | slvt_share on the closed partition, 71cb9bf, and on the routed top, 2a452a4 |
 | partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
 | channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, a09718c |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings; top 11.52% VDD, 5.91% VSS over its M9 pins, with each partition at 85.68 mW (estimates: typical-only memory views); open | signoff power,ir, 86b37e5; signoff efate_corr, a09718c |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings; top in sign-off 8.29% VDD, 4.88% VSS with each partition's current at one row of its straps (tool limitation); the top's own share from the bumps, top_ir, is in the run record (estimates: typical-only memory views); open | signoff power,ir, 86b37e5; signoff efate_corr, 2a452a4 |
 | partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
-| top power | (workload) | 694.3 mW at TT, each partition counted at 85.68 mW of an older partition run (estimate) | signoff efate_corr power, a09718c |
-| slew and load | Liberty's limits | partition met; top 1,028 pins over 320 ps at SS (worst 1.018 ns), one output over its capacitance: open | signoff electrical, 71cb9bf, a09718c |
+| top power | (workload) | 410.2 mW at TT, each partition at the 50.16 mW of its own run (estimate) | signoff efate_corr power, 2a452a4 |
+| slew and load | Liberty's limits | partition met; top 318 pins over 320 ps at SS, nearly all scan-enable pins (worst 0.85 ns): open | signoff electrical, 71cb9bf, 2a452a4 |
 | clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 52.4 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, a09718c |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,285 at synthesis; 37,039 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, a09718c |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,215 at synthesis; 37,829 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, 2a452a4 |
 | coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 03396eb, 71cb9bf |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 71cb9bf |
 
@@ -69,75 +75,62 @@ Closed:
   tree with the memories on the register tree, global and detailed routing
   with no overflow and no violation, ECO by threshold-voltage swaps, GDS, and
   its hand-off views (LEF, Liberty at SS, TT and FF written one corner a
-  session, netlist, SPEF, SDC) by `make corr_slice-final-views`;
+  session with `scan_en` free, netlist, SPEF, SDC) by
+  `make corr_slice-final-views`;
 - partition sign-off: lock, design, bench, coverage, mutants, gatesim,
   size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
   power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained and exceptions pass (`runs/signoff/corr_slice_second.txt`);
-- top: scan chains (four core chains of about 1,000 top flops continued
-  through partitions 0 to 7, two bus chains of 865 and 866 flops), clock
-  trunk and H-tree to four spine taps balanced to the partitions' pins plus
-  their views' insertion, the register domain balanced in a session of the
-  slow corner alone, own bus clock trunk, global and detailed route (no
-  violation) and GDS with the partitions' layout (runs/efate_corr_route.rst);
-- top sign-off (runs/signoff/efate_corr_first.txt): lock, design, bench,
-  coverage, mutants, gatesim (synthesized and final netlists), size,
-  placement, macros, grid, routing, power, parasitics, corners, sdc,
-  constrained, drc (376 of 1,880 windows; at 1,673 s it was most of the
-  run's 28 minutes, and ran in the same run), lvs and goals pass; the nine
-  checks marked failed there failed only because their pending rows were
-  stale, and structure and crossings pass since the ignored address bits,
-  the map word's zero bits and the reset synchronizers are listed
-  (`signoff run --only structure,crossings`, after a09718c);
+  constrained and exceptions pass (runs/signoff/corr_slice_second.txt);
+- top reset distribution: a synchronizer beside each region's loads, only the
+  release carried on, every handshake output falling with its reset even with
+  the clock held (bench: resets mid-transfer with the sink stalled or the
+  clock held, first bus word at bus edge 5; four-state reset simulation);
+- top scan: the core chains enter partition 0 from their ports and take the
+  top's flops after partition 7, so equiv and rtl pass; the divider flop is
+  unscanned;
+- top clock tree: the trunk and H-tree to the partitions' taps, the register
+  domain balanced at SS alone, the bus clock on one trunk to the second stage
+  with equal branches west and east, and the groups balanced again on the
+  router's parasitics;
+- top global route: the partitions are routed as core cells, since the router
+  halves the layer above a block's highest obstruction; no overflow after
+  one iteration, in seconds (runs/efate_corr_grt.rst);
+- top repair on the router's parasitics one corner and mode a session, ahead
+  of detailed routing; detailed routing with no violation; GDS;
+- top supply: the SoC's bumps (80 um array, 40 um pads) as sign-off's
+  sources, M8 and M9 at 2.0 um on 6.0 um, derived in doc/integration.rst;
+- top exceptions: scan_en's cross-reference hold exceptions name the two
+  clocks, and the check passes;
+- flat timing: every net of every copy annotated; the flat figures equal
+  the top's own in func and in shift hold (runs/flat_timing.rst);
+- kit update: the banned list derived from the Liberty and checked against
+  the specification, the scaled extraction rules and layer RC checked
+  layer by layer, and the trial on the closed partition
+  (runs/corr_slice_kit_trial.rst);
 - the project's own checks (`scripts/signoff/`), each seen to fail on its bad
   input: SLVT share, utilization and outline, channels, four-state reset of
-  the RTL, scan shift through every chain, IR drop summed over the levels,
-  and flat timing; run by `make signoff` through `scripts/signoff_checks.sh`.
-  On the partition: slvt_share, floorplan_targets, scan_shift and reset_x
-  pass; on the routed top, slvt_share (19.8%) and floorplan_targets
-  (channels 9.99 um) pass, scan_shift passes through all six chains (four
-  core chains of about 1,000 top flops and 8 x 941 partition flops each, two
-  bus chains; 5,728 of 5,728 top scan flops), while flat_timing (setup -87.4 ps at SS, hold
-  -163.9 ps, both levels' own figures off the flat ones by up to 270 ps)
-  and ir_sum (12.74% on VDD against 3%) fail and are listed in
-  scripts/signoff/pending, the own checks' list of open items.
+  the RTL, scan shift through every chain, the top's IR drop from the bumps
+  (top_ir), IR drop summed over the levels, and flat timing; run by
+  `make signoff` through `scripts/signoff_checks.sh`.
 
-Open:
+Open (signoff/pending, scripts/signoff/pending):
 
-- top timing: setup -357.7 ps at SS from the core reset synchronizer in the
-  east strip to the register-clock divider in the west strip, and hold
-  misses of up to 59.6 ps at FF (the bus's first to second stage, the
-  register file's code to the code generator); no repair with the routed
-  parasitics has run, since the stock repair at global route did not end;
-- top slew: 1,028 pins over 320 ps at SS; long nets of the reset and of the
-  bus's first stage were routed on M2 to M4 through the spine and the
-  channels around the partitions;
-- top clocks: port skew of bus_clk (162.4 ps at SS against 50) at the bus
-  reset synchronizer, and of core_clk in shift mode at the divider's
-  branch (390.0 ps against 250);
-- top IR drop: 11.52% on VDD against 2%; the top's mesh and its sources are
-  still to be set for it, and the top's power counts each partition at the
-  85.68 mW of an older partition run;
-- top equiv and rtl: partition 0's scan inputs differ from the synthesized
-  netlist and the RTL with scan_en = 0, since the top's chains run through
-  the top's flops added after placement;
-- top exceptions: the two hold exceptions on scan_en in the shift SDC match
-  no path of the routed top;
-- global route of the top ends with overflow (996 in this run, in M6 gcells
-  next to the midpoint and the bus's middle stage that the router counts at
-  one to three tracks); detailed routing cleared it, but runs of the same
-  flow ended with 0 to 1,177, and detailed routing is started with what is
-  left, not from a global route without overflow;
-- the partition's static drop (1.22%) is over its 1.0% share, at the lane
-  register files, which one M5 strap a net crosses; a denser grid over them
-  was tried and left them unconnected (its straps must also reach the rows'
-  rails), so it is not in the flow;
+- top hold, slew and bus port skew on the layout of 2a452a4 (above); the
+  post-route stage repairs them and its sign-off is pending;
+- top IR drop in sign-off: 8.29% on VDD, 4.88% on VSS, with each partition's
+  current at one row of its straps (tool limitation); top_ir reads the top's
+  own share from the bumps to the landing vias;
+- top levels: the partition's run is not PASS while its IR drop is open;
+- the partition's static drop (1.22%) over its 1.0% share; the grid on the
+  branch `corr_slice-grid` meets it on a routed trial layout, whose ECO stops
+  with signal 11 and whose timing is not closed;
+- flat timing in shift setup differs from the levels by 224 ps at SS, of
+  which about 116 ps is the port reference;
+- the kit update's ECO, the hand-off views of both builds and release 1.0
+  (not started beyond the kit scripts and the partition trial);
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
-- LANES = 6 is specified and modelled but the RTL builds only the chosen 4;
-- the clock-pin slew script is not written: the sign-off SDCs set no slew
-  limit on clock paths, and sign-off's clocks check measures the clock-pin
-  slew at the typical corner itself.
+- LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
 
 ## RTL freeze
 
@@ -148,7 +141,10 @@ and their reasons: `res_last` reset (the four-state reset simulation found it
 unknown after reset); rotator input register and the LTA's read one cycle
 later (global route on the 53% outline missed by 27 ps in the rotator's first
 multiply stage); the top's scan wiring through the partitions (the scan
-plan). The partition's outline from this pass is a goal on `die_area_um2`
+plan). After the first routed top, the top's reset distribution changed:
+sign-off of a09718c read setup -357.7 ps at SS on the release of the core
+reset synchronizer, which served both the divider in the west strip and
+`res_valid` in the east strip (commit 857906b, runs/efate_corr_second_pass.rst). The partition's outline from this pass is a goal on `die_area_um2`
 (18,364 um2) in signoff/corr_slice.toml.
 
 Mutant survivors (from `signoff run --only mutants` on the top):
