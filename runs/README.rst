@@ -237,3 +237,13 @@ give the tool's lines, the diagnosis and the fix.
      - lvs pass; drc see record
      - 37,829 cells, 16.2% SLVT
      - efate_corr_second_pass.rst
+   * - top, post-route stage on the layout of 2a452a4 (6fb9e34)
+     - efate_corr
+     - GDS, sign-off
+     - +7.2 ps (signoff)
+     - 0
+     - -4.7 ps (FF)
+     - 0 violations after the ECO route
+     - lvs pass; drc see record
+     - 38,229 cells, 16.1% SLVT
+     - efate_corr_second_pass.rst

@@ -103,6 +103,48 @@ stays open while the partition's own run is. The misses:
   row of its straps, which the project's own check replaces (tool
   limitation, ``runs/efate_corr_ir.rst``).
 
-The post-route stage (``efate_corr-eco``) was then run on this layout with
-``scan_en`` free for the slew repair and the bus register roots brought to
-their stages' data flops; its figures follow below once signed off.
+Post-route stage
+----------------
+
+The post-route stage (``efate_corr-eco`` of 6fb9e34) ran on this layout: the
+kit's extraction, one corner and mode a session, and an incremental route of
+the changed nets with the partitions as core cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - after
+     - cells
+   * - slew and setup at SS, func, ``scan_en`` free for the slew
+     - setup +19.5 ps, 74 slew nets
+     - setup +19.5 ps
+     - 8 buffers in 61 nets (most repaired by resizing)
+   * - hold at FF, func (setup margin 392.9 ps)
+     - hold -9.9 ps
+     - hold +0.2 ps
+     - 392 hold buffers
+   * - hold at FF, shift
+     - hold +6.4 ps
+     - hold +6.4 ps
+     - none
+   * - route of 822 nets
+     - 
+     - 0 violations after five iterations (1,685, 190, 182, 1, 0)
+     - 50 minutes at six threads
+   * - bus register roots at SS
+     - roots 52 ps after the port registers' mean at stage 2
+     - each root within 8 ps of its stage's data flops
+     - 26 delay cells swapped to their SLVT twins
+
+Sign-off of the result (``runs/signoff/efate_corr_third.txt``, with
+``--record``): setup +7.2 ps at SS and met in both modes at every corner;
+clocks pass (bus_clk port skew within 50 ps); hold -4.3 ps at FF on 123 bus
+inputs (``cube_in_data`` into the first stage) in both modes, -4.7 ps on 12
+result outputs in shift, -0.1 ps on one map return at SS; 48 pins over the
+slew limit at SS, worst 0.377 ns at the broadcast pipeline's outputs. The
+stage's hold session at FF had read the bus inputs at +6.4 ps, 5 to 10 ps
+better than sign-off, on its estimate of the nets that it changed; a second
+round on the routed result was not run. The clocks check was marked failed
+only because its pending row had become stale.

@@ -31,38 +31,37 @@ static IR drop (1.22% against its 1.0%) is open. A grid that meets 1.0% on a
 routed trial layout (0.80% VDD, 0.66% VSS) is kept on the branch
 `corr_slice-grid` until its layout closes (runs/corr_slice_pdn.rst).
 
-The top `efate_corr` of commit 2a452a4 (runs/efate_corr_second_pass.rst,
-runs/signoff/efate_corr_second.txt) meets setup in both modes at every
-corner, and passes equivalence with the RTL and the synthesized netlist,
-crossings, structure, exceptions, constraints, lvs, routing, grid, power,
-bench, coverage, mutants and gate simulation. Open there: hold by up to
-9.9 ps at FF, slew at 318 scan-enable pins, the bus clock's port skew (52.2 ps
-against 50), and the IR drop, which sign-off reads with each partition's
-current at one row of its straps (a tool limitation; the project's own
-top_ir check stands in). The post-route stage that repairs the first three
-runs on that layout as this is written; its result and sign-off will replace
-these figures. RTL freeze is declared below; the reset distribution changed
-after it, for the reason given there.
+The top `efate_corr` (runs/efate_corr_second_pass.rst,
+runs/signoff/efate_corr_third.txt: the layout of 2a452a4 after the
+post-route stage of 6fb9e34) meets setup in both modes at every corner
+(+7.2 ps at SS), passes its clocks check (port skew and clock-pin slew),
+equivalence with the RTL and the synthesized netlist, crossings, structure,
+exceptions, constraints, lvs, routing, grid, power and the function checks.
+Open there: hold by up to 4.7 ps at FF (123 bus inputs, 12 result outputs in
+shift), slew at 48 pins (worst 0.377 ns), the IR drop, which sign-off reads
+with each partition's current at one row of its straps (a tool limitation;
+the project's own top_ir check stands in), and levels. RTL freeze is declared
+below; the reset distribution changed after it, for the reason given there.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
-| core clock, top | 909 ps | setup +6.8 ps at SS, met in both modes at every corner; hold -9.9 ps at FF (197 endpoints), -4.4 ps in shift at FF: open | signoff efate_corr, 2a452a4 |
+| core clock, top | 909 ps | setup +7.2 ps at SS, met in both modes at every corner; hold -4.3 ps at FF (123 bus inputs), -4.7 ps on 12 outputs in shift, -0.1 ps at SS: open | signoff efate_corr, 6fb9e34 on the layout of 2a452a4 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 16.2% of 37,829 | slvt_share on the closed partition, 71cb9bf, and on the routed top, 2a452a4 |
+| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 16.1% of 38,229 | slvt_share on the closed partition, 71cb9bf, and on the routed top, 6fb9e34 |
 | partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
 | channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, a09718c |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings; top in sign-off 8.29% VDD, 4.88% VSS with each partition's current at one row of its straps (tool limitation); the top's own share from the bumps, top_ir, is in the run record (estimates: typical-only memory views); open | signoff power,ir, 86b37e5; signoff efate_corr, 2a452a4 |
 | partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
 | top power | (workload) | 410.2 mW at TT, each partition at the 50.16 mW of its own run (estimate) | signoff efate_corr power, 2a452a4 |
-| slew and load | Liberty's limits | partition met; top 318 pins over 320 ps at SS, nearly all scan-enable pins (worst 0.85 ns): open | signoff electrical, 71cb9bf, 2a452a4 |
+| slew and load | Liberty's limits | partition met; top 48 pins over 320 ps at SS (worst 0.377 ns, the broadcast pipeline's outputs), 318 before the post-route stage: open | signoff electrical, 71cb9bf, 6fb9e34 |
 | clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 52.4 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, a09718c |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,215 at synthesis; 37,829 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, 2a452a4 |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,215 at synthesis; 38,229 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, 6fb9e34 |
 | coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 03396eb, 71cb9bf |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 71cb9bf |
 
@@ -115,8 +114,9 @@ Closed:
 
 Open (signoff/pending, scripts/signoff/pending):
 
-- top hold, slew and bus port skew on the layout of 2a452a4 (above); the
-  post-route stage repairs them and its sign-off is pending;
+- top hold (up to 4.7 ps at FF) and slew (48 pins) after the post-route
+  stage; its hold session read the bus inputs 5 to 10 ps better than
+  sign-off does, on its estimate of the nets that it changed;
 - top IR drop in sign-off: 8.29% on VDD, 4.88% on VSS, with each partition's
   current at one row of its straps (tool limitation); top_ir reads the top's
   own share from the bumps to the landing vias;
