@@ -13,16 +13,16 @@ corr_slice,synth_cells,43763
 corr_slice,timed_endpoints,19998
 corr_slice,wire_length_um,224657
 efate_corr,bench_period_cycles,8342
-efate_corr,cell_area_um2,4830
+efate_corr,cell_area_um2,4928.74
 efate_corr,core_area_um2,182046
 efate_corr,die_area_um2,183901
-efate_corr,excepted_endpoints,24
+efate_corr,excepted_endpoints,5787
 efate_corr,exceptions,9
-efate_corr,hold_slack_ns,-0.05955
+efate_corr,hold_slack_ns,-0.004658
 efate_corr,max_delays_ns,6.909
 efate_corr,period_ns,0.909
-efate_corr,power_mw,694.257
-efate_corr,setup_slack_ns,-0.357662
-efate_corr,synth_cells,31285
-efate_corr,timed_endpoints,31997
-efate_corr,wire_length_um,721947
+efate_corr,power_mw,410.156
+efate_corr,setup_slack_ns,0.007179
+efate_corr,synth_cells,31215
+efate_corr,timed_endpoints,32025
+efate_corr,wire_length_um,589818

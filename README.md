@@ -53,12 +53,12 @@ below; the reset distribution changed after it, for the reason given there.
 | SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 16.1% of 38,229 | slvt_share on the closed partition, 71cb9bf, and on the routed top, 6fb9e34 |
 | partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
-| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, a09718c |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings; top in sign-off 8.29% VDD, 4.88% VSS with each partition's current at one row of its straps (tool limitation); the top's own share from the bumps, top_ir, is in the run record (estimates: typical-only memory views); open | signoff power,ir, 86b37e5; signoff efate_corr, 2a452a4 |
+| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, 6fb9e34 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (open); top from the bumps to the landings 1.51% VDD, 1.28% VSS (top_ir), summed 2.73% and 2.45% (ir_sum); sign-off reads 8.29% and 4.88% with each partition's current at one row of its straps (tool limitation, open); estimates: typical-only memory views | signoff power,ir, 86b37e5; top_ir and ir_sum on the routed top, 6fb9e34 |
 | partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
-| top power | (workload) | 410.2 mW at TT, each partition at the 50.16 mW of its own run (estimate) | signoff efate_corr power, 2a452a4 |
+| top power | (workload) | 410.2 mW at TT, each partition at the 50.16 mW of its own run (estimate) | signoff efate_corr power, 6fb9e34 |
 | slew and load | Liberty's limits | partition met; top 48 pins over 320 ps at SS (worst 0.377 ns, the broadcast pipeline's outputs), 318 before the post-route stage: open | signoff electrical, 71cb9bf, 6fb9e34 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 52.4 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, a09718c |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 35.2 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, 6fb9e34 |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
 | cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,215 at synthesis; 38,229 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, 6fb9e34 |
