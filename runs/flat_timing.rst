@@ -232,3 +232,39 @@ Not checked
   their checks, and whether the views' own SPEF round trip annotates every
   net.
 - The port-budget reference in the flat session remains as described above.
+
+On the final top
+----------------
+
+The check on the routed top after the post-route stage of 6fb9e34, with the
+views written again with ``scan_en`` free (``build/checks/logs/flat_timing.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat
+     - top
+     - partition
+   * - setup, func, SS
+     - +8.3 ps
+     - +7.2 ps
+     - +6.3 ps
+   * - hold, func, SS
+     - -10.7 ps
+     - -0.1 ps
+     - +6.7 ps
+   * - hold, func, FF
+     - -4.3 ps
+     - -4.3 ps
+     - +0.8 ps
+   * - setup, shift, SS
+     - +1,645.6 ps
+     - +1,677.1 ps
+     - +2,281.0 ps
+
+The hold at SS differs on one path, from partition 6's ``map_data[34]`` to
+the broadcast pipeline's stage register, by 10.6 ps; the cause is not yet
+read from the two analyses. The shift setup gap fell from 224 ps to 31.5 ps
+once the views timed ``scan_en``.
+

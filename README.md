@@ -100,8 +100,9 @@ Closed:
   sources, M8 and M9 at 2.0 um on 6.0 um, derived in doc/integration.rst;
 - top exceptions: scan_en's cross-reference hold exceptions name the two
   clocks, and the check passes;
-- flat timing: every net of every copy annotated; the flat figures equal
-  the top's own in func and in shift hold (runs/flat_timing.rst);
+- flat timing: every net of every copy annotated; on the final top the flat
+  setup is within 2 ps of the levels' and the hold at FF equals the top's
+  (runs/flat_timing.rst);
 - kit update: the banned list derived from the Liberty and checked against
   the specification, the scaled extraction rules and layer RC checked
   layer by layer, and the trial on the closed partition
@@ -124,8 +125,9 @@ Open (signoff/pending, scripts/signoff/pending):
 - the partition's static drop (1.22%) over its 1.0% share; the grid on the
   branch `corr_slice-grid` meets it on a routed trial layout, whose ECO stops
   with signal 11 and whose timing is not closed;
-- flat timing in shift setup differs from the levels by 224 ps at SS, of
-  which about 116 ps is the port reference;
+- flat timing: one path from partition 6's map data to the broadcast
+  pipeline reads hold 10.6 ps worse flat than with the partition's view, not
+  yet explained, and shift setup 31.5 ps under the top's;
 - the kit update's ECO, the hand-off views of both builds and release 1.0
   (not started beyond the kit scripts and the partition trial);
 - the top's cell count of about 31,000 at synthesis is over the locked plan
