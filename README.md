@@ -111,7 +111,11 @@ Closed:
   input: SLVT share, utilization and outline, channels, four-state reset of
   the RTL, scan shift through every chain, the top's IR drop from the bumps
   (top_ir), IR drop summed over the levels, and flat timing; run by
-  `make signoff` through `scripts/signoff_checks.sh`.
+  `make signoff` through `scripts/signoff_checks.sh`. On the final top and
+  the closed partition it ran end to end: 19 passed and flat_timing open
+  (runs/signoff/own_checks_third.txt); scan shift passes through every chain
+  in the new order, each core chain through partitions 0 to 7 and then about
+  1,000 top flops (5,728 of 5,728 top scan flops).
 
 Open (signoff/pending, scripts/signoff/pending):
 
