@@ -2,10 +2,13 @@ include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice.sources.toml"]
 design = "designs/corr_slice.json"
 patience = 3
 
+[vars]
+work = "build/corr_slice"
+
 [files]
-synth = "build/corr_slice/results/asap7/corr_slice/base/1_2_yosys.v"
-odb = "build/corr_slice/results/asap7/corr_slice/closed/6_final.odb"
-gds = "build/corr_slice/results/asap7/corr_slice/closed/6_final.gds"
+synth = "$work/results/asap7/corr_slice/base/1_2_yosys.v"
+odb = "$work/results/asap7/corr_slice/closed/6_final.odb"
+gds = "$work/results/asap7/corr_slice/closed/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,6 +4,7 @@ patience = 6
 
 [vars]
 variant = "base"
+slice = "build/corr_slice"
 
 [files]
 synth = "build/efate_corr/results/asap7/efate_corr/$variant/1_2_yosys.v"
@@ -26,9 +27,9 @@ lib = { slow = "build/macro_views/fakeregfile_32x46.lib", typical = "build/macro
 
 [[macro]]
 name = "corr_slice"
-lef = "build/corr_slice/views/corr_slice.lef"
-gds = "build/corr_slice/results/asap7/corr_slice/closed/6_final.gds"
-lib = { slow = "build/corr_slice/views/corr_slice_SS.lib", typical = "build/corr_slice/views/corr_slice_TT.lib", fast = "build/corr_slice/views/corr_slice_FF.lib" }
+lef = "$slice/views/corr_slice.lef"
+gds = "$slice/results/asap7/corr_slice/closed/6_final.gds"
+lib = { slow = "$slice/views/corr_slice_SS.lib", typical = "$slice/views/corr_slice_TT.lib", fast = "$slice/views/corr_slice_FF.lib" }
 
 [[mode]]
 name = "func"

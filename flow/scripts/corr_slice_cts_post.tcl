@@ -84,6 +84,53 @@ foreach entry $::corr_slice_macro_clock_pins {
   incr count
 }
 
+# a leaf buffer of a gated branch can land far from its sinks when they
+# lie in two groups (a trial of the wider grid put one 64 um from six of
+# its seven flops, and their clock pins read 69.8 ps at TT against 60):
+# such a buffer moves to the middle of its sinks' bounding box, which
+# halves its longest branch, and the placer legalizes it below
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $sinks]} continue
+  set leaf 1
+  foreach sink $sinks {
+    if {![string match SDFH* [[$sink getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  lassign [$driver getLocation] dx dy
+  set far 0
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  if {$far <= 35 * [$block getDbUnitsPerMicron]} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  $driver setLocation $x $y
+  utl::info FLW 934 "cts: [$driver getName] moved to the middle of its [llength $sinks] sinks, farthest was\
+    [expr {$far / double([$block getDbUnitsPerMicron])}] um away"
+  incr moved
+}
+utl::info FLW 935 "cts: $moved leaf buffers moved to their sinks"
+
 source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
 
 # port budgets count from the built tree's mean arrival, so the SDC is

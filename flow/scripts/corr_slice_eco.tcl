@@ -61,11 +61,24 @@ set swapped 0
 for {set round 0} {$round < 20} {incr round} {
   set paths [find_timing_paths -path_delay min -corner fast -slack_max $::corr_slice_hold_target -group_path_count 50]
   if {![llength $paths]} break
-  set progress 0
+  # the paths' output pins are read before any swap: a swap updates the
+  # timing graph, and a path found before it then points at freed memory
+  # (the loop stopped with signal 11 in sta::PathExpanded on the wider
+  # grid); the pins themselves outlive a swap, which keeps the terminals
+  set path_pins {}
   foreach path $paths {
+    set pins {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins $pin
+      }
+    }
+    lappend path_pins $pins
+  }
+  set progress 0
+  foreach pins $path_pins {
+    foreach pin $pins {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
       set slower [corr_slice_slower [[$inst getMaster] getName]]
