@@ -17,6 +17,14 @@ foreach memory {fakeram_256x64 fakeregfile_32x46} {
   }
 }
 
+# the partitions' views give each output one arc, the late path's delay
+# without derates, and the early path is up to 4.5% shorter, which the early
+# derate on the views takes in
+set views [get_lib_cells -quiet */corr_slice]
+if {[llength $views]} {
+  set_timing_derate -early -cell_delay 0.907 $views
+}
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 

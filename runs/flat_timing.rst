@@ -264,7 +264,204 @@ views written again with ``scan_en`` free (``build/checks/logs/flat_timing.log``
      - +2,281.0 ps
 
 The hold at SS differs on one path, from partition 6's ``map_data[34]`` to
-the broadcast pipeline's stage register, by 10.6 ps; the cause is not yet
-read from the two analyses. The shift setup gap fell from 224 ps to 31.5 ps
-once the views timed ``scan_en``.
+the broadcast pipeline's stage register, by 10.6 ps. The shift setup gap
+fell from 224 ps to 31.5 ps once the views timed ``scan_en``. Both are taken
+apart below.
 
+
+Block-to-top hold and shift setup on the final top
+--------------------------------------------------
+
+Both figures were taken apart in sessions on the sign-off runs' netlists and
+parasitics of the final top of 6fb9e34 and its partition at SS, with that
+partition's hand-off views. The hierarchical
+session gives the top's own figures exactly (-0.1 ps hold in func,
++1,677.1 ps setup in shift) and the flat one the check's (-10.7 ps,
++1,645.6 ps).
+
+The hold path from ``partition[6].slice/map/map_data[34]$_DFF_P_`` to
+``broadcast_pipeline/map_data[334]$_DFF_P_/D`` has the same capture side in
+both (824.0 ps at CLK, 8 ps of uncertainty, 26.9 ps of common path, 3.5 ps of
+hold). The launch differs (ps, func, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - flat
+     - top
+     - top minus flat
+   * - ``clock_tap_2`` A to Y
+     - 32.2
+     - 37.4
+     - +5.2
+   * - ``clock_tap_2/Y`` to the partition's ``map_data[34]``
+     - 406.2
+     - 412.5
+     - +6.3
+   * - ``map_data[34]`` to the stage register's D
+     - 5.7
+     - 5.0
+     - -0.7
+   * - data arrival
+     - 797.9
+     - 808.6
+     - +10.7
+   * - slack
+     - -10.7
+     - -0.1
+     - +10.6
+
+The largest part lies in the view. write_timing_model writes one
+clock-to-output arc for each edge, taken from the late path and without
+derates. A view written with every derate set to 1 is identical to the
+hand-off view, and its ``map_data[34]`` fall arc at 5 fF (425.9 ps) is the
+partition's late arrival without derates. The top applies its early derate
+of 0.95 to that figure. The early path runs through the same cells with the
+kit's lower pin capacitances and is 16.5 ps shorter (409.3 ps), so the top
+launches 15.7 ps late. Over the partition's 56 outputs the early path is
+14.2 to 17.8 ps (3.2 to 4.5%) shorter than the arc. Two smaller parts come
+from the clock pin. The view was written with an ideal edge at
+``core_clk``, while in the flat session the edge reaches
+``clkbuf_0_core_clk/A`` with 70 ps of slew, 10.1 ps later than the view
+allows. The view's ``core_clk`` is a lumped 12.1 fF, which ``clock_tap_2``
+drives 5.2 ps slower than the real port wire::
+
+    flat  Pi model C2=3.7155 Rpi=0.7369 C1=21.3760, Ceff=15.4752   Delay = 33.9194
+    top   Pi model C2=0.2022 Rpi=0.1534 C1=25.6861, Ceff=22.9958   Delay = 39.3329
+
+The path is not alone. Flat timing finds 14 stage registers of
+``broadcast_pipeline`` below zero, from -10.7 to -0.1 ps, where the top
+finds only this one. Each of them reads 7.8 to 10.7 ps worse flat.
+
+The same cause reaches every path into a partition. The views' setup and
+hold values carry no derate either, and the top derates no timing check.
+Against the partition's own derated figures, taken from the same reference
+point, the views' setup values are 18.3 to 107.3 ps short (22.8 ps in the
+middle) and their hold values 18.7 to 25.4 ps short, over all 126 inputs
+and both edges. No path into a partition is within 10 ps of hold in either
+analysis today.
+
+The shift setup gap of 31.5 ps on ``scan_en`` to
+``partition[3].slice/interpolate/window_q[0]$_DFF_P_/SE`` is the sum of two
+larger parts (ps, shift, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - flat minus top
+   * - port budget reference, ``partition[1].slice/reader/chips[88]`` (777.9) against ``register_file/code[900]`` (895.4)
+     - +117.5
+   * - derates missing from the view's setup value (1,737.5 derated, 1,632.6 without)
+     - -104.9
+   * - slow edge at ``partition[3].slice/scan_en`` (251 ps) in the partition's first buffers
+     - -50.8
+   * - ``clock_tap_3`` driving the lumped ``core_clk``
+     - -5.2
+   * - ideal clock edge in the view, capture side
+     - +9.9
+   * - rest (view 1,634.6 against 1,632.6 recomputed)
+     - +2.1
+   * - sum
+     - -31.4
+
+The first part is the flat session's own. The top's SDC counts port budgets
+from the register nearest the mean clock arrival, and read flat that mean
+takes in the partitions' registers as well. With the constraints as the
+top's timing applied them, whose reference registers are written out, the
+check reads every figure whose worst path lies in the top exactly as the
+top does, and shows the views' part in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat before
+     - flat after
+     - top
+   * - setup, func, SS
+     - +8.3
+     - +7.2
+     - +7.2
+   * - setup, func, FF
+     - +231.7
+     - +221.2
+     - +221.2
+   * - setup, shift, SS
+     - +1,645.6
+     - +1,528.2
+     - +1,677.1
+   * - setup, shift, FF
+     - +2,593.5
+     - +2,529.8
+     - +2,635.8
+   * - hold, shift, FF
+     - -4.3
+     - -4.7
+     - -4.7
+
+The second part is the view's. ``place12460`` (BUFx12f) drives 75 pins and
+89.9 fF, and its edge reaches ``partition[3].slice/scan_en`` with 251 ps of
+slew, which the view's single setup value cannot show.
+
+Trials on the hierarchical session (ps, SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - worst hold, func
+     - hold misses, func
+     - ``scan_en`` setup, shift
+   * - none
+     - -0.1
+     - 1
+     - +1,677.1
+   * - early cell-delay derate 0.913 on the view
+     - -16.0
+     -
+     -
+   * - view written with 50 ps of clock slew
+     - +10.3
+     -
+     -
+   * - both
+     - -6.0
+     -
+     -
+   * - late check derate 1.064 on the view
+     -
+     -
+     - +1,572.5
+   * - early derate 0.907, views' checks replaced by the derated figures
+     - -18.6
+     - 34
+     - +1,572.1
+   * - flat, for comparison
+     - -10.7
+     - 14
+     - +1,528.2
+
+The last trial's view comes from the view script with the derated setup and
+hold values written in, at SS only. Not checked: the TT corner, the FF
+corner taken apart or its views rewritten, and the trials' effect on the
+top's repair. A session that had timed the design before
+write_timing_model wrote output arcs 12 to 15 ps later than a fresh one, so
+the view script must keep writing first.
+
+Fix
+---
+
+Three changes follow from this. The top's port constraints give the
+partitions' view cells an early cell-delay derate of 0.907 (the top's 0.95
+times the 4.5% by which the early path is shorter than the arc), so that
+hold from a partition's output is read at least as short as it is. The view
+script replaces each input's setup and hold value by the figure from the
+same session's derated paths, after write_timing_model and without
+timing the design before it. The flat check reads the constraints as the
+top's sign-off applied them, with the reference registers written out.
+The view's ideal clock edge stays, so the top's hold from a partition is
+read up to about 10 ps more pessimistic than flat, and its setup to a
+partition's output correspondingly optimistic. The top was rebuilt with
+these views, and its figures are in the run record of that pass.

@@ -21,7 +21,8 @@ parser.add_argument("--libraries-from", help="a top sign-off run whose timing se
                                              "default: the top run")
 parser.add_argument("--placed", action="store_true",
                     help="netlists before the clock tree: no parasitics, ideal clocks")
-parser.add_argument("--constraints", default="constraints", help="folder of efate_corr_MODE.sdc")
+parser.add_argument("--constraints", help="folder of efate_corr_MODE.sdc; default: the constraints as the top run's "
+                                          "timing session applied them")
 parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--work", default="build/checks/flat_timing")
@@ -40,6 +41,19 @@ def libraries(run_folder, mode, corner):
     if not found:
         raise Failure(f"empty Liberty list in {script}")
     return [need_file(path, "Liberty") for path in found]
+
+
+def constraints(mode, corner):
+    # the top's SDC counts port budgets from the register nearest the mean
+    # clock arrival, and read flat that mean takes in the partitions' registers
+    # too, so by default the session reads the constraints with the reference
+    # registers that the top's own timing chose (written in ns)
+    if args.constraints:
+        return need_file(os.path.join(args.constraints, f"efate_corr_{mode}.sdc"), "constraints")
+    path = need_file(os.path.join(args.top_run, "timing", mode, corner, "effective.sdc"), "applied constraints")
+    if "-reference_pin" not in open(path).read():
+        raise Failure(f"{path} names no reference register")
+    return path
 
 
 def parasitics(level, run_folder, corner):
@@ -70,7 +84,7 @@ def session(mode, corner, top_netlist, slice_netlist, spefs):
     env = {"CHECK_LIBS": "\n".join(libraries(library_run, mode, corner)),
            "CHECK_TOP_NETLIST": top_netlist, "CHECK_SLICE_NETLIST": slice_netlist,
            "CHECK_TOP_SPEF": spefs["top"], "CHECK_SLICE_SPEF": spefs["slice"],
-           "CHECK_SDC": need_file(os.path.join(args.constraints, f"efate_corr_{mode}.sdc"), "constraints"),
+           "CHECK_SDC": constraints(mode, corner), "CHECK_SDC_NS": "0" if args.constraints else "1",
            "CHECK_EXTRA_SDC": need_file(args.extra_sdc, "constraints") if args.extra_sdc else "",
            "CHECK_TREE": "0" if args.placed else "1"}
     log = os.path.join(args.work, f"{mode}_{corner}.log")

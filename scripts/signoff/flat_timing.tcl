@@ -54,7 +54,13 @@ if {$::env(CHECK_TOP_SPEF) ne ""} {
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built $::env(CHECK_TREE)
-read_sdc $::env(CHECK_SDC)
+if {$::env(CHECK_SDC_NS)} {
+  set_cmd_units -time ns
+  read_sdc $::env(CHECK_SDC)
+  set_cmd_units -time ps
+} else {
+  read_sdc $::env(CHECK_SDC)
+}
 if {$::env(CHECK_EXTRA_SDC) ne ""} {
   read_sdc $::env(CHECK_EXTRA_SDC)
 }
