@@ -52,8 +52,10 @@ efate_corr-cts:
 # the router and the clock balance on its parasitics in a step of the
 # project's own, at the slow corner alone (top_global_route.tcl), then the
 # repair on the router's parasitics one corner and mode a session: setup at
-# SS, hold at FF in func and in shift, and setup at SS again with the hold
-# buffers kept. Detailed routing reads the last session's database and guides
+# SS, hold at FF in func and in shift, setup at SS again with the hold
+# buffers kept, and hold at SS in func, where paths from the partitions'
+# outputs miss once the views' early arcs are derated. Detailed routing
+# reads the last session's database and guides
 EFATE_CORR_GRT_REPAIR = $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_repair.tcl
 
 efate_corr-global-route:
@@ -70,7 +72,10 @@ efate_corr-grt-repair:
 	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_4_grt_setup CORNERS=slow EFATE_CORR_GRT_MODE=func \
 	  EFATE_CORR_GRT_CHECK=setup EFATE_CORR_GRT_DESIGN=0 EFATE_CORR_GRT_FROM=5_1_3_grt_hold_shift \
 	  EFATE_CORR_GRT_TO=5_1_4_grt_setup
-	cp $(EFATE_CORR_RESULTS)/5_1_4_grt_setup.odb $(EFATE_CORR_RESULTS)/5_1_grt.odb
+	$(EFATE_CORR_GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_5_grt_hold_slow CORNERS=slow EFATE_CORR_GRT_MODE=func \
+	  EFATE_CORR_GRT_CHECK=hold EFATE_CORR_GRT_SLACK=5_1_4_grt_setup EFATE_CORR_GRT_SETUP_MARGIN=5 \
+	  EFATE_CORR_GRT_FROM=5_1_4_grt_setup EFATE_CORR_GRT_TO=5_1_5_grt_hold_slow
+	cp $(EFATE_CORR_RESULTS)/5_1_5_grt_hold_slow.odb $(EFATE_CORR_RESULTS)/5_1_grt.odb
 
 efate_corr-route:
 	$(EFATE_CORR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -113,7 +118,9 @@ efate_corr-clock-report:
 
 # repair with the routed parasitics, one corner a session: slew,
 # capacitance and setup at SS, hold at FF in the mission and then the shift
-# mode, and setup at SS again with the hold buffers kept. The changed nets
+# mode, and setup and then hold at SS with the hold buffers kept. The hold
+# margin covers the step from the sessions' estimates to the routed result
+# (up to 7.6 ps at FF, with the register roots' swap). The changed nets
 # are routed again, and the result takes the place of 5_route for the final
 # step. Each run starts again from the route's 5_3_fillcell.
 EFATE_CORR_ECO_RUN = $(EFATE_CORR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts
@@ -137,15 +144,15 @@ efate_corr-eco:
 	  EFATE_CORR_ECO_ODB=5_3_fillcell.odb EFATE_CORR_ECO_SPEF=5_4_eco.spef
 	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_1_eco_setup CORNERS=slow \
 	  EFATE_CORR_ECO_FROM=5_3_fillcell EFATE_CORR_ECO_PARASITICS=5_4_eco EFATE_CORR_ECO_TO=5_4_1_eco_setup \
-	  EFATE_CORR_ECO_DESIGN=1
-	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_2_eco_hold CORNERS=fast HOLD_SLACK_MARGIN=5 \
+	  EFATE_CORR_ECO_DESIGN=1 EFATE_CORR_ECO_HOLD=0
+	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_2_eco_hold CORNERS=fast HOLD_SLACK_MARGIN=10 \
 	  EFATE_CORR_ECO_FROM=5_4_1_eco_setup EFATE_CORR_ECO_TO=5_4_2_eco_hold EFATE_CORR_ECO_MODE=func \
 	  EFATE_CORR_ECO_SLACK=5_4_1_eco_setup
-	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_3_eco_hold_shift CORNERS=fast HOLD_SLACK_MARGIN=5 \
+	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_3_eco_hold_shift CORNERS=fast HOLD_SLACK_MARGIN=10 \
 	  EFATE_CORR_ECO_FROM=5_4_2_eco_hold EFATE_CORR_ECO_TO=5_4_3_eco_hold_shift EFATE_CORR_ECO_MODE=shift
-	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_4_eco_setup CORNERS=slow \
+	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_4_eco_setup CORNERS=slow HOLD_SLACK_MARGIN=10 \
 	  EFATE_CORR_ECO_FROM=5_4_3_eco_hold_shift EFATE_CORR_ECO_PARASITICS=5_4_3_eco_hold_shift \
-	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0
+	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0 EFATE_CORR_ECO_HOLD=1
 	$(EFATE_CORR_ECO_RUN)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route EFATE_CORR_ECO_FROM=5_4_4_eco_setup
 	$(EFATE_CORR_ECO_CLOCKS)
 	cp $(EFATE_CORR_RESULTS)/5_4_5_eco_clocks.odb $(EFATE_CORR_RESULTS)/5_route.odb

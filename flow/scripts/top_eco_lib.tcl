@@ -11,17 +11,36 @@ proc top_eco_read {odb} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# the SPEF is read after the SDC's loads; the repair keeps off the clock
-# nets, since repair_timing can crash where a clock is the data
+# the repair keeps off the clock nets, since repair_timing can crash where a
+# clock is the data
 proc top_eco_constraints {sdc parasitics} {
+  # the SDC takes its port budgets' reference registers from the clock
+  # arrivals it sees, so the parasitics come first, as in sign-off. Read
+  # without them, the bus inputs' reference came 20 ps late at FF and the
+  # stage saw those inputs' hold 20 ps better than sign-off did. The SPEF is
+  # read again after the SDC's loads
+  top_eco_parasitics $parasitics
   set ::clock_tree_built 1
   source $sdc
   set_propagated_clock [all_clocks]
+  top_eco_parasitics $parasitics
 
-  # the placement estimate makes the resizer estimate the nets that it
-  # changes. read_spef then drops every estimate, and the nets that earlier
-  # sessions changed, which the SPEF leaves out, would carry their pin loads
-  # alone (60 ps of hold too much on the bus), so they are estimated again
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets [get_nets [$net getName]]
+    }
+  }
+  set_dont_touch $clock_nets
+  set ::top_eco_clock_nets $clock_nets
+  utl::info FLW 990 "eco: [llength $clock_nets] clock nets kept"
+}
+
+# the placement estimate makes the resizer estimate the nets that it
+# changes. read_spef then drops every estimate, and the nets that earlier
+# sessions changed, which the SPEF leaves out, would carry their pin loads
+# alone (60 ps of hold too much on the bus), so they are estimated again
+proc top_eco_parasitics {parasitics} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$parasitics.spef
@@ -36,16 +55,74 @@ proc top_eco_constraints {sdc parasitics} {
   }
   sta::delays_invalid
   utl::info FLW 996 "eco: $estimated changed nets estimated from placement"
+}
 
-  set clock_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      lappend clock_nets [get_nets [$net getName]]
+# repair_design leaves the broadcast nets to the eight partitions as they
+# are, although their drivers read up to 346 ps against 320 on the
+# extracted wires (48 pins, all on INVx4 cells), and routed again they read
+# up to 377. Drivers over the limit less the margin are sized up here, a
+# step at a time, in the same Vt and then in SLVT
+proc top_eco_size_slew {margin} {
+  set limit [expr {320.0 * (1.0 - $margin)}]
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [get_property $pin is_hierarchical]} continue
+    if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK" && [get_property $pin slew_max] > $limit} {
+      set inst [get_cells -of_objects $pin]
+      dict set drivers [get_full_name $inst] $inst
     }
   }
-  set_dont_touch $clock_nets
-  set ::top_eco_clock_nets $clock_nets
-  utl::info FLW 990 "eco: [llength $clock_nets] clock nets kept"
+
+  set sized 0
+  set left {}
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> family size vt]} {
+      lappend left $name
+      continue
+    }
+    set ladder {}
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_*] {
+      set other [get_name $cell]
+      if {[regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_(R|L|SL)\$" $other -> step flavor] && $step > $size &&
+          $flavor in [list $vt SL] && ![top_eco_dont_use $other]} {
+        lappend ladder [list $step [expr {$flavor ne $vt}] $other]
+      }
+    }
+    foreach step [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $ladder]]] {
+      if {[top_eco_output_slew $inst] <= $limit} break
+      replace_cell $inst [lindex $step 2]
+    }
+    if {[get_property $inst ref_name] ne $master} {
+      incr sized
+    }
+    if {[top_eco_output_slew $inst] > $limit} {
+      lappend left $name
+    }
+  }
+  utl::info FLW 983 [format "eco: %d drivers over %.0f ps, %d sized up, %d still over" \
+    [dict size $drivers] $limit $sized [llength $left]]
+  foreach name $left {
+    utl::info FLW 984 [format "eco: %s still at %.1f ps" $name [top_eco_output_slew [dict get $drivers $name]]]
+  }
+}
+
+proc top_eco_output_slew {inst} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+proc top_eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # the database keeps a net's dont_touch, which would stop the route step

@@ -9,7 +9,9 @@ foreach file [concat $libraries($corner) $::env(CORR_SLICE_VIEWS)/corr_slice_$co
 read_db $::env(RESULTS_DIR)/$::env(EFATE_CORR_ECO_ODB)
 source $::env(EFATE_CORR_HOOKS)/top_final_report_pre.tcl
 
-# the SPEF is read after the SDC's loads
+# the port budgets' reference registers are taken from the clock arrivals
+# that the SDC sees, so the SPEF comes first, and again after the SDC's loads
+read_spef $::env(RESULTS_DIR)/$::env(EFATE_CORR_ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(EFATE_CORR_ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -23,10 +23,19 @@ if {$::env(EFATE_CORR_ECO_DESIGN)} {
   # judges their slew all the same (0.85 ns on 946 enable pins of one net)
   unset_case_analysis [get_ports scan_en]
   repair_design -verbose
+  # the routed wires read up to 9% more slew than this session's extraction
+  # (377 against 346 ps on one broadcast driver that no session changed)
+  top_eco_size_slew 0.15
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 } else {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -skip_buffer_removal -verbose
+}
+
+# hold at this corner, where a partition's return into the broadcast
+# pipeline is shortest; the setup margin covers the route's step
+if {$::env(EFATE_CORR_ECO_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 }
 
 top_eco_legalize $places

@@ -1,6 +1,7 @@
 # Repair on the router's parasitics, one corner and one mode a session, so
 # that the register clock has its own latency: slew, capacitance and setup
-# at SS in the mission mode, then hold at FF in each mode. Each session
+# at SS in the mission mode, then hold at FF in each mode and at SS in the
+# mission mode. Each session
 # routes the database again (the partitions as core cells, as in
 # top_global_route.tcl), repairs inside an incremental round and writes the
 # guides that detailed routing reads.
@@ -17,6 +18,11 @@ $partition setType CORE
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 $partition setType BLOCK
 
+# the SDC takes its port budgets' reference registers from the clock
+# arrivals that it sees, so the wires are estimated before it is read, as
+# in sign-off (read without them, the bus inputs' reference came 20 ps late
+# at FF), and again after its loads
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 source [file join $::env(EFATE_CORR_CONSTRAINTS) efate_corr_$mode.sdc]
 set_propagated_clock [all_clocks]
@@ -50,9 +56,13 @@ if {$::env(EFATE_CORR_GRT_CHECK) eq "setup"} {
 } else {
   # a hold buffer in the mission mode must leave this corner's setup slack
   # above the largest step from it to the slow corner's, over the endpoints
-  # near the slow corner's limit; the shift mode's 5 ns bound nothing
+  # near the slow corner's limit; the shift mode's 5 ns bound nothing. At
+  # the slow corner itself the step is nil and a margin of its own applies
   if {$mode eq "func"} {
     set setup_margin [top_eco_setup_gap $results/$::env(EFATE_CORR_GRT_SLACK).slack]
+    if {[info exists ::env(EFATE_CORR_GRT_SETUP_MARGIN)]} {
+      set setup_margin [expr {$setup_margin + $::env(EFATE_CORR_GRT_SETUP_MARGIN)}]
+    }
   } else {
     set setup_margin 0
   }
