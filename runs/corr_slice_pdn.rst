@@ -170,54 +170,67 @@ threads and 8 for detailed routing. From their stage logs:
 
 The outline is the same in all three (core 94.2 x 188.5 um, die 18,364 um2).
 
-Open
-----
+Closure on the new grid
+-----------------------
 
-The 0.216 um run has no closed layout. The ECO's threshold-voltage swaps
-took slow-corner setup from -5.3 to +4.2 ps (three swaps), and its hold
-loop then stopped with signal 11 in ``sta::PathExpanded``, reached from
-``get_property`` on a path in ``corr_slice_eco.tcl``::
+The 0.216 um grid is now the flow's. Its first routed layout had three
+sign-off misses and an ECO that stopped, each with its own cause.
+
+The ECO's hold loop took paths from ``find_timing_paths``, swapped a cell
+on one of them and read the next path of the same list. A swap updates the
+timing graph, so the next path pointed at freed memory::
 
     [WARNING RSZ-0062] Unable to repair all setup violations.
     Signal 11 received
      2# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
-     4# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
 
-In the 0.408 um run fast-corner hold stood at +9.1 ps, above the loop's
-8 ps target, so the loop had no path to read. The crash has not been traced
-further. Fast-corner hold on the routed layout stands at -1.9 ps in the
-flow's own timing.
+The loop now reads every path's output pins before the first swap. On a
+copy of the trial layout it then ran to the end (10 cells to a slower
+flavour for hold, 13 swaps in all).
 
-Sign-off's timing on that routed layout (``build/signoff/helper_pdn_timing_routed``)
-fails three items, which the ECO did not get to mend::
+The clock-pin slew miss (69.8 ps at TT on six pins against 60) came from
+the gated branch of the rotator's tag flops. The tree builder put its leaf
+buffer ``clkbuf_3_5__f_rotator/input_clock`` at y = 98 um, with six of its
+seven flops at y = 157 to 160 um, 64 um away. After the tree is built, a
+leaf buffer of register clock pins whose farthest sink lies over 35 um away
+now moves to the middle of its sinks' bounding box, and the placer
+legalizes it. In the flow's run only this buffer moved.
 
-    fail setup/func/SS: -0.005302 ns (at least 0), control.coefficients[1]$_DFFE_PP_/QN to interpolate/product[1][190]$_DFF_P_/D; 1 of 8050 endpoints miss
-    fail hold/func/FF: -1.2e-05 ns (at least 0), pass_cos[7] to pass_cos_q[7]$_DFF_P_/D; 1 of 8050 endpoints miss
-    fail slew/func/TT: 69.821 ps (at most 60), rotator/input_tag[5]$_DFF_P_/CLK; 6 of 3764 pins over
+The flow then ran from the floorplan at its pinned thread count. Its
+figures, from the stage logs and sign-off (``build/signoff/corr_slice``).
 
-The clock slew miss is new to this run. The tree was built on the new
-placement with the same settings, and it has not been traced further.
+.. list-table::
+   :header-rows: 1
 
-The pending row ``corr_slice:ir`` in ``signoff/pending`` still describes the
-old drop, and on the 0.408 um layout sign-off failed it as a row with
-nothing under it.
+   * - stage
+     - figure
+   * - detailed route
+     - 0 markers, 14.8 minutes at 8 threads, 15.7 GB
+   * - routed and extracted, flow's timing
+     - setup -11.2 ps at SS, hold -1.9 ps at FF
+   * - after the ECO (12 swaps, 11 of them for hold)
+     - setup +1.4 ps at SS, hold +1.4 ps at FF
+   * - sign-off slack
+     - setup +1.434 ps (SS), hold +2.46 ps
+   * - sign-off clocks
+     - pass, clock-pin slew under 60 ps at TT
+   * - sign-off IR
+     - 0.80% on VDD, 0.66% on VSS
+   * - cell area, power
+     - 6,241.0 um2, 50.1 mW
 
-Not checked
------------
+The IR figures use the landing points of the rebuilt top's floorplan, 460
+on VDD and 437 on VSS (360 and 342 before), which
+``top_partition_sources.tcl`` writes into ``signoff/corr_slice.sources.toml``.
 
-The kit's DRC deck ran on the 0.408 um layout alone, on 40 of the die's 200
-windows, and passed (``build/signoff/helper_pdn_drc408``). It did not run on
-the 0.216 um layout, and LVS ran on neither. The top was not rebuilt with the
-partition's new pins. A rebuilt top puts its M5 to M6 vias on the wider pins
-and can land on the five added pairs, so the sources that
-``top_partition_sources.tcl`` writes from it would change. Current density
-was not judged. The memories' power rests on typical-only views, so every
-drop figure here is an estimate.
+Open
+----
 
-Where the grid is kept
-----------------------
-
-The flow of the main line keeps the earlier grid, since the new one has no
-closed layout yet and the top's runs of this pass read the earlier
-partition. The grid script of the 0.216 um run is commit a428bf9 on the
-branch ``corr_slice-grid``, and the runs of this record used it.
+Setup is met by 1.4 ps and hold by 2.5 ps. Flat timing has been seen to
+read hold inside a block up to 6 ps worse than the block alone. On the top
+of the last pass, the differences that flat timing found lay at the
+partition's pins (runs/flat_timing.rst), and its internal paths were not
+compared one by one. The
+kit update's setup margin of the specification is not met by this layout.
+Current density was not judged. The memories' power rests on typical-only
+views, so every drop figure here is an estimate.
