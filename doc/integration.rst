@@ -5,6 +5,69 @@ Efate-CORR is one hardened block of the radar SoC, 467.5 by 393.4 um, with
 eight partitions in two rows of four and the top's own logic in the strips,
 the spine and the channels (Efate-CORR specification, Physical plan).
 
+Outline and pins
+----------------
+
+The block's outline is 467.478 by 393.390 um, with its origin at the
+south-west corner and its rows 1.08 um inside its edges. It follows from
+the partition's outline of 96.336 by 190.62 um and changes only when that
+does.
+
+Partitions 0 to 3 stand unrotated in the bottom row at x = 41.280, 147.552,
+253.824 and 360.096 um and y = 1.080 um, and partitions 4 to 7 stand above
+them, mirrored about the x axis, at y = 201.690 um. The spine between the
+rows is 9.99 um high, the three channels between the columns are 9.936 um
+wide, and the west and east strips span x = 1.080 to 41.280 um and 456.432
+to 466.398 um.
+
+The signal pins lie on the west and the east edge. Each bit of the 576-bit
+pass-through bus takes one M6 track over one of the partition rows, clear of
+the M6 straps and of the 10 um on either side of the spine. Its input pin is
+on the west edge and its output pin on the east edge at the same height, and
+the bit crosses the block in a straight line. The other pins lie in bands
+about the spine's centre line at y = 196.695 um. The pin placer chooses their
+places within each band, and the final DEF gives them. The ports and their
+functions are listed in the interface manual (Efate-CORR interface, Ports of
+the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``core_clk``
+     - west
+     - M4
+     - on the spine's centre line, 0.4 by 0.024 um
+   * - ``cube_in_data``, ``cube_out_data``
+     - west, east
+     - M6
+     - y = 4.944 to 390.288 um, each bit at one height on both edges, 0.4
+       by 0.032 um
+   * - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``,
+       ``scan_out``, ``cube_out_valid``
+     - east
+     - M4
+     - y = 166.695 to 226.695 um
+   * - the other signal ports
+     - west
+     - M4
+     - y = 136.695 to 256.695 um
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - the M9 straps of the supply mesh, on which the bumps land
+
+The block occupies M1 to M9 over its whole outline. The partitions route their
+signals on M2 to M5 and end their grid in M5 straps, which are their supply
+pins, and a partition's abstract blocks M1 to M5. The top routes its signals
+on M2 to M7, and over the partitions on M6 and M7 alone (the bus on M6, with
+M7 for jogs). The top's rows have rails on M1 and M2 and supply straps on M5.
+M6 and M7 carry supply straps as well as signals, and M8 and M9 carry only the
+supply mesh and its pins.
+
 Supply and bump plan
 --------------------
 
@@ -193,3 +256,275 @@ rail. The top's 2.0% is judged at the landing points and at the top's own
 cells. A partition modelled as a single load puts its whole current into one
 row of its M5 straps through its centre, and the drop along those straps to
 the landings lies inside the partition, where its own 1.0% covers it.
+
+Clocks
+------
+
+``core_clk`` and ``bus_clk`` enter on the west edge, and ``reg_clk`` is made
+inside the block. ``core_clk`` runs along the spine to the die centre and
+then in an H-tree to four taps on the spine, each of which feeds the two
+partitions above and below it. ``reg_clk`` is built in the west strip, and
+``bus_clk`` has its own tree across the west strip, the middle channel and
+the east strip (Efate-CORR specification, Clock distribution).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func``, in ``shift`` (ps)
+     - domain
+   * - ``core_clk``
+     - input port
+     - 909 (1.1 GHz), 5,000
+     - partitions and most of the top
+   * - ``reg_clk``
+     - ``core_clk`` divided by 2, defined at the output of the test clock mux
+     - 1,818, and ``core_clk`` in its place in ``shift``
+     - AXI4-Lite slave and register file
+   * - ``bus_clk``
+     - input port
+     - 1,000, 5,000
+     - pass-through bus
+
+``bus_clk`` needs no phase relation to ``core_clk``, since the bus exchanges
+nothing with the other two domains. ``reg_clk`` rises with every second
+rising edge of ``core_clk`` and stops while ``rst_n`` is low. The block has
+no ``reg_clk`` port, so an AXI4-Lite master clocked by ``core_clk`` finds
+each rising edge of ``reg_clk`` at the core edge after a cycle with
+``axi_phase`` low.
+
+.. list-table:: What the constraints assume of the SoC
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clock uncertainty
+     - 30 ps for setup and 8 ps for hold, on each clock in both modes
+   * - on-chip variation
+     - derates of 0.95 early and 1.05 late on cells and nets
+   * - input drive
+     - a ``BUFx4_ASAP7_75t_R`` at each input, the clock inputs included
+   * - output load
+     - 5 fF at each output
+   * - source latency
+     - none, each clock is timed from its port
+
+The uncertainty has to cover the jitter of the SoC's clock sources. Since the
+port budgets count from reference registers inside the block, the SoC
+balances its side of each interface to the block's insertion delay from the
+clock pin to those registers, which is read at each corner from the final
+netlist and parasitics.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers of the clock that they serve. Either may be asserted alone.
+``rst_n`` clears the dwell, the map readout, the register file and all
+counters and leaves the bus untouched, and ``bus_rst_n`` clears only the bus
+stages. The handshake outputs (``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``res_valid`` and
+``cube_out_valid``) fall with their reset even while the clock is stopped,
+and a transfer under way when a reset asserts is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum time low
+     - assertion inside the block
+   * - ``rst_n``
+     - two ``core_clk`` periods
+     - within 909 ps of the pin, with no hold check
+   * - ``bus_rst_n``
+     - two ``bus_clk`` periods
+     - within 1,000 ps of the pin, with no hold check
+
+The release needs the clock running. After ``rst_n`` rises, counting rising
+``core_clk`` edges from the first one at which the west core synchronizer
+samples it high:
+
+* edge 2: the divider starts, and ``reg_clk`` rises at edges 3, 5, 7 and on;
+* after edge 5: the register domain leaves reset;
+* edge 6: the core domain and the map readout leave reset, and the
+  partitions follow through the broadcast pipeline in step with its data;
+* the cycle that ends at edge 7 is the first in which the block takes a chip
+  or an AXI4-Lite transfer.
+
+After ``bus_rst_n`` rises, counted in the same way on ``bus_clk``, the bus
+takes data in the cycle that ends at edge 3, and ``cube_out_valid`` rises at
+edge 5 at the earliest (Efate-CORR specification, Resets).
+
+Port timing and modes
+---------------------
+
+Every port is registered directly behind its pin, except ``res_ready``,
+``axi_bready`` and ``axi_rready``, which drive the hold enables of their
+output registers (Efate-CORR interface, Ports of the top). Each budget is an
+outside delay counted from a reference register of its clock. The
+constraints pick that register when they are read on the layout with its
+clock tree, as the top's register of that clock whose arrival lies nearest
+the mean arrival over all the top's registers of the clock. An input budget
+is the latest arrival at the pin after the reference edge, and an output
+budget is the time that the SoC's path takes from the pin to its capturing
+edge. With an early bound of 0 on all ports, an input must not change
+before the reference edge, and an output does not change before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ps)
+   * - ``chip_valid``, ``chip_first``, ``chip_data``
+     - ``core_clk``
+     - 410
+   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``, ``axi_phase``
+     - ``core_clk``
+     - 360
+   * - the other ``axi_*`` ports
+     - ``reg_clk``, and ``core_clk`` in ``shift``
+     - 900
+   * - ``cube_in_valid``, ``cube_in_data``, ``cube_out_valid``,
+       ``cube_out_data``
+     - ``bus_clk``
+     - 400
+   * - ``scan_in``, ``scan_out``, and ``scan_en`` in ``shift``
+     - ``core_clk`` for chains 0 to 3, ``bus_clk`` for 4 and 5, both for
+       ``scan_en``
+     - 400
+
+Sign-off times the block in two modes, each with its own constraints and
+the same budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - ``func``
+     - ``shift``
+   * - ``test_mode``
+     - held at 0, which selects the divided clock
+     - held at 1, which clocks the register domain by ``core_clk``
+   * - ``scan_en``
+     - held at 0
+     - free, so that shift and capture are both timed at the test clocks
+
+No path joins ``core_clk`` and ``bus_clk`` in ``func``. In ``shift`` only
+``scan_en`` reaches both, and its hold is checked only against the clock of
+the flop that it reaches, since the tester does not align the two test clock
+trees. Setup keeps both references as its bound.
+
+Test
+----
+
+``test_mode`` stays high through shift and capture, and ``scan_en`` is high
+while the chains shift. The scan flops are ``SDFH`` cells, and each passes
+its inverted output to the next one, which inverts the data at each flop of a
+chain. The clock gates take their test enable from ``scan_en``. No chain mixes
+``core_clk`` and ``bus_clk`` flops, and the register domain's flops, clocked
+by ``core_clk`` in test, share the core chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path from ``scan_in[k]`` to ``scan_out[k]``
+     - flops
+   * - 0 to 3
+     - ``core_clk``
+     - chain ``k`` of partitions 0 to 7 in slice order (941 flops each), then
+       a quarter of the top's core and register flops (999, 999, 1,000 and
+       999)
+     - 8,527, 8,527, 8,528 and 8,527
+   * - 4
+     - ``bus_clk``
+     - the bus flops south of the spine, stage by stage from west to east
+     - 865
+   * - 5
+     - ``bus_clk``
+     - the bus flops north of the spine, in the same order
+     - 866
+
+The twelve flops of the six reset synchronizers reset asynchronously, which
+no scan flop on ASAP7 does, so they stay out of the chains, and no chain ends
+on a synchronizer's first stage. The register clock divider's flop stays out as
+well, since the clock mux bypasses its output in test.
+
+Hand-off views
+--------------
+
+The partition is hardened first, and its views enter the top's flow. ``make
+corr_slice-final-views`` writes them from the partition's closed layout,
+with parasitics extracted by the kit's rules, in one session for each of SS,
+TT and FF. With several corners loaded in one session, the fast view would
+take the slow corner's clock-to-output and hide hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition view
+     - content
+   * - ``corr_slice_SS.lib``, ``corr_slice_TT.lib``, ``corr_slice_FF.lib``
+     - timing models, each from its own session, with each input's setup and
+       hold taken again from the derated paths
+   * - ``corr_slice.lef``, ``corr_slice.v``, ``corr_slice.spef``
+     - abstract with the pins on M5 at the north edge, netlist with the
+       scan chains, and parasitics
+   * - ``corr_slice.sdc``
+     - the views' constraints, with ``scan_en`` free and the clock port
+       undriven, since the timing model would count a driver into every arc
+
+The top is built by the targets ``efate_corr-synth`` to
+``efate_corr-route``, then ``efate_corr-eco`` and ``efate_corr-final``, which
+runs the flow's final step (``make signoff`` runs both levels in this order).
+The top's views are the files of that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top view
+     - content
+   * - ``6_final.gds``
+     - layout, with the partition's closed layout merged in. The memories
+       are the kit's abstract macros, whose cells are empty
+   * - ``6_final.v``
+     - netlist, with the eight partitions as instances of ``corr_slice``
+   * - ``6_final.def``, ``6_final.odb``
+     - placed and routed design, with the outline, the pins and the grid
+   * - ``6_final.spef``
+     - parasitics of the top's own nets
+   * - ``6_final.sdc``
+     - the flow's constraints, with the reference registers written out and
+       ``scan_en`` free at the mission clocks
+   * - ``efate_corr_func.sdc``, ``efate_corr_shift.sdc``
+     - the constraints of the two modes, as sign-off reads them
+
+The mode constraints choose their reference registers with the SDC
+procedures of the sign-off command and need it installed where they are
+read. The final step's file names the registers that the flow chose after
+the clock tree. The flow writes no abstract and no timing model of the top.
+A timing run of the block reads the top's netlist and parasitics, and for the
+eight instances either the partition's netlist and parasitics or its timing
+models.
+
+Corners and estimates
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs at SS and FF, and sign-off times both modes at SS, TT and
+FF, each corner in a session of its own, with the clock-pin slew, the power
+and the IR drop at TT. The kit has one set of extraction rules, which serves
+all three corners. The memories (``fakeram_256x64`` and
+``fakeregfile_32x46``) have only a typical view, which is read at all three
+corners with derates of 0.9 early and 1.1 late. Figures that rest on those
+views are estimates. They cover the paths into and out of the memories, the
+memories' power and IR drop, and the supply figures of this manual.
+
+Kit update
+----------
+
+After the kit update (Efate-CORR specification, Kit update) both levels are
+reworked by an ECO on their routed layouts, and their views are written
+again from the reworked layouts.
