@@ -33,7 +33,7 @@ signoff:
 	$(MAKE) corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
 	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
 	$(MAKE) efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
-	  efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture
+	  efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture efate_corr-views
 	$(MAKE) sources-check macro-views
 	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
 	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr

@@ -25,7 +25,14 @@ if {[llength $views]} {
   set_timing_derate -early -cell_delay 0.907 $views
 }
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off views leave the clock ports undriven, since
+# write_timing_model would count the driver into every arc
+if {[info exists ::efate_corr_views]} {
+  set driven_inputs [delete_from_list [all_inputs] [get_ports {core_clk bus_clk}]]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -162,6 +162,18 @@ efate_corr-eco:
 # session, as sign-off reads it
 EFATE_CORR_ECO_REPORT_ODB ?= 5_4_eco.odb
 
+# hand-off views of the routed top, one corner a session, from the
+# mission mode's constraints
+EFATE_CORR_VIEW_FOLDER ?= $(EFATE_CORR_WORK)/views
+
+.PHONY: efate_corr-views
+efate_corr-views:
+	rm -f $(EFATE_CORR_VIEW_FOLDER)/efate_corr.spef
+	for corner in SS TT FF; do \
+	  $(EFATE_CORR_ECO_RUN)/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner EFATE_CORR_VIEW_CORNER=$$corner \
+	    EFATE_CORR_VIEW_FOLDER=$(EFATE_CORR_VIEW_FOLDER) EFATE_CORR_VIEW_SDC=$(CURDIR)/constraints/efate_corr_func.sdc || exit 1; \
+	done
+
 .PHONY: efate_corr-eco-report
 efate_corr-eco-report:
 	$(EFATE_CORR_ECO_RUN)/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_report_extract \
