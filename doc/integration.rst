@@ -505,10 +505,34 @@ The top's views are the files of that step.
 The mode constraints choose their reference registers with the SDC
 procedures of the sign-off command and need it installed where they are
 read. The final step's file names the registers that the flow chose after
-the clock tree. The flow writes no abstract and no timing model of the top.
-A timing run of the block reads the top's netlist and parasitics, and for the
-eight instances either the partition's netlist and parasitics or its timing
-models.
+the clock tree. A timing run of the block reads the top's netlist and
+parasitics, and for the eight instances either the partition's netlist and
+parasitics or its timing models.
+
+``make efate_corr-views`` writes the block's own views for the SoC from the
+final layout, in the same way as the partition's: one session a corner, the
+mission mode's constraints, the clock ports undriven and each input's setup
+and hold taken again from the derated paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block view
+     - content
+   * - ``efate_corr_SS.lib``, ``efate_corr_TT.lib``, ``efate_corr_FF.lib``
+     - timing models of the mission mode, clocked by ``core_clk`` and
+       ``bus_clk``
+   * - ``efate_corr.lef``, ``efate_corr.v``, ``efate_corr.spef``
+     - abstract with the outline, the signal pins and the M9 supply pins,
+       netlist and parasitics of the top's own nets
+   * - ``efate_corr.sdc``
+     - the views' constraints as applied, with the reference registers
+       written out
+
+The block's timing models carry one arc for each output and edge, the late
+path's delay without derates, like the partition's. The top's constraints
+derate the partitions' early arcs by 0.907 for that reason, and an SoC that
+times hold on the block's outputs needs the same allowance.
 
 Corners and estimates
 ~~~~~~~~~~~~~~~~~~~~~
