@@ -87,5 +87,30 @@ bad_case scan_shift_bad python3 scripts/signoff/scan_shift.py partition "$partit
 check scan_shift_top python3 scripts/signoff/scan_shift.py top build/signoff/efate_corr/layout/final.v \
   build/signoff/corr_slice/layout/final.v --work build/checks/scan_shift_top
 
+kit_partition=build/corr_slice/results/asap7/corr_slice
+kit_top=build/efate_corr/results/asap7/efate_corr
+
+check kit_banned_partition python3 scripts/kit/banned_instances.py "$kit_partition/kit/6_final.v" \
+  --work build/checks/kit_banned_partition
+check kit_banned_top python3 scripts/kit/banned_instances.py "$kit_top/kit/6_final.v" --work build/checks/kit_banned_top
+bad_case kit_banned_bad python3 scripts/kit/banned_instances.py "$kit_partition/kit/6_final.v" \
+  --edit tests/cases/kit_banned_instance.sed --work build/checks/kit_banned_bad
+
+check kit_share_partition python3 scripts/kit/eco_compare.py share "$kit_partition/closed/6_final.odb" \
+  "$kit_partition/kit/6_final.odb" --work build/checks/kit_share_partition
+check kit_share_top python3 scripts/kit/eco_compare.py share "$kit_top/base/6_final.odb" "$kit_top/kit/6_final.odb" \
+  --work build/checks/kit_share_top
+bad_case kit_share_bad python3 scripts/kit/eco_compare.py share "$kit_partition/closed/6_final.odb" \
+  "$kit_partition/kit/6_final.odb" --edit tests/cases/kit_share_swapped.tcl --work build/checks/kit_share_bad
+
+check kit_frozen_partition python3 scripts/kit/eco_compare.py frozen "$kit_partition/closed/6_final.odb" \
+  "$kit_partition/kit/6_final.odb" --work build/checks/kit_frozen_partition
+check kit_frozen_top python3 scripts/kit/eco_compare.py frozen "$kit_top/base/6_final.odb" "$kit_top/kit/6_final.odb" \
+  --work build/checks/kit_frozen_top
+bad_case kit_frozen_macro_moved python3 scripts/kit/eco_compare.py frozen "$kit_partition/closed/6_final.odb" \
+  "$kit_partition/kit/6_final.odb" --edit tests/cases/kit_frozen_macro_moved.tcl --work build/checks/kit_frozen_macro_moved
+bad_case kit_frozen_strap_cut python3 scripts/kit/eco_compare.py frozen "$kit_partition/closed/6_final.odb" \
+  "$kit_partition/kit/6_final.odb" --edit tests/cases/kit_frozen_strap_cut.tcl --work build/checks/kit_frozen_strap_cut
+
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,5 @@
 source $::env(EFATE_CORR_HOOKS)/top_eco_lib.tcl
+source $::env(EFATE_CORR_HOOKS)/route_stuck.tcl
 set from $::env(EFATE_CORR_ECO_FROM)
 set results $::env(RESULTS_DIR)
 read_db $results/$from.odb
@@ -41,25 +42,12 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   $partition setType BLOCK
   if {![catch {detailed_route {*}$arguments} message]} break
-  set stuck {}
-  foreach word [regexp -all -inline {[^\s']+} $message] {
-    set inst [$block findInst [file dirname $word]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $word]
-    }
-    if {$inst ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend stuck [$iterm getNet]
-        }
-      }
-    }
-  }
+  set stuck [route_stuck_nets $message]
   if {$attempt == 3 || ![llength $stuck]} {
     error "eco: detailed route stopped: $message"
   }
   utl::warn FLW 995 "eco: detailed route stopped, [llength $stuck] nets of the cells named in its error routed again"
-  top_eco_release [lsort -unique $stuck]
+  top_eco_release $stuck
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

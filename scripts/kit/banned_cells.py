@@ -17,6 +17,9 @@ parser = argparse.ArgumentParser(description="the kit update's banned SLVT cells
 parser.add_argument("--spec", default="doc/specification.rst")
 parser.add_argument("--list", action="store_true", help="print the derived list and judge nothing")
 parser.add_argument("--write", default="", help="file for the checked list, one cell a line")
+parser.add_argument("--alternatives", default="",
+                    help="file for each banned cell's allowed cells of the same function and pins, and its "
+                         "allowed gate of the complement function with an inverter")
 args = parser.parse_args()
 check = Check("banned_cells")
 
@@ -205,6 +208,50 @@ def buffer_or_inverter(pins):
     return table in ({(False,): False, (True,): True}, {(False,): True, (True,): False})
 
 
+def output_tables(pins):
+    inputs = pins["inputs"]
+    return tuple((pin, tuple(sorted(truth_table(parse_function(function), inputs).items())))
+                 for pin, function in sorted(pins["outputs"].items()))
+
+
+# the combinational families of every threshold voltage at the slow
+# corner, whose cells and functions the other corners repeat
+def alternatives(banned):
+    flow_home = os.environ["FLOW_HOME"]
+    cells = {}
+    for flavour in ("RVT", "LVT", "SLVT"):
+        for family in ("AO", "INVBUF", "OA", "SIMPLE"):
+            paths = glob.glob(os.path.join(flow_home, f"platforms/asap7/lib/NLDM/asap7sc7p5t_{family}_{flavour}_SS_*.lib*"))
+            if len(paths) != 1:
+                raise Failure(f"expected one {family} {flavour} Liberty file at SS, found {len(paths)}")
+            cells.update(liberty_cells(paths[0]))
+    combinational = {name: pins for name, pins in cells.items()
+                     if not pins["sequential"] and pins["inputs"] and pins["outputs"]
+                     and None not in pins["outputs"].values()}
+    by_function = {}
+    for name, pins in combinational.items():
+        by_function.setdefault((tuple(sorted(pins["inputs"])), output_tables(pins)), []).append(name)
+    inverters = []
+    for name, pins in combinational.items():
+        size = drive(re.sub(r"_ASAP7_75t_\w+$", SUFFIX, name))
+        if name not in banned and size and buffer_or_inverter(pins) \
+                and truth_table(parse_function(next(iter(pins["outputs"].values()))), pins["inputs"])[(False,)]:
+            inverters.append((size[0] != "INV", size[1], name))
+    lines = ["inverters " + " ".join(name for _, _, name in sorted(inverters))]
+    for name in sorted(banned):
+        pins = combinational.get(name)
+        if pins is None:
+            raise Failure(f"banned cell {name} is missing from the SLVT Liberty at SS")
+        key = (tuple(sorted(pins["inputs"])), output_tables(pins))
+        lines.append(" ".join(["single", name] + [other for other in sorted(by_function[key]) if other not in banned]))
+        if len(pins["outputs"]) == 1:
+            (pin, table), = key[1]
+            complement = (key[0], ((pin, tuple((bits, not value) for bits, value in table)),))
+            gates = sorted(other for other in by_function.get(complement, []) if other not in banned)
+            lines.append(" ".join(["complement", name] + gates))
+    return lines
+
+
 def derive():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -296,6 +343,15 @@ def body():
         os.makedirs(os.path.dirname(os.path.abspath(args.write)), exist_ok=True)
         with open(args.write, "w") as handle:
             handle.write("".join(f"{name}\n" for name in sorted(banned)))
+    if args.alternatives and not check.failed:
+        lines = alternatives(banned)
+        os.makedirs(os.path.dirname(os.path.abspath(args.alternatives)), exist_ok=True)
+        with open(args.alternatives, "w") as handle:
+            handle.write("".join(f"{line}\n" for line in lines))
+        check.note(f"{sum(len(line.split()) > 2 for line in lines if line.startswith('single'))} banned cells "
+                   f"with an allowed cell of their function, "
+                   f"{sum(len(line.split()) > 2 for line in lines if line.startswith('complement'))} with an allowed "
+                   f"gate of the complement, in {args.alternatives}")
 
 
 run(check, body)

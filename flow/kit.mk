@@ -1,0 +1,122 @@
+KIT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_HOOKS = $(KIT_ROOT)/flow/scripts
+KIT_THREADS ?= 4
+
+# the partition's closed layout is reworked in its own work folder: the
+# closed variant is the start, the ECO writes the variant "kit"
+KIT_WORK ?= $(KIT_ROOT)/build/corr_slice
+KIT_START_VARIANT ?= closed
+KIT_VARIANT ?= kit
+KIT_FOLDER = $(KIT_WORK)/kit
+KIT_SLICE_START = $(KIT_WORK)/results/asap7/corr_slice/$(KIT_START_VARIANT)
+KIT_SLICE_RESULTS = $(KIT_WORK)/results/asap7/corr_slice/$(KIT_VARIANT)
+KIT_VIEWS ?= $(KIT_WORK)/views_kit
+KIT_SIGNOFF_OUT ?= $(KIT_ROOT)/build/signoff/corr_slice_eco
+
+# the top's closed layout, with the partition's ECO views
+KIT_TOP_WORK ?= $(KIT_ROOT)/build/efate_corr
+KIT_TOP_START_VARIANT ?= base
+KIT_TOP_FOLDER = $(KIT_TOP_WORK)/kit
+KIT_TOP_START = $(KIT_TOP_WORK)/results/asap7/efate_corr/$(KIT_TOP_START_VARIANT)
+KIT_TOP_RESULTS = $(KIT_TOP_WORK)/results/asap7/efate_corr/$(KIT_VARIANT)
+KIT_TOP_SIGNOFF_OUT ?= $(KIT_ROOT)/build/signoff/efate_corr_eco
+
+# ps; the slower twin of a replacement is taken only where setup through
+# it keeps 10 ps, as in the kit trial, and hold is repaired only where it
+# fails. Replacements and repairs keep every footprint and add no cell, so
+# that no wire is routed again: on the closed partition the router also
+# redrew the clock trunks around 48 rerouted nets, and sign-off then read
+# setup 6.6 ps worse than the ECO. KIT_KEEP_FOOTPRINTS=0 with the move
+# sizeup opens the other drives, which the route step then serves
+KIT_KEEP_FOOTPRINTS ?= 1
+KIT_SETUP_MOVES ?= vt_swap
+KIT_SETTINGS = KIT_HOOKS=$(KIT_HOOKS) KIT_SETUP_MARGIN=5 KIT_SLOW_TWIN_MARGIN=10 KIT_HOLD_MARGIN=0 \
+  KIT_KEEP_FOOTPRINTS=$(KIT_KEEP_FOOTPRINTS) KIT_SETUP_MOVES=$(KIT_SETUP_MOVES) KIT_CLOCK_SLEW=58
+
+# the banned cells join the flow's don't-use list, and the updated rules
+# serve the layer RC of every step and the final extraction
+define KIT_ORFS
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(KIT_THREADS) FLOW_VARIANT=$(KIT_VARIANT) \
+  DONT_USE_CELLS="$(2) $$(cat $(1)/banned.txt)" RCX_RULES=$(1)/rc/rcx_patterns.rules \
+  LAYER_PARASITICS_FILE=$(1)/rc/set_rc.tcl KIT_FOLDER=$(1) KIT_BANNED=$(1)/banned.txt \
+  KIT_ALTERNATIVES=$(1)/alternatives.txt $(KIT_SETTINGS)
+endef
+
+KIT_SLICE_ORFS = $(call KIT_ORFS,$(KIT_FOLDER),$(CORR_SLICE_DONT_USE)) \
+  DESIGN_CONFIG=$(KIT_ROOT)/flow/corr_slice/config.mk WORK_HOME=$(KIT_WORK) \
+  KIT_SDC=$(KIT_ROOT)/constraints/corr_slice_func.sdc KIT_START=$(KIT_SLICE_START)/6_final.odb \
+  KIT_START_SDC=$(KIT_SLICE_START)/6_1_fill.sdc
+
+KIT_TOP_ORFS = $(call KIT_ORFS,$(KIT_TOP_FOLDER),$(EFATE_CORR_DONT_USE)) \
+  DESIGN_CONFIG=$(KIT_ROOT)/flow/efate_corr/config.mk WORK_HOME=$(KIT_TOP_WORK) CORR_SLICE_VIEWS=$(KIT_VIEWS) \
+  KIT_SDC=$(KIT_ROOT)/constraints/efate_corr_func.sdc KIT_START=$(KIT_TOP_START)/6_final.odb \
+  KIT_START_SDC=$(KIT_TOP_START)/6_1_fill.sdc KIT_PRE_ROUTE_TCL=$(KIT_HOOKS)/top_grt_pre.tcl KIT_ROUTE_AS_CORE=corr_slice \
+  KIT_TYPICAL_LIBS=$(KIT_VIEWS)/corr_slice_TT.lib ADDITIONAL_GDS=$(KIT_SLICE_RESULTS)/6_final.gds
+
+.PHONY: kit-rules corr_slice-kit-eco corr_slice-kit-views corr_slice-kit-signoff efate_corr-kit-eco \
+  efate_corr-kit-signoff
+
+# the banned list with each cell's alternatives, and the updated rules
+kit-rules:
+	mkdir -p $(KIT_RULES_FOLDER)
+	$(PYTHON) $(KIT_ROOT)/scripts/kit/banned_cells.py --spec $(KIT_ROOT)/doc/specification.rst \
+	  --write $(KIT_RULES_FOLDER)/banned.txt --alternatives $(KIT_RULES_FOLDER)/alternatives.txt
+	$(PYTHON) $(KIT_ROOT)/scripts/kit/scale_rc.py $(KIT_RULES_FOLDER)/rc
+	$(PYTHON) $(KIT_ROOT)/scripts/kit/check_rc.py $(KIT_RULES_FOLDER)/rc --work $(KIT_RULES_FOLDER)/check_rc
+
+# the start's wires extracted with the updated rules
+define KIT_EXTRACT
+KIT_DB=$(1) KIT_RULES=$(2)/rc/rcx_patterns.rules KIT_SPEF=$(2)/start.spef \
+  openroad -exit -no_splash -no_init -threads $(KIT_THREADS) $(KIT_ROOT)/scripts/kit/extract.tcl > $(2)/extract.log 2>&1
+endef
+
+# replacement, then repair at SS and FF in a session of its own, since the
+# resizer stopped on the replacements' swaps (EST-0104), the clock leaves
+# at TT, and the changed nets routed again. The result is the variant's
+# 6_1_fill, whose final report and GDS the stock steps write with the
+# updated rules
+corr_slice-kit-eco:
+	$(MAKE) --no-print-directory kit-rules KIT_RULES_FOLDER=$(KIT_FOLDER)
+	$(call KIT_EXTRACT,$(KIT_SLICE_START)/6_final.odb,$(KIT_FOLDER))
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_replace.tcl RUN_LOG_NAME_STEM=kit_1_replace
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_repair.tcl RUN_LOG_NAME_STEM=kit_2_repair
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_apply.tcl RUN_LOG_NAME_STEM=kit_2_apply
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_clock.tcl RUN_LOG_NAME_STEM=kit_3_clock CORNERS=typical
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_route.tcl RUN_LOG_NAME_STEM=kit_4_route
+	$(KIT_SLICE_ORFS) do-6_report do-gds
+
+# hand-off views, one corner a session, extracted with the updated rules
+corr_slice-kit-views:
+	for corner in SS TT FF; do \
+	  $(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/corr_slice_views.tcl RUN_LOG_NAME_STEM=kit_views_$$corner \
+	    CORR_SLICE_ODB=$(KIT_SLICE_RESULTS)/6_final.odb CORR_SLICE_VIEWS=$(KIT_VIEWS) \
+	    CORR_SLICE_VIEW_CORNER=$$corner CORR_SLICE_VIEW_PARASITICS=extracted || exit 1; \
+	done
+
+corr_slice-kit-signoff:
+	signoff run signoff/corr_slice_eco.toml -D work=$(KIT_WORK) -j $(KIT_THREADS) --out $(KIT_SIGNOFF_OUT)
+
+efate_corr-kit-eco:
+	$(MAKE) --no-print-directory kit-rules KIT_RULES_FOLDER=$(KIT_TOP_FOLDER)
+	$(call KIT_EXTRACT,$(KIT_TOP_START)/6_final.odb,$(KIT_TOP_FOLDER))
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_replace.tcl RUN_LOG_NAME_STEM=kit_1_replace
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_repair.tcl RUN_LOG_NAME_STEM=kit_2_repair
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_apply.tcl RUN_LOG_NAME_STEM=kit_2_apply
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_clock.tcl RUN_LOG_NAME_STEM=kit_3_clock CORNERS=typical
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_route.tcl RUN_LOG_NAME_STEM=kit_4_route
+	$(KIT_TOP_ORFS) do-6_report do-gds
+
+efate_corr-kit-signoff:
+	signoff run signoff/efate_corr_eco.toml -D work=$(KIT_TOP_WORK) -D partition=$(KIT_WORK) -D views=$(KIT_VIEWS) \
+	  -j $(KIT_THREADS) --out $(KIT_TOP_SIGNOFF_OUT)
+
+# one session of the ECO again, e.g. corr_slice-kit-run-kit_eco_route
+corr_slice-kit-run-%:
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/$*.tcl RUN_LOG_NAME_STEM=$* $(KIT_RUN_ARGS)
+
+# one stock step on the variant again, e.g. corr_slice-kit-do-gds
+corr_slice-kit-do-%:
+	$(KIT_SLICE_ORFS) do-$*
+
+efate_corr-kit-run-%:
+	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/$*.tcl RUN_LOG_NAME_STEM=$* $(KIT_RUN_ARGS)

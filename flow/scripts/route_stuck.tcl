@@ -1,0 +1,29 @@
+# the signal nets of the cells that a stopped detailed route names. The
+# error itself says only DRT-1231, and the pin is named in the session's log
+proc route_stuck_nets {message} {
+  set block [ord::get_db_block]
+  set words [regexp -all -inline {[^\s']+} $message]
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[file exists $log]} {
+    set stream [open $log]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+      lappend words $pin
+    }
+    close $stream
+  }
+  set stuck {}
+  foreach word $words {
+    set inst [$block findInst [file dirname $word]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $word]
+    }
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend stuck [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $stuck]
+}

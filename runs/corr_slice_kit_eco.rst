@@ -1,0 +1,192 @@
+Kit-update ECO on the closed partition
+======================================
+
+The kit update (specification, Kit update) was applied to the closed
+partition by ECO: ``closed/6_final.odb`` on the grid before the wider M5
+grid, the layout of the partition's sign-off again on the closed layout
+(commit dea6c26). The ECO ran on a copy of the partition's work folder as
+``make corr_slice-kit-eco corr_slice-kit-views KIT_WORK=<copy>``, four
+threads, and wrote the variant ``kit`` beside ``closed``. Sign-off ran
+``signoff/corr_slice_eco.toml`` on it with ``-D work=<copy>``.
+
+Flow
+----
+
+The banned list and each banned cell's alternatives come from the
+installed Liberty (``scripts/kit/banned_cells.py --alternatives``): the
+cells of the same function and pins in every threshold voltage, and for a
+single-output cell the gates of the complement function, which an
+inverter completes. The ECO then runs one session a step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - corners
+     - work
+   * - ``kit_1_replace``
+     - SS, FF
+     - every banned instance takes its LVT twin, then its RVT twin where
+       setup through it keeps 10 ps; the eleven dummy loads of the tree take
+       the twin nearest in input capacitance
+   * - ``kit_2_repair``
+     - SS, FF
+     - ``repair_design``, ``repair_timing -setup`` with Vt swaps towards a
+       5 ps margin, ``repair_timing -hold`` where hold fails, the banned cells
+       barred
+   * - ``kit_2_apply``
+     - none
+     - the repair's swaps applied to the replaced database
+   * - ``kit_3_clock``
+     - TT
+     - a leaf driver over 58 ps of clock-pin slew takes its faster twin
+   * - ``kit_4_route``
+     - none
+     - the nets whose pins changed lose their wires and are routed again,
+       then fill
+   * - ``do-6_report``, ``do-gds``
+     - SS, TT, FF
+     - the stock final report and GDS, extracted with the updated rules
+
+Every session reads the start's wires as extracted with the updated rules,
+and a net that an earlier session changed is estimated with the updated
+layer RC. The wires are read before the SDC and again after it, since the
+SDC takes its port budgets' reference registers from the clock arrivals
+that it sees. Read after the SDC alone, the start's setup at SS came
+-2.36 ps in the ECO's session, where sign-off and the trial read +2.51 ps;
+read first, the session gives sign-off's figures.
+
+Result
+------
+
+All 679 banned instances took a twin, 189 the LVT and 490 the RVT one, so
+every footprint and wire stayed. The repair swapped 18 cells to SLVT, which
+took setup at SS from -10.94 to +2.38 ps, and the clock step swapped the
+rotator's leaf buffer ``clkbuf_3_5__f_rotator/input_clock`` from LVT to
+SLVT. No net was routed again. The SLVT share went from 24.84% to 23.46% of
+the 47,965 cells. The own checks read the start and final databases::
+
+    note  47965 standard cells at the start (fill, decap, taps and macros apart), 679 of them banned:
+          679 replaced in place by another cell, 0 by a group of 0 cells
+    note  other changes: 19 swapped, 0 resized, 0 moved, 0 removed, 0 added
+    pass  19 instances changed apart from the banned replacements, 0.04% of 47965 (at most 5%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed, kit rules
+     - closed, updated rules
+     - after the ECO
+   * - banned instances
+     - 679
+     - 679
+     - 0
+   * - setup, func, SS
+     - +6.30 ps
+     - +2.51 ps
+     - +2.4 ps
+   * - setup, func, TT / FF
+     - +83.8 / +109.8 ps
+     -
+     - +70.0 / +96.0 ps
+   * - hold, SS / TT / FF
+     - +6.7 / +2.9 / +0.76 ps
+     -
+     - +10.0 / +5.6 / +2.0 ps
+   * - setup, shift, SS
+     - +2,281.0 ps
+     - +2,256.3 ps
+     - +2,256.9 ps
+   * - clock-pin slew at TT
+     - 56.9 ps
+     - 60.73 ps
+     - 59.41 ps
+   * - wire capacitance
+     - 36.244 pF
+     - 39.869 pF
+     - 39.869 pF
+
+The first column is from that sign-off run and the middle one from the
+record Kit update trial on the closed partition; the last is from the
+sign-off run of the ECO. The worst setup path is the accumulate loop
+through lane 1's register file, which rests on the memory's typical-only
+view and is an estimate. Vt swaps reach no more there, as in the trial. The worst hold path is ``pass_cos[4]`` into its input flop at FF.
+
+Sign-off
+--------
+
+The run passed 28 checks and failed two::
+
+    PASS  frozen       5 of 5 items passed, 84 s
+    PASS  slack        36 of 36 items passed, 150 s
+    PASS  clocks       10 of 10 items passed, 881 s
+    ERROR ir           0 of 2 items passed, 882 s
+            error drop/VDD: power.sources: ['M5', 18.492, 109.215] lies on no wire of VDD
+    SIGNOFF FAIL corr_slice_eco (not signed off): 28 passed; failed: ir, record
+
+``frozen`` kept ports, pins, pin order, outline and logic, and counted 698
+cells resized, none added, removed or moved, and no net routed again. The
+supply sources are now the landing points of the wider M5 grid, which the
+ECO's start does not have, so ``ir`` could not run; that start read 1.22% in
+its own sign-off, over the 1.0% limit. ``record`` fails until
+``runs/signoff.csv`` has a row for ``corr_slice_eco``, which a run with
+``--record`` on the ECO of the partition that is to be signed off writes.
+DRC, LVS, equivalence, gate simulation, mutants and power passed.
+
+Routing the changed nets
+------------------------
+
+A first run let a replacement take another drive where its twin fell
+under the margin, and let the repair size up as well: 14 replacements took
+a larger SLVT drive (up to ``BUFx12f`` for a ``BUFx2`` and ``INVx11`` for an
+``INVx1``, before the search went from the nearest drive) and the repair
+sized up five cells. The 48 nets on them were routed again, with no
+violation left after three iterations of the detailed router, which peaked
+at 14.2 GB. Sign-off then read setup at SS at -4.8 ps on four endpoints,
+where the same timing on the database before routing had read +1.8 ps::
+
+    -0.0048   control.coefficients[4]$_DFFE_PP_  ->  interpolate/product[1][188]$_DFF_P_
+
+The wires of 130 nets differed from the start's, 52 of them clock nets with
+the trunks, and the capture clock of that endpoint arrived 12.8 ps earlier.
+The ECO therefore keeps every footprint by default
+(``KIT_KEEP_FOOTPRINTS = 1``), and the repair takes back any change of
+footprint that ``repair_timing`` makes with ``-match_cell_footprint``
+(one cell in one run). The drives and the route step stay available with
+``KIT_KEEP_FOOTPRINTS=0 KIT_SETUP_MOVES=vt_swap,sizeup``.
+
+The repair session stopped with a segmentation fault in ``repair_timing``
+unless the global router was set up, and its incremental round strips the
+wires of every net on a changed cell. Its changes therefore go to a list
+that ``kit_2_apply`` applies to the replaced database. A first repair
+right after the replacements in one session stopped with EST-0104
+(inconsistent parasitics state), so the two are separate sessions.
+
+Not checked
+-----------
+
+- The top's ECO (``efate_corr-kit-eco``) was not run to the end. The closed
+  top was being rebuilt, and its own post-route ECO had peaked at 23 GB in
+  detailed routing. Its replacement and repair sessions ran once on the
+  previous closed top with the partition's ECO views: the 809 banned
+  instances took their twins (406 of them ``AOI21x1`` in LVT), and the
+  repair then met 1,806 failing endpoints at SS, worst -133.6 ps at
+  ``register_file/code[235]``, and was stopped. That top was built against
+  the partition's earlier views, so the figure says nothing of the ECO.
+  Its session log gave setup at SS as +563.7 ps, since it printed the
+  first clock's worst path only; the log now prints the worst of every
+  clock.
+- A replacement by a group (the gate of the complement function and an
+  inverter) was tried only in a session that withheld every single cell of
+  the function of ``AOI22x1`` in SLVT: its 27 instances became ``AO22x1`` LVT and ``INVx1``
+  LVT, and the share check counted the 54 cells as replacements. That
+  database was neither routed nor signed off, and ``frozen`` keeps
+  ``logic``, which a group breaks.
+- Hold is repaired only where it fails. With a 3 ps margin the repair added
+  two hold buffers at FF (+2.39 ps in the session, +2.0 ps at sign-off),
+  whose nets would have been routed again.
+- The ECO sessions read the kit's memory Liberty, and sign-off the memory
+  views without internal power.
+- The layer RC file served the ECO's estimates only. No placement or
+  global route of the whole partition ran with it.
