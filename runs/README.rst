@@ -247,3 +247,23 @@ give the tool's lines, the diagnosis and the fix.
      - lvs pass; drc see record
      - 38,229 cells, 16.1% SLVT
      - efate_corr_second_pass.rst
+   * - partition on the wider grid (88e698b)
+     - corr_slice
+     - GDS, sign-off PASS
+     - +1.4 ps (signoff)
+     - 0
+     - +2.5 ps
+     - 0
+     - drc pass (40 windows), lvs pass
+     - 6,241 um2 cells, IR 0.80% / 0.66%
+     - corr_slice_pdn.rst
+   * - kit-update ECO on the partition before the wider grid
+     - corr_slice
+     - GDS, sign-off (ir not run, no record)
+     - +2.4 ps (signoff)
+     - 0
+     - +2.0 ps (FF)
+     - 0 nets routed again
+     - drc pass, lvs pass
+     - 679 banned replaced, 19 other changes (0.04%)
+     - corr_slice_kit_eco.rst
