@@ -163,6 +163,41 @@ that ``kit_2_apply`` applies to the replaced database. A first repair
 right after the replacements in one session stopped with EST-0104
 (inconsistent parasitics state), so the two are separate sessions.
 
+ECO on the partition of the wider grid
+--------------------------------------
+
+The ECO ran again on the signed-off partition of 88e698b
+(``make corr_slice-kit-eco corr_slice-kit-views`` in ``build/corr_slice``,
+sign-off with ``--record`` in ``build/signoff/corr_slice_eco``). Its start
+read setup -2.44 ps at SS under the updated rules. The repair reached
+-0.54 ps with Vt swaps (RSZ-0062) and added one cell, so 18 nets were
+routed again. The route stopped once with DRT-1231 on
+``collect/out_q[10]$_DFF_P_/SE``; the five nets of that cell were released
+and the second attempt finished with 71 violations left after 64
+iterations, M3 shorts between two long nets at x = 0.468 um, outside the
+core on the west edge::
+
+    violation type: Short
+        srcs: net:net6400 net:net10267
+        bbox = (0.4680, 63.8310) - (0.4860, 63.8870) on Layer M3
+
+``net6400`` runs from ``place6405`` at y = 145 um to
+``code_block_q[2]$_DFF_P_`` at y = 15 um, and ``net10267`` from
+``wire10272`` at y = 185 um to ``wire4547`` at y = 60 um. Sign-off of that
+layout fails two checks and passes frozen, routing, lvs, equiv, ir and the
+rest::
+
+    FAIL  electrical   11 of 13 items passed, 138 s
+            fail slew/func/SS: 1 pins over; worst wire4548/A 0.3385 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 138 s
+            fail setup/func/SS: -0.004239 ns (at least 0), control.coefficients[10]$_DFFE_PP_/QN to interpolate/product[1][239]$_DFF_P_/D; 2 of 8050 endpoints miss, by 0.00816 ns in all
+
+The partition closed with 1.4 ps of setup, and the kit update costs more
+than Vt swaps recover on the interpolator's product path, so the ECO of
+this layout is open. Why the router took the two nets outside the core,
+and whether the slew miss at ``wire4548/A`` comes from that route, was not
+read.
+
 Not checked
 -----------
 
