@@ -154,6 +154,7 @@ efate_corr-eco:
 	  EFATE_CORR_ECO_FROM=5_4_3_eco_hold_shift EFATE_CORR_ECO_PARASITICS=5_4_3_eco_hold_shift \
 	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0 EFATE_CORR_ECO_HOLD=1
 	$(EFATE_CORR_ECO_RUN)/top_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route EFATE_CORR_ECO_FROM=5_4_4_eco_setup
+	$(EFATE_CORR_ECO_RUN)/top_eco_drc_route.tcl RUN_LOG_NAME_STEM=5_4_eco_drc_route
 	$(EFATE_CORR_ECO_CLOCKS)
 	cp $(EFATE_CORR_RESULTS)/5_4_5_eco_clocks.odb $(EFATE_CORR_RESULTS)/5_route.odb
 	cp $(EFATE_CORR_RESULTS)/5_1_grt.sdc $(EFATE_CORR_RESULTS)/5_route.sdc
