@@ -23,47 +23,47 @@ placement density is in runs/efate_corr_placed.png.
 
 ## Status
 
-The design is not signed off. Both levels are at GDS. The partition
-`corr_slice` passes 27 of the sign-off command's checks in both modes at
-every corner (SIGNOFF OPEN, runs/signoff/corr_slice_rerun.txt, the closed
-layout of 71cb9bf with the memory views of 86b37e5, figures recorded); its
-static IR drop (1.22% against its 1.0%) is open. A grid that meets 1.0% on a
-routed trial layout (0.80% VDD, 0.66% VSS) is kept on the branch
-`corr_slice-grid` until its layout closes (runs/corr_slice_pdn.rst).
+Both levels are at GDS. The partition `corr_slice` is signed off: SIGNOFF
+PASS with 28 checks passed (runs/signoff/corr_slice_third.txt, the closed
+layout of 88e698b with its wider M5 grid over the register files, figures
+recorded; runs/corr_slice_pdn.rst).
 
-The top `efate_corr` (runs/efate_corr_second_pass.rst,
-runs/signoff/efate_corr_third.txt: the layout of 2a452a4 after the
-post-route stage of 6fb9e34) meets setup in both modes at every corner
-(+7.2 ps at SS), passes its clocks check (port skew and clock-pin slew),
-equivalence with the RTL and the synthesized netlist, crossings, structure,
-exceptions, constraints, lvs, routing, grid, power and the function checks.
-Open there: hold by up to 4.7 ps at FF (123 bus inputs, 12 result outputs in
-shift), slew at 48 pins (worst 0.377 ns), the IR drop, which sign-off reads
-with each partition's current at one row of its straps (a tool limitation;
-the project's own top_ir check stands in), and levels. RTL freeze is declared
-below; the reset distribution changed after it, for the reason given there.
+The top `efate_corr` was rebuilt from synthesis on the partition's new
+views (commits 11e4637 to 70d4810, runs/efate_corr_third_pass.rst). Its
+sign-off on that layout passes slack and electrical in both modes at every
+corner (hold at FF +9.5 ps, no slew miss), so their pending rows are gone,
+and equivalence, crossings, structure, lvs, grid, power, coverage, bench and
+gate simulation pass. Its incremental post-route route ended with 370 router
+markers on broadcast nets of the west strip; a step that routes those nets
+again was added and is running on a copy (variant `fix`), so the top's drc,
+routing and the project's own checks on the final layout are not yet
+judged. The IR drop stays open with a 'tool:' reason (sign-off reads each
+partition's current at one row of its straps; the own check top_ir stands
+in), and levels is open until the top's run is complete. RTL freeze is
+declared below; the reset distribution changed after it, for the reason
+given there.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +6.3 ps (SS), hold +0.8 ps (FF), every mode and corner met | signoff corr_slice, second pass, 71cb9bf |
-| core clock, top | 909 ps | setup +7.2 ps at SS, met in both modes at every corner; hold -4.3 ps at FF (123 bus inputs), -4.7 ps on 12 outputs in shift, -0.1 ps at SS: open | signoff efate_corr, 6fb9e34 on the layout of 2a452a4 |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 71cb9bf |
-| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition port skew 38 ps | signoff corr_slice, 71cb9bf |
+| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps (SS), hold +2.5 ps, every mode and corner met | signoff corr_slice, 88e698b |
+| core clock, top | 909 ps | setup and hold met in both modes at every corner (hold +9.5 ps at FF); slack check passes on the layout before the marker reroute | signoff efate_corr, 70d4810 (build/signoff/efate_corr) |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 88e698b |
+| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition clocks check passes | signoff corr_slice, 88e698b |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.8% of 47,965 cells; top 16.1% of 38,229 | slvt_share on the closed partition, 71cb9bf, and on the routed top, 6fb9e34 |
-| partition utilization | 53% on the final placement | 53.9% (core 94.2 x 188.5 um) | floorplan_targets and signoff placement, 71cb9bf |
-| partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 71cb9bf |
-| channels between partitions | 10 um or less | 9.99 um, all six vertical channels and four spine gaps | floorplan_targets on the routed top, 6fb9e34 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 1.22% VDD, 1.17% VSS, fed at the top's landings (open); top from the bumps to the landings 1.51% VDD, 1.28% VSS (top_ir), summed 2.73% and 2.45% (ir_sum); sign-off reads 8.29% and 4.88% with each partition's current at one row of its straps (tool limitation, open); estimates: typical-only memory views | signoff power,ir, 86b37e5; top_ir and ir_sum on the routed top, 6fb9e34 |
-| partition power | (workload) | 50.2 mW, memories 33.2 mW (estimate) | signoff power, 86b37e5 |
-| top power | (workload) | 410.2 mW at TT, each partition at the 50.16 mW of its own run (estimate) | signoff efate_corr power, 6fb9e34 |
-| slew and load | Liberty's limits | partition met; top 48 pins over 320 ps at SS (worst 0.377 ns, the broadcast pipeline's outputs), 318 before the post-route stage: open | signoff electrical, 71cb9bf, 6fb9e34 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 56.9 ps; top 35.2 ps | signoff corr_slice, 71cb9bf; signoff efate_corr, 6fb9e34 |
+| SLVT share | 28% of cells | partition 24.4% of 47,774 cells; top 15.9% of 39,130 | slvt_share on the closed partition, 88e698b, and on the routed top before the marker reroute, 70d4810 |
+| partition utilization | 53% on the final placement | 53.7% (core 94.2 x 188.5 um) | floorplan_targets, 88e698b |
+| partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 88e698b |
+| channels between partitions | 10 um or less | vertical channels 9.936 um, spine 9.99 um | floorplan_targets on the routed top, 70d4810 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% VDD, 0.66% VSS at its 460 and 437 landing points; top in sign-off open with a 'tool:' reason (each partition's current at one row of its straps); top_ir and ir_sum on the final top not yet run; estimates: typical-only memory views | signoff corr_slice ir, 88e698b |
+| partition power | (workload) | 50.1 mW (estimate) | signoff corr_slice power, 88e698b |
+| top power | (workload) | power check passes on the rebuilt top (estimate) | signoff efate_corr power, 70d4810 |
+| slew and load | Liberty's limits | partition met; top met at every corner in both modes before the marker reroute | signoff electrical, 88e698b, 70d4810 |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top not yet judged on the rebuilt layout | signoff corr_slice clocks, 88e698b |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763, top 31,215 at synthesis; 38,229 placed on the routed top (size check passes at both levels) | signoff size, 71cb9bf, 6fb9e34 |
-| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 03396eb, 71cb9bf |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20; partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 71cb9bf |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis (41,083 placed, buffers and ties aside); top 31,215 at synthesis, 39,130 standard cells on the rebuilt top (size check passes at both levels) | signoff size, 88e698b, 70d4810 |
+| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 88e698b, 70d4810 |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (earlier run); partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 88e698b |
 
 Figures that rest on the memories' typical-only views (every path into or out
 of a memory, and the memories' power and IR drop) are estimates.
@@ -71,15 +71,15 @@ of a memory, and the memories' power and IR drop) are estimates.
 Closed:
 
 - partition: scan chains stitched by location (4 chains of 941 flops), clock
-  tree with the memories on the register tree, global and detailed routing
-  with no overflow and no violation, ECO by threshold-voltage swaps, GDS, and
-  its hand-off views (LEF, Liberty at SS, TT and FF written one corner a
-  session with `scan_en` free, netlist, SPEF, SDC) by
-  `make corr_slice-final-views`;
-- partition sign-off: lock, design, bench, coverage, mutants, gatesim,
-  size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-  power, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained and exceptions pass (runs/signoff/corr_slice_second.txt);
+  tree with the memories on the register tree and far leaf buffers moved to
+  their sinks, global and detailed routing with no overflow and no
+  violation, ECO by threshold-voltage swaps, GDS, and its hand-off views
+  (LEF, Liberty at SS, TT and FF written one corner a session with
+  `scan_en` free and each input's setup and hold taken from the derated
+  paths, netlist, SPEF, SDC) by `make corr_slice-final-views`;
+- partition sign-off: SIGNOFF PASS, 28 checks passed, IR 0.80% and 0.66%
+  with the wider M5 pairs over the register files
+  (runs/signoff/corr_slice_third.txt, runs/corr_slice_pdn.rst);
 - top reset distribution: a synchronizer beside each region's loads, only the
   release carried on, every handshake output falling with its reset even with
   the clock held (bench: resets mid-transfer with the sink stalled or the
@@ -94,51 +94,56 @@ Closed:
 - top global route: the partitions are routed as core cells, since the router
   halves the layer above a block's highest obstruction; no overflow after
   one iteration, in seconds (runs/efate_corr_grt.rst);
-- top repair on the router's parasitics one corner and mode a session, ahead
-  of detailed routing; detailed routing with no violation; GDS;
+- top timing: repair sessions at global route and after routing, one corner
+  and mode a session, read the wires before the SDC (whose port budgets take
+  their reference registers from the clock arrivals), repair hold at SS as
+  well as FF, and size up the broadcast drivers that repair_design left over
+  the slew limit; on the rebuilt top sign-off's slack and electrical checks
+  pass (runs/efate_corr_third_pass.rst);
+- views and flat timing: the cause of the 10.6 ps block-to-top hold gap
+  (the view's one late-path arc without derates) and of the 31.5 ps shift
+  gap is recorded in runs/flat_timing.rst; the top derates the views' early
+  arcs by 0.907, the views carry derated checks, and the flat check reads
+  the constraints as sign-off applied them;
+- hand-off views of the top (`make efate_corr-views`: abstract, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC) and the integration manual
+  (doc/integration.rst);
 - top supply: the SoC's bumps (80 um array, 40 um pads) as sign-off's
   sources, M8 and M9 at 2.0 um on 6.0 um, derived in doc/integration.rst;
-- top exceptions: scan_en's cross-reference hold exceptions name the two
-  clocks, and the check passes;
-- flat timing: every net of every copy annotated; on the final top the flat
-  setup is within 2 ps of the levels' and the hold at FF equals the top's
-  (runs/flat_timing.rst);
 - kit update: the banned list derived from the Liberty and checked against
-  the specification, the scaled extraction rules and layer RC checked
-  layer by layer, and the trial on the closed partition
-  (runs/corr_slice_kit_trial.rst);
-- the project's own checks (`scripts/signoff/`), each seen to fail on its bad
-  input: SLVT share, utilization and outline, channels, four-state reset of
-  the RTL, scan shift through every chain, the top's IR drop from the bumps
-  (top_ir), IR drop summed over the levels, and flat timing; run by
-  `make signoff` through `scripts/signoff_checks.sh`. On the final top and
-  the closed partition it ran end to end: 19 passed and flat_timing open
-  (runs/signoff/own_checks_third.txt); scan shift passes through every chain
-  in the new order, each core chain through partitions 0 to 7 and then about
-  1,000 top flops (5,728 of 5,728 top scan flops).
+  the specification, the scaled extraction rules and layer RC checked layer
+  by layer, the trial (runs/corr_slice_kit_trial.rst), the ECO flow of both
+  levels (`make corr_slice-kit-eco corr_slice-kit-views`,
+  `efate_corr-kit-eco`), its sign-off configurations with `[frozen]`, and
+  its own checks (banned instances, changed share against 5%, macros, pins,
+  outline and special wires unchanged), each seen to fail on its bad case
+  (runs/corr_slice_kit_eco.rst);
+- the project's own checks (`scripts/signoff/`, `scripts/kit/`), each seen
+  to fail on its bad input, run by `make signoff` through
+  `scripts/signoff_checks.sh`. Their last complete run on a final top is
+  that of the previous top (runs/signoff/own_checks_third.txt).
 
 Open (signoff/pending, scripts/signoff/pending):
 
-- top hold (up to 4.7 ps at FF) and slew (48 pins) after the post-route
-  stage; its hold session read the bus inputs 5 to 10 ps better than
-  sign-off does, on its estimate of the nets that it changed;
-- top IR drop in sign-off: 8.29% on VDD, 4.88% on VSS, with each partition's
-  current at one row of its straps (tool limitation); top_ir reads the top's
-  own share from the bumps to the landing vias;
-- top levels: the partition's run is not PASS while its IR drop is open;
-- the partition's static drop (1.22%) over its 1.0% share; the grid on the
-  branch `corr_slice-grid` meets it on a routed trial layout, whose ECO stops
-  with signal 11 and whose timing is not closed;
-- flat timing: one path from partition 6's map data to the broadcast
-  pipeline reads hold 10.6 ps worse flat than with the partition's view, not
-  yet explained, and shift setup 31.5 ps under the top's;
-- the kit update's ECO, the hand-off views of both builds and release 1.0
-  (not started beyond the kit scripts and the partition trial);
+- the top's drc and routing on the final layout: the post-route route left
+  370 markers, and the step that routes their nets again was running when
+  these figures were taken;
+- top IR drop in sign-off, with each partition's current at one row of its
+  straps (tool limitation); top_ir reads the top's own share from the bumps
+  to the landing vias;
+- top levels, until the top's run is complete on the final layout;
+- the project's own checks on the final top (top_ir, ir_sum, flat timing,
+  scan shift through every chain), not yet run on it;
+- the kit-update ECO of the signed partition fails setup by 4.2 ps at SS
+  and slew at one pin (runs/signoff/corr_slice_eco_first.txt); the top's
+  kit-update ECO has not run, and its three own checks are listed open;
+  release 1.0 is not made;
+- the partition closes with 1.4 ps of setup and 2.5 ps of hold, less than
+  the kit update's setup margin of the specification and the few ps of hold
+  that flat timing has shown a block can lose;
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
-
-## RTL freeze
 
 The RTL is frozen at commit a8861ec (the rotator's input register), with the
 reset of `res_last` from 54890c7 before it. Each later RTL change needs a
@@ -226,10 +231,12 @@ both levels. It ends with a line of passed and failed steps.
 synthesis, floorplan, placement, clock tree, global and detailed route,
 finish, ECO, hand-off views; then the top: synthesis, floorplan, placement,
 clock tree with its one-corner balance, setup and hold sessions, global
-route, detailed route, finish and the routed picture), checks that the committed feed
-points match the top's grid, writes the memory views for power, runs
-`signoff run` on both configurations and then the project's own checks
-(`scripts/signoff_checks.sh`), each also on its bad input.
+route and its repair sessions, detailed route, the post-route stage,
+finish, the routed picture and the top's hand-off views), checks that the
+committed feed points match the top's grid, writes the memory views for
+power, runs `signoff run` on both configurations, the partition's
+kit-update ECO with its views and sign-off, and then the project's own
+checks (`scripts/signoff_checks.sh`), each also on its bad input.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
