@@ -226,6 +226,19 @@ on VDD and 437 on VSS (360 and 342 before), which
 Open
 ----
 
+The kit's DRC deck ran on 40 of the partition's 200 windows and passed. The
+top's run on this partition's GDS (``runs/signoff/efate_corr_fourth.txt``,
+376 of 1,880 windows) found 874 markers of one rule inside the partitions::
+
+    fail rule/M4.W.3: 874 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (266.06, 152.52) in efate_corr, (265.85, 152.52) in efate_corr, (266.35, 152.90) in efate_corr and 871 more; stock blocks have none
+
+The first lies at x = 12.024 to 12.24 um in partition 2, the ground strap
+of a widened pair: each V4 from a 0.216 um strap to a register file's M4
+supply bar leaves an M4 patch 0.216 um wide and 0.096 um high. The 0.12 um
+straps of the earlier grid passed the same deck on the earlier top. The
+widened width therefore has to change to one whose landings meet M4.W.3,
+and neither the width nor the drop at it has been tried yet.
+
 Setup is met by 1.4 ps and hold by 2.5 ps. Flat timing has been seen to
 read hold inside a block up to 6 ps worse than the block alone. On the top
 of the last pass, the differences that flat timing found lay at the

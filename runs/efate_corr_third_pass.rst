@@ -75,17 +75,40 @@ log, and after the second attempt it ended 64 iterations with 370 markers
 west strip's broadcast nets such as ``pin_chip_data[13]`` and
 ``pin_chip_first``.
 
-Sign-off of that layout (``build/signoff/efate_corr``) passes slack and
-electrical with nothing under their pending rows (hold +9.5 ps at FF,
-setup met in both modes at every corner), and equivalence, crossings,
-structure, lvs, grid, power, coverage, bench and gate simulation. Its drc,
-routing, clocks and levels results were not in when this record was
-written.
+Sign-off of that layout (``runs/signoff/efate_corr_fourth.txt``) passes 24
+checks. slack, electrical and levels have nothing under their pending rows,
+which were then removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+   * - setup, func, SS
+     - +11.9 ps (``res_ready`` into the map readout)
+   * - hold, func, FF / SS
+     - +4.9 ps / +23.0 ps
+   * - hold, shift, FF
+     - +9.5 ps (``cube_in_data[473]`` into the first bus stage)
+   * - slew, SS
+     - 0 pins over, worst 0.3146 ns
+   * - clock-pin slew, TT
+     - 40.0 ps
+   * - bus port skew, SS
+     - 39.3 ps against 50
+   * - power, TT
+     - 409.8 mW (estimate)
+
+It fails drc on 874 M4.W.3 markers inside the partitions, which come from
+the partition's widened M5 pairs (runs/corr_slice_pdn.rst). The kit's deck
+did not report the router's 370 markers in its windows.
 
 Open
 ----
 
 A step that takes the marked nets' wires and routes them again
 (``top_eco_drc_route.tcl``, up to two rounds) was added to the post-route
-stage and is running on a copy of the layout (variant ``fix``), so the
-final layout's drc, routing and own checks are not judged here.
+stage. On a copy of the layout (variant ``fix``) it released 309 nets and
+ended with no marker after two passes of the router. That layout's own
+sign-off run and the project's own checks on it were not complete when
+this record was written.

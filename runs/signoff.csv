@@ -26,16 +26,16 @@ corr_slice_eco,synth_cells,43763
 corr_slice_eco,timed_endpoints,19998
 corr_slice_eco,wire_length_um,223285
 efate_corr,bench_period_cycles,8342
-efate_corr,cell_area_um2,4928.74
+efate_corr,cell_area_um2,4995.31
 efate_corr,core_area_um2,182046
 efate_corr,die_area_um2,183901
 efate_corr,excepted_endpoints,5787
 efate_corr,exceptions,9
-efate_corr,hold_slack_ns,-0.004658
+efate_corr,hold_slack_ns,0.004876
 efate_corr,max_delays_ns,6.909
 efate_corr,period_ns,0.909
-efate_corr,power_mw,410.156
-efate_corr,setup_slack_ns,0.007179
+efate_corr,power_mw,409.815
+efate_corr,setup_slack_ns,0.011888
 efate_corr,synth_cells,31215
 efate_corr,timed_endpoints,32025
-efate_corr,wire_length_um,589818
+efate_corr,wire_length_um,592127

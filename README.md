@@ -23,30 +23,40 @@ placement density is in runs/efate_corr_placed.png.
 
 ## Status
 
-Both levels are at GDS. The partition `corr_slice` is signed off: SIGNOFF
-PASS with 28 checks passed (runs/signoff/corr_slice_third.txt, the closed
+Both levels are at GDS; neither is signed off. The partition's own run of
+`corr_slice` says SIGNOFF PASS with 28 checks passed (runs/signoff/corr_slice_third.txt, the closed
 layout of 88e698b with its wider M5 grid over the register files, figures
 recorded; runs/corr_slice_pdn.rst).
 
+The partition's run read the kit's DRC deck on 40 of its 200 windows. The
+top's run, on 376 of its 1,880 windows, found 874 M4.W.3 markers ('M4
+vertical width may not be an even integer multiple of its minimum width')
+inside the partitions: M4 patches 0.216 um wide, the V4 landings of the
+widened M5 pairs on the register files' supply bars (runs/corr_slice_pdn.rst).
+So the partition's layout is not DRC-clean, whatever its own verdict, and
+its grid width is open.
+
 The top `efate_corr` was rebuilt from synthesis on the partition's new
-views (commits 11e4637 to 70d4810, runs/efate_corr_third_pass.rst). Its
-sign-off on that layout passes slack and electrical in both modes at every
-corner (hold at FF +9.5 ps, no slew miss), so their pending rows are gone,
-and equivalence, crossings, structure, lvs, grid, power, coverage, bench and
-gate simulation pass. Its incremental post-route route ended with 370 router
-markers on broadcast nets of the west strip; a step that routes those nets
-again was added and is running on a copy (variant `fix`), so the top's drc,
-routing and the project's own checks on the final layout are not yet
-judged. The IR drop stays open with a 'tool:' reason (sign-off reads each
+views (scripts of 70d4810, runs/efate_corr_third_pass.rst). Its sign-off
+(runs/signoff/efate_corr_fourth.txt, figures recorded) passes 24 checks:
+slack in both modes at every corner (setup +11.9 ps at SS, hold +4.9 ps at
+FF), electrical (worst slew 0.315 ns), clocks (clock-pin slew 40.0 ps, port
+skew), levels, equivalence, crossings, structure, lvs, routing, grid, power
+(409.8 mW), coverage, bench, mutants and gate simulation. slack, electrical
+and levels failed only on their stale pending rows, which are removed. It
+fails drc on the partitions' M4.W.3 markers. The top's post-route route had
+left 370 router markers on broadcast nets of the west strip, which the
+kit's deck did not report in its windows; a step that routes the marked
+nets again was added, and on a copy (variant `fix`) it ended with none.
+The IR drop stays open with a 'tool:' reason (sign-off reads each
 partition's current at one row of its straps; the own check top_ir stands
-in), and levels is open until the top's run is complete. RTL freeze is
-declared below; the reset distribution changed after it, for the reason
-given there.
+in). RTL freeze is declared below; the reset distribution changed after
+it, for the reason given there.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps (SS), hold +2.5 ps, every mode and corner met | signoff corr_slice, 88e698b |
-| core clock, top | 909 ps | setup and hold met in both modes at every corner (hold +9.5 ps at FF); slack check passes on the layout before the marker reroute | signoff efate_corr, 70d4810 (build/signoff/efate_corr) |
+| core clock, top | 909 ps | setup +11.9 ps at SS, hold +4.9 ps at FF, +23.0 ps at SS, +9.5 ps in shift; met in both modes at every corner | signoff efate_corr, 70d4810 |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 88e698b |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition clocks check passes | signoff corr_slice, 88e698b |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
@@ -56,9 +66,9 @@ given there.
 | channels between partitions | 10 um or less | vertical channels 9.936 um, spine 9.99 um | floorplan_targets on the routed top, 70d4810 |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% VDD, 0.66% VSS at its 460 and 437 landing points; top in sign-off open with a 'tool:' reason (each partition's current at one row of its straps); top_ir and ir_sum on the final top not yet run; estimates: typical-only memory views | signoff corr_slice ir, 88e698b |
 | partition power | (workload) | 50.1 mW (estimate) | signoff corr_slice power, 88e698b |
-| top power | (workload) | power check passes on the rebuilt top (estimate) | signoff efate_corr power, 70d4810 |
-| slew and load | Liberty's limits | partition met; top met at every corner in both modes before the marker reroute | signoff electrical, 88e698b, 70d4810 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top not yet judged on the rebuilt layout | signoff corr_slice clocks, 88e698b |
+| top power | (workload) | 409.8 mW at TT (estimate) | signoff efate_corr power, 70d4810 |
+| slew and load | Liberty's limits | partition met; top met, worst 0.315 ns against 0.32 | signoff electrical, 88e698b, 70d4810 |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top 40.0 ps | signoff clocks, 88e698b, 70d4810 |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
 | cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis (41,083 placed, buffers and ties aside); top 31,215 at synthesis, 39,130 standard cells on the rebuilt top (size check passes at both levels) | signoff size, 88e698b, 70d4810 |
@@ -79,7 +89,8 @@ Closed:
   paths, netlist, SPEF, SDC) by `make corr_slice-final-views`;
 - partition sign-off: SIGNOFF PASS, 28 checks passed, IR 0.80% and 0.66%
   with the wider M5 pairs over the register files
-  (runs/signoff/corr_slice_third.txt, runs/corr_slice_pdn.rst);
+  (runs/signoff/corr_slice_third.txt, runs/corr_slice_pdn.rst), with the
+  DRC finding of the top's run below;
 - top reset distribution: a synchronizer beside each region's loads, only the
   release carried on, every handshake output falling with its reset even with
   the clock held (bench: resets mid-transfer with the sink stalled or the
@@ -98,8 +109,8 @@ Closed:
   and mode a session, read the wires before the SDC (whose port budgets take
   their reference registers from the clock arrivals), repair hold at SS as
   well as FF, and size up the broadcast drivers that repair_design left over
-  the slew limit; on the rebuilt top sign-off's slack and electrical checks
-  pass (runs/efate_corr_third_pass.rst);
+  the slew limit; on the rebuilt top sign-off's slack, electrical, clocks
+  and levels checks pass (runs/efate_corr_third_pass.rst);
 - views and flat timing: the cause of the 10.6 ps block-to-top hold gap
   (the view's one late-path arc without derates) and of the 31.5 ps shift
   gap is recorded in runs/flat_timing.rst; the top derates the views' early
@@ -125,13 +136,15 @@ Closed:
 
 Open (signoff/pending, scripts/signoff/pending):
 
-- the top's drc and routing on the final layout: the post-route route left
-  370 markers, and the step that routes their nets again was running when
-  these figures were taken;
+- DRC: the partition's widened M5 pairs make M4 patches of 0.216 um at
+  their V4 landings, which break M4.W.3 (874 markers in the top's windows);
+  the partition's own run sampled none of them. The grid needs a strap
+  width whose landings meet the rule, and both levels a new run;
+- the top's final layout (variant `fix`, marked nets routed again) has not
+  been through a complete sign-off run;
 - top IR drop in sign-off, with each partition's current at one row of its
   straps (tool limitation); top_ir reads the top's own share from the bumps
   to the landing vias;
-- top levels, until the top's run is complete on the final layout;
 - the project's own checks on the final top (top_ir, ir_sum, flat timing,
   scan shift through every chain), not yet run on it;
 - the kit-update ECO of the signed partition fails setup by 4.2 ps at SS
