@@ -234,10 +234,15 @@ top's run on this partition's GDS (``runs/signoff/efate_corr_fourth.txt``,
 
 The first lies at x = 12.024 to 12.24 um in partition 2, the ground strap
 of a widened pair: each V4 from a 0.216 um strap to a register file's M4
-supply bar leaves an M4 patch 0.216 um wide and 0.096 um high. The 0.12 um
-straps of the earlier grid passed the same deck on the earlier top. The
-widened width therefore has to change to one whose landings meet M4.W.3,
-and neither the width nor the drop at it has been tried yet.
+supply bar leaves an M4 patch 0.216 um wide and 0.096 um high in the GDS,
+where the register file itself is empty. The deck flags every vertical
+edge of 48, 96, 144 and so on up to 480 nm on an M4 shape narrower than
+481 nm, so a patch 96 nm high breaks the rule at any width under that.
+The earlier top passed the same deck with the 0.12 um straps, and why its
+landings did not break the rule was not read. The landing's M4 needs a
+height of an odd multiple of 24 nm (a via of the project's own for V4 on
+the register files), and neither that nor the drop with it has been tried
+yet.
 
 Setup is met by 1.4 ps and hold by 2.5 ps. Flat timing has been seen to
 read hold inside a block up to 6 ps worse than the block alone. On the top
