@@ -238,11 +238,18 @@ supply bar leaves an M4 patch 0.216 um wide and 0.096 um high in the GDS,
 where the register file itself is empty. The deck flags every vertical
 edge of 48, 96, 144 and so on up to 480 nm on an M4 shape narrower than
 481 nm, so a patch 96 nm high breaks the rule at any width under that.
-The earlier top passed the same deck with the 0.12 um straps, and why its
-landings did not break the rule was not read. The landing's M4 needs a
-height of an odd multiple of 24 nm (a via of the project's own for V4 on
-the register files), and neither that nor the drop with it has been tried
-yet.
+The earlier grid's landings were two square cuts in a row with an M4
+enclosure of 0.104 by 0.024 um, which the rule allows. On the widened
+straps pdngen takes ``via4_5_216_96_2_1_250_58``, two rows of 0.216 um bar
+cuts 58 nm apart whose M4 enclosure is the whole 0.096 um bar, 539 of them
+in the partition. A klayout count of the partition's GDS with the deck's
+own expression gives 1,078 such edges there and none in the earlier
+partition. Tried on the floorplan alone, ``-max_rows 1``, ``-max_columns``
+and ``-cut_pitch`` on either connection left those 539 vias as they were,
+and without the register files' connection the grid fails (PDN-0233). The
+landing's M4 needs a height of an odd multiple of 24 nm, by a fixed via of
+one row on the register files or a strap width that pdngen serves with
+one, and neither that nor the drop with it has been tried yet.
 
 Setup is met by 1.4 ps and hold by 2.5 ps. Flat timing has been seen to
 read hold inside a block up to 6 ps worse than the block alone. On the top
