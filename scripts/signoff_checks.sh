@@ -14,6 +14,9 @@ passed=0
 open=0
 failed=0
 
+# an optional pattern runs only the checks whose names match it
+only=${1:-*}
+
 listed() {
   grep -q "^efate_corr:own:$1[[:space:]]" scripts/signoff/pending 2>/dev/null
 }
@@ -21,6 +24,7 @@ listed() {
 check() {
   local name=$1
   shift
+  [[ $name == $only ]] || return 0
   local start=$SECONDS
   if "$@" >"$logs/$name.log" 2>&1; then
     echo "pass  $name  $((SECONDS - start)) s"
@@ -38,6 +42,7 @@ check() {
 bad_case() {
   local name=$1
   shift
+  [[ $name == $only ]] || return 0
   if "$@" >"$logs/$name.log" 2>&1; then
     echo "FAIL  $name: the check passed on its bad input"
     failed=$((failed + 1))
