@@ -465,3 +465,23 @@ The view's ideal clock edge stays, so the top's hold from a partition is
 read up to about 10 ps more pessimistic than flat, and its setup to a
 partition's output correspondingly optimistic. The top was rebuilt with
 these views, and its figures are in the run record of that pass.
+
+Figures on the rebuilt top
+--------------------------
+
+The check on the rebuilt top after the marker reroute and its sign-off run
+(``runs/signoff/own_checks_fourth.txt``) passes in both modes at SS and FF::
+
+    note  setup func SS: top 0.0123 ns, partition 0.0014 ns, flat minus the lower +1.8 ps
+    note  hold func SS: top 0.0254 ns, partition 0.0153 ns, flat minus the lower +1.8 ps
+    note  setup func FF: top 0.2045 ns, partition 0.1211 ns, flat minus the lower +83.4 ps
+    note  hold func FF: top 0.0059 ns, partition 0.0025 ns, flat minus the lower -0.0 ps
+    note  setup shift SS: top 1.9362 ns, partition 2.2403 ns, flat minus the lower -14.1 ps
+    note  setup shift FF: top 2.8519 ns, partition 3.0245 ns, flat minus the lower -15.7 ps
+
+The flat worst hold at FF lies inside partition 2 and equals the
+partition's own. Setup at FF reads 83.4 ps above the partition's own,
+whose worst path there starts at an input with the budget of its own
+constraints. The shift setup on ``scan_en`` reads 14.1 and 15.7 ps under the
+top's, the slow edge at the partitions' ``scan_en`` pins (251 ps of slew on
+the previous top), which the view's single setup value cannot show.

@@ -38,43 +38,46 @@ empty, without them. The top's drc row is therefore pending with a 'tool:'
 reason, and the partition's own drc stands in (runs/corr_slice_pdn.rst).
 
 The top `efate_corr` was rebuilt from synthesis on the partition's new
-views (scripts of 70d4810, runs/efate_corr_third_pass.rst). Its sign-off
-(runs/signoff/efate_corr_fourth.txt, figures recorded) passes 24 checks:
-slack in both modes at every corner (setup +11.9 ps at SS, hold +4.9 ps at
-FF), electrical (worst slew 0.315 ns), clocks (clock-pin slew 40.0 ps, port
-skew), levels, equivalence, crossings, structure, lvs, routing, grid, power
-(409.8 mW), coverage, bench, mutants and gate simulation. slack, electrical
-and levels failed only on their stale pending rows, which are removed. Its
-drc fails on the partitions' M4.W.3 markers described above. The top's post-route route had
-left 370 router markers on broadcast nets of the west strip, which the
-kit's deck did not report in its windows; a step that routes the marked
-nets again was added, and on a copy (variant `fix`) it ended with none.
-The IR drop stays open with a 'tool:' reason (sign-off reads each
-partition's current at one row of its straps; the own check top_ir stands
-in). RTL freeze is declared below; the reset distribution changed after
-it, for the reason given there.
+views (runs/efate_corr_third_pass.rst). Its final layout, with the nets that
+the router had left with markers routed again, was signed off in
+runs/signoff/efate_corr_fifth.txt (flow of fbf8a38): 27 checks pass, among
+them slack in both modes at every corner (setup +12.3 ps at SS, hold
++5.9 ps at FF), electrical (worst slew 0.315 ns), clocks (clock-pin slew
+40.0 ps, bus port skew 38.1 ps), routing with no router marker, equivalence,
+lvs, crossings, power (409.8 mW), bench, coverage, mutants and gate
+simulation. It failed drc on the markers described above and levels on a
+stale pending row; the drc row was added during that run and the levels
+row is gone, and a run with the rows as they stand now was still going at
+the stop (`build/signoff/efate_corr_final`). The IR drop (6.50% and 4.28%)
+stays open with a 'tool:' reason: sign-off reads each partition's current
+at one row of its straps, and the own check top_ir stands in. The
+project's own checks pass on it, flat timing included (each mode and
+corner within 2 ps of the lower level's figure but for shift setup, 14 to
+16 ps under the top's), with only the top's kit-update checks open
+(runs/signoff/own_checks_fourth.txt). RTL freeze is declared below; the
+reset distribution changed after it, for the reason given there.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps (SS), hold +2.5 ps, every mode and corner met | signoff corr_slice, 88e698b |
-| core clock, top | 909 ps | setup +11.9 ps at SS, hold +4.9 ps at FF, +23.0 ps at SS, +9.5 ps in shift; met in both modes at every corner | signoff efate_corr, 70d4810 |
+| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF, +25.4 ps at SS, +8.7 ps in shift; met in both modes at every corner | signoff efate_corr, fbf8a38 (runs/signoff/efate_corr_fifth.txt) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 88e698b |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition clocks check passes | signoff corr_slice, 88e698b |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.4% of 47,774 cells; top 15.9% of 39,130 | slvt_share on the closed partition, 88e698b, and on the routed top before the marker reroute, 70d4810 |
+| SLVT share | 28% of cells | partition 24.4% of 47,774 cells; top 15.9% of 39,130 | slvt_share, 88e698b and fbf8a38 |
 | partition utilization | 53% on the final placement | 53.7% (core 94.2 x 188.5 um) | floorplan_targets, 88e698b |
 | partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 88e698b |
-| channels between partitions | 10 um or less | vertical channels 9.936 um, spine 9.99 um | floorplan_targets on the routed top, 70d4810 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% VDD, 0.66% VSS at its 460 and 437 landing points; top in sign-off open with a 'tool:' reason (each partition's current at one row of its straps); top_ir and ir_sum on the final top not yet run; estimates: typical-only memory views | signoff corr_slice ir, 88e698b |
+| channels between partitions | 10 um or less | vertical channels 9.936 um, spine 9.99 um | floorplan_targets on the routed top, fbf8a38 |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% VDD, 0.66% VSS at its 460 and 437 landing points; top from the bumps to the landings 1.52% VDD, 1.28% VSS (top_ir), summed over the levels 2.32% and 1.94% (ir_sum); sign-off reads 6.50% and 4.28% with each partition's current at one row of its straps (tool limitation, open); estimates: typical-only memory views | signoff corr_slice ir, 88e698b; top_ir and ir_sum, fbf8a38 |
 | partition power | (workload) | 50.1 mW (estimate) | signoff corr_slice power, 88e698b |
-| top power | (workload) | 409.8 mW at TT (estimate) | signoff efate_corr power, 70d4810 |
-| slew and load | Liberty's limits | partition met; top met, worst 0.315 ns against 0.32 | signoff electrical, 88e698b, 70d4810 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top 40.0 ps | signoff clocks, 88e698b, 70d4810 |
+| top power | (workload) | 409.8 mW at TT (estimate) | signoff efate_corr power, fbf8a38 |
+| slew and load | Liberty's limits | partition met; top met, worst 0.315 ns against 0.32 | signoff electrical, 88e698b, fbf8a38 |
+| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top 40.0 ps | signoff clocks, 88e698b, fbf8a38 |
 | bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
 | accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis (41,083 placed, buffers and ties aside); top 31,215 at synthesis, 39,130 standard cells on the rebuilt top (size check passes at both levels) | signoff size, 88e698b, 70d4810 |
-| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 88e698b, 70d4810 |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30, 19 of 20 (earlier run); partition 29 of 30, 20 of 20 | signoff mutants, a8861ec, 88e698b |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis (41,083 placed, buffers and ties aside); top 31,215 at synthesis, 39,130 placed (size check passes at both levels) | signoff size, 88e698b, fbf8a38 |
+| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 88e698b, fbf8a38 |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 29 of 30, 20 of 20 | signoff mutants, 88e698b, fbf8a38 |
 
 Figures that rest on the memories' typical-only views (every path into or out
 of a memory, and the memories' power and IR drop) are estimates.
@@ -131,8 +134,9 @@ Closed:
   (runs/corr_slice_kit_eco.rst);
 - the project's own checks (`scripts/signoff/`, `scripts/kit/`), each seen
   to fail on its bad input, run by `make signoff` through
-  `scripts/signoff_checks.sh`. Their last complete run on a final top is
-  that of the previous top (runs/signoff/own_checks_third.txt).
+  `scripts/signoff_checks.sh`; on the final top and partition all pass,
+  flat timing included, but the three checks of the top's kit-update ECO,
+  which has not run (runs/signoff/own_checks_fourth.txt).
 
 Open (signoff/pending, scripts/signoff/pending):
 
@@ -141,13 +145,14 @@ Open (signoff/pending, scripts/signoff/pending):
   cells without their LEF pins (tool limitation; the partition's own drc,
   which reads the pins, passes). A single-row via on the register files
   would remove them at the top too; not tried;
-- the top's final layout (variant `fix`, marked nets routed again) has not
-  been through a complete sign-off run;
+- a sign-off run of the final top with the pending rows as they stand
+  (drc and ir 'tool:') had not finished at the stop;
 - top IR drop in sign-off, with each partition's current at one row of its
   straps (tool limitation); top_ir reads the top's own share from the bumps
   to the landing vias;
-- the project's own checks on the final top (top_ir, ir_sum, flat timing,
-  scan shift through every chain), not yet run on it;
+- scan shift through every chain ran on the top's layout before the marker
+  reroute, whose netlist differs from the final one only by the Vt swaps of
+  the bus clock roots; it was not run again on the final netlist;
 - the kit-update ECO of the signed partition fails setup by 4.2 ps at SS
   and slew at one pin (runs/signoff/corr_slice_eco_first.txt); the top's
   kit-update ECO has not run, and its three own checks are listed open;
