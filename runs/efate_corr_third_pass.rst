@@ -143,6 +143,7 @@ stale row. The own checks on it pass, flat timing included
 Open
 ----
 
-A sign-off run with the pending rows as they now stand had not finished at
-the stop (``build/signoff/efate_corr_final``). Scan shift through every
-chain ran on the layout before the reroute only.
+Run again with the pending rows as they now stand
+(``runs/signoff/efate_corr_sixth.txt``), the final top reads SIGNOFF OPEN
+with 28 checks passed and drc and ir open, both with 'tool:' reasons. Scan
+shift through every chain ran on the layout before the reroute only.

@@ -46,9 +46,10 @@ them slack in both modes at every corner (setup +12.3 ps at SS, hold
 40.0 ps, bus port skew 38.1 ps), routing with no router marker, equivalence,
 lvs, crossings, power (409.8 mW), bench, coverage, mutants and gate
 simulation. It failed drc on the markers described above and levels on a
-stale pending row; the drc row was added during that run and the levels
-row is gone, and a run with the rows as they stand now was still going at
-the stop (`build/signoff/efate_corr_final`). The IR drop (6.50% and 4.28%)
+stale pending row. Run again with the rows as they stand now
+(runs/signoff/efate_corr_sixth.txt), the top reads SIGNOFF OPEN: 28 checks
+pass, levels among them, and only drc and ir are open, both with 'tool:'
+reasons. The IR drop (6.50% and 4.28%)
 stays open with a 'tool:' reason: sign-off reads each partition's current
 at one row of its straps, and the own check top_ir stands in. The
 project's own checks pass on it, flat timing included (each mode and
@@ -145,8 +146,6 @@ Open (signoff/pending, scripts/signoff/pending):
   cells without their LEF pins (tool limitation; the partition's own drc,
   which reads the pins, passes). A single-row via on the register files
   would remove them at the top too; not tried;
-- a sign-off run of the final top with the pending rows as they stand
-  (drc and ir 'tool:') had not finished at the stop;
 - top IR drop in sign-off, with each partition's current at one row of its
   straps (tool limitation); top_ir reads the top's own share from the bumps
   to the landing vias;
