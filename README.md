@@ -54,7 +54,8 @@ stays open with a 'tool:' reason: sign-off reads each partition's current
 at one row of its straps, and the own check top_ir stands in. The
 project's own checks pass on it, flat timing included (each mode and
 corner within 2 ps of the lower level's figure but for shift setup, 14 to
-16 ps under the top's), with only the top's kit-update checks open
+16 ps under the top's, and setup at FF, 83.4 ps above the partition's own;
+runs/flat_timing.rst), with only the top's kit-update checks open
 (runs/signoff/own_checks_fourth.txt). RTL freeze is declared below; the
 reset distribution changed after it, for the reason given there.
 
