@@ -9,6 +9,7 @@ all: signoff
 -include flow/corr_slice.mk
 -include flow/efate_corr.mk
 -include flow/kit.mk
+-include flow/handoff.mk
 
 # reference model and bench inputs
 cases:

@@ -15,7 +15,7 @@ CORR_SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CORR_SLICE_PLACED ?= $(CORR_SLICE_RESULTS)/3_6_place_repair_timing.odb
 
 .PHONY: corr_slice-synth corr_slice-constraints corr_slice-floorplan corr_slice-global-place corr_slice-place corr_slice-cts \
-  corr_slice-global-route corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views corr_slice-check \
+  corr_slice-global-route corr_slice-route corr_slice-final corr_slice-eco corr_slice-eco-apply corr_slice-final-views corr_slice-check \
   corr_slice-check-cases corr_slice-early-db corr_slice-picture corr_slice-report
 
 corr_slice-synth:
@@ -67,6 +67,11 @@ corr_slice-eco:
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
+	$(MAKE) --no-print-directory corr_slice-eco-apply
+
+# the swaps and the register files' one-row landings on a copy of the routed
+# database, then its final report and GDS
+corr_slice-eco-apply:
 	$(CORR_SLICE_ORFS) run RUN_SCRIPT=$(CORR_SLICE_SCRIPTS)/corr_slice_eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply \
 	  CORR_SLICE_ECO_RESULTS=$(CORR_SLICE_CLOSED)
 	$(CORR_SLICE_ORFS) FLOW_VARIANT=closed do-6_report do-gds

@@ -22,5 +22,10 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 puts "eco: $count swaps applied"
 
+# the register files' V4 landings, one row each, so that the top reads no
+# 0.096 um M4 patch where the memories' cells are empty
+source [file join [file dirname [info script]] corr_slice_landing_vias.tcl]
+corr_slice_split_landing_vias $block
+
 write_db $results/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $results/6_1_fill.sdc
