@@ -265,3 +265,41 @@ compared one by one. The
 kit update's setup margin of the specification is not met by this layout.
 Current density was not judged. The memories' power rests on typical-only
 views, so every drop figure here is an estimate.
+
+One-row landings
+----------------
+
+The closed variant now splits each two-row landing into two vias of one
+row at the same cut positions (``flow/scripts/corr_slice_landing_vias.tcl``,
+run by ``corr_slice_eco_apply.tcl`` ahead of the final report and GDS). The
+one-row via is the same generated cut, 0.216 by 0.024 um, with no
+enclosure, so each M4 patch is 0.024 um high, which the rule allows, and the
+two cuts stand where pdngen drew them::
+
+    landing vias: 539 two-row V4 landings split into 1078 one-row vias (via4_5_216_24_1_1_250_58)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two-row landings
+     - one-row landings
+   * - partition sign-off
+     - PASS, 28 checks (``corr_slice_third.txt``)
+     - PASS, 28 checks (``corr_slice_fourth.txt``)
+   * - partition IR drop, VDD / VSS
+     - 0.80% / 0.66%
+     - 0.80% / 0.66%
+   * - top drc
+     - 874 M4.W.3 markers (``efate_corr_sixth.txt``)
+     - passed on 376 of 1,880 windows (``efate_corr_seventh.txt``)
+   * - top sign-off
+     - OPEN, 28 passed, drc and ir open
+     - OPEN, 28 passed, ir open
+
+The partition's figures were recorded again unchanged, and its timing
+views written again from the new layout are identical to the earlier ones.
+The top's layout is the same database as before, merged with the
+partition's new GDS (``make efate_corr-do-gds``), so the top's drc row is
+removed from the pending list. Both drc runs sample windows, so the
+markers outside the sampled ones are not read.

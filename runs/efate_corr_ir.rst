@@ -136,3 +136,14 @@ Open and unchecked
 - Bump current (39 mA a bump on average) and current density in the mesh
   were not judged.
 - Every figure rests on the memories' typical-only views and is an estimate.
+
+Tried again
+-----------
+
+The ir check of signoff 1.6d ran again on the final top. Run with
+``--only ir`` while the partition's own sign-off was rewriting its folder,
+it read 0.50% and 0.67%, but its script gave each partition 0.0 W, so that
+figure is void. The full run with the partition's 50.1 mW
+(``runs/signoff/efate_corr_seventh.txt``) reads 6.50% on VDD and 4.28% on
+VSS at ``partition[1]`` and ``partition[2]``, as before, so the row stays
+open with its 'tool:' reason.
