@@ -39,6 +39,8 @@ signoff:
 	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
 	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
 	$(MAKE) corr_slice-kit-eco corr_slice-kit-views corr_slice-kit-signoff
+	$(MAKE) efate_corr-kit-eco efate_corr-kit-signoff
+	$(MAKE) handoff
 	bash scripts/signoff_checks.sh
 
 # the memories' views for sign-off, without the kit's internal power

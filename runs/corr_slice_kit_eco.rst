@@ -225,3 +225,95 @@ Not checked
   views without internal power.
 - The layer RC file served the ECO's estimates only. No placement or
   global route of the whole partition ran with it.
+
+ECO of the partition with one-row landings
+------------------------------------------
+
+The ECO ran again on the closed partition of c329784, whose only change is
+the register files' one-row landings. Its replacements and start are those
+of the run before (652 banned instances took a twin; setup -2.44 ps at SS
+at the start, -33.3 ps after the twins). Four runs decided the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair
+     - nets routed
+     - route result
+   * - 1
+     - Vt swaps and pin swaps, one buffer from ``repair_design``; -0.54 ps
+     - 18
+     - DRT-1231 on ``collect/out_q[10]$_DFF_P_/SE``, then 71 markers; two
+       rounds of the marked nets with fresh guides left them
+   * - 2
+     - no pin swaps; -6.11 ps
+     - 2
+     - the same 20 shorts in the west strip; stopped in its second round
+   * - 3
+     - as run 2, the strips closed to new guides
+     - 2
+     - one M3 short left in the interpolator after two rounds
+   * - 4
+     - as run 2, without ``repair_design``
+     - 0
+     - nothing to route
+
+The markers of run 1 were 20 M3 shorts between ``net6400`` and the
+buffer's new net ``net10267`` on one track of the west strip between die
+and core (x = 0.468 um), shorts at a register file's lower edge between
+nets that the pin swaps had changed, and 45 spacing markers between clock
+nets and the supply rails on M1 and M2 beside unchanged clock pins. The
+closure's own route reported none of the last kind; the kit's rules allow
+single spacing there, and clock nets now keep their wires in the marker
+rounds, since a clock net routed again moves the tree's arrivals. Without
+pin swaps (run 2) the repair reached only -6.11 ps. A region adjustment of
+the strips did not keep the new guide out of them; obstructions on M2 to
+M4 for the global route alone did (run 3), and the new net then crossed
+the interpolator, where one short with ``_00242_`` at (10.04, 63.83) stayed
+in both rounds::
+
+    violation type: Short
+        srcs: net:_00242_ net:net10267
+        bbox = (10.0440, 63.8310) - (10.0620, 63.9230) on Layer M3
+
+``net10267`` is the output of the buffer that ``repair_design`` puts at the
+``code_block[7]`` pin for the slew of its 125 um net down the west edge, its
+only repair. Run 4 adds no cell, so no net changes and nothing is routed,
+and that slew miss stays listed.
+
+A new step then swaps threshold voltages on the routed ECO's own extraction
+(``kit_eco_swap.tcl``), which needs no route: the resizer's swaps on the
+drivers, a faster twin for each register that captures a path under the
+5 ps margin, and useful skew, a slower twin for the clock leaf driver of
+the capturing register or memory or a faster one for the launching one,
+each kept only where the worst setup at SS gains and hold at FF stays at
+1 ps or its start. On the layout of the run before (``-4.24`` ps at SS) it
+reached +0.47 ps. On run 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+   * - routed start
+     - -6.11 ps
+     - +2.61 ps
+   * - resizer's swaps
+     - -6.11 ps
+     - +2.61 ps
+   * - 16 of 17 capture registers faster
+     - -5.94 ps
+     - +2.61 ps
+   * - 8 of 18 clock leaf moves
+     - +5.07 ps
+     - +2.61 ps
+
+The worst path before the skew was the accumulate loop of ``lanes[1]``,
+from the register file's read clock through the adder to its own write
+data, whose last buffer ``rebuffer6506`` is a banned ``BUFx2`` in SLVT and
+took its LVT twin. The leaf drivers of the register files' read and write
+clocks (``clkbuf_macro_7`` faster, ``clkbuf_macro_6`` slower) each gave
+about 2.4 ps there. Those paths rest on the memory's typical-only view and
+are estimates.

@@ -13,29 +13,29 @@ corr_slice,synth_cells,43763
 corr_slice,timed_endpoints,19998
 corr_slice,wire_length_um,223269
 corr_slice_eco,bench_period_cycles,8342
-corr_slice_eco,cell_area_um2,6241.36
+corr_slice_eco,cell_area_um2,6241.04
 corr_slice_eco,core_area_um2,17748.4
 corr_slice_eco,die_area_um2,18363.6
 corr_slice_eco,excepted_endpoints,0
 corr_slice_eco,exceptions,1
-corr_slice_eco,hold_slack_ns,0.002778
+corr_slice_eco,hold_slack_ns,0.002606
 corr_slice_eco,period_ns,0.909
-corr_slice_eco,power_mw,50.3088
-corr_slice_eco,setup_slack_ns,-0.004239
+corr_slice_eco,power_mw,50.3119
+corr_slice_eco,setup_slack_ns,0.005073
 corr_slice_eco,synth_cells,43763
 corr_slice_eco,timed_endpoints,19998
-corr_slice_eco,wire_length_um,223285
+corr_slice_eco,wire_length_um,223269
 efate_corr,bench_period_cycles,8342
 efate_corr,cell_area_um2,4995.31
 efate_corr,core_area_um2,182046
 efate_corr,die_area_um2,183901
 efate_corr,excepted_endpoints,5787
 efate_corr,exceptions,9
-efate_corr,hold_slack_ns,0.004876
+efate_corr,hold_slack_ns,0.005912
 efate_corr,max_delays_ns,6.909
 efate_corr,period_ns,0.909
-efate_corr,power_mw,409.815
-efate_corr,setup_slack_ns,0.011888
+efate_corr,power_mw,409.816
+efate_corr,setup_slack_ns,0.0123
 efate_corr,synth_cells,31215
 efate_corr,timed_endpoints,32025
-efate_corr,wire_length_um,592127
+efate_corr,wire_length_um,591821

@@ -117,5 +117,19 @@ bad_case kit_frozen_macro_moved python3 scripts/kit/eco_compare.py frozen "$kit_
 bad_case kit_frozen_strap_cut python3 scripts/kit/eco_compare.py frozen "$kit_partition/closed/6_final.odb" \
   "$kit_partition/kit/6_final.odb" --edit tests/cases/kit_frozen_strap_cut.tcl --work build/checks/kit_frozen_strap_cut
 
+# the kit-update ECO's layouts, with the ECO's sign-off runs
+kit_signoff_partition=build/signoff/corr_slice_eco
+kit_signoff_top=build/signoff/efate_corr_eco
+check slvt_share_partition_kit python3 scripts/signoff/slvt_share.py "$kit_partition/kit/6_final.odb" \
+  --work build/checks/slvt_share_partition_kit
+check slvt_share_top_kit python3 scripts/signoff/slvt_share.py "$kit_top/kit/6_final.odb" \
+  --work build/checks/slvt_share_top_kit
+check top_ir_kit python3 scripts/signoff/top_ir.py --layout "$kit_signoff_top/layout/final.odb" \
+  --top-run "$kit_signoff_top" --partition-run "$kit_signoff_partition" \
+  --limits signoff/efate_corr_eco.limits.toml --work build/checks/top_ir_kit
+check ir_sum_kit python3 scripts/signoff/ir_sum.py "$kit_signoff_partition" build/checks/top_ir_kit
+check flat_timing_kit python3 scripts/signoff/flat_timing.py --top-run "$kit_signoff_top" \
+  --slice-run "$kit_signoff_partition" --work build/checks/flat_timing_kit
+
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

@@ -136,3 +136,20 @@ proc kit_physical {master} {
   return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]] ||
     [string match FILLER* [$master getName]]}]
 }
+
+# with -match_cell_footprint the resizer still gives a cell another drive
+# at times; such a change goes back, so that no wire is routed again
+proc kit_take_back_footprints {session} {
+  set reverted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $session $name]} continue
+    lassign [dict get $session $name] master width height
+    if {[[$inst getMaster] getWidth] != $width || [[$inst getMaster] getHeight] != $height} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr reverted
+    }
+  }
+  utl::info FLW 979 "kit: $reverted changes of footprint taken back"
+  kit_report kept
+}

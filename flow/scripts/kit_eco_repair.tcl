@@ -18,30 +18,21 @@ file delete -force $folder/repair_changes.txt $::env(RESULTS_DIR)/kit_2_repair.o
 # repair of what the ban and the new wire capacitance break, with the
 # banned cells barred. The resizer stopped with a segmentation fault while
 # the global router was not set up; its incremental round is never closed,
-# and a plain session applies the changes (below)
+# and a plain session applies the changes (below). A pin swap changes two
+# nets, which then need a route: on the partition eight swaps put nets at a
+# register file's edge, where the route left M3 shorts, so pins stay
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set footprint [expr {$::env(KIT_KEEP_FOOTPRINTS) ? "-match_cell_footprint" : ""}]
-repair_design {*}$footprint -verbose
-repair_timing -setup -setup_margin $margin -sequence $::env(KIT_SETUP_MOVES) {*}$footprint -verbose
+if {$::env(KIT_REPAIR_DESIGN)} {
+  repair_design {*}$footprint -verbose
+}
+repair_timing -setup -setup_margin $margin -sequence $::env(KIT_SETUP_MOVES) {*}$footprint -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -setup_margin 0 -verbose
 kit_report repaired
 
-# with -match_cell_footprint the resizer still gave a cell another
-# footprint; such a change goes back, so that no wire is routed again
 if {$::env(KIT_KEEP_FOOTPRINTS)} {
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $session $name]} continue
-    lassign [dict get $session $name] master width height
-    if {[[$inst getMaster] getWidth] != $width || [[$inst getMaster] getHeight] != $height} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      incr reverted
-    }
-  }
-  utl::info FLW 979 "kit: $reverted changes of footprint taken back"
-  kit_report kept
+  kit_take_back_footprints $session
 }
 
 # new and resized cells are placed, every other cell is held where it is

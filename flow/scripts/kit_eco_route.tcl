@@ -36,27 +36,26 @@ foreach name [kit_read_list $folder/changed_nets.txt] {
 set touched [lsort -unique [concat $touched [kit_unrouted]]]
 utl::info FLW 970 "kit: [llength $touched] nets routed again"
 
-if {[llength $touched]} {
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(KIT_PRE_ROUTE_TCL)] && $::env(KIT_PRE_ROUTE_TCL) ne ""} {
-    source $::env(KIT_PRE_ROUTE_TCL)
-  }
-  kit_release $touched
-
-  # a pin can lose its access point next to a moved cell, on a net that
-  # was not changed (DRT-1231): that net's wires go too, and both routes
-  # run again
-  set arguments [list -output_drc $::env(REPORTS_DIR)/kit_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+# a pin can lose its access point next to a moved cell, on a net that was
+# not changed (DRT-1231): that net's wires go too, and both routes run again.
+# A top routes over its partitions as over core cells, as its own global
+# route step does
+proc kit_route {report} {
+  set arguments [list -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-  # a top routes over its partitions as over core cells, as its own global
-  # route step does
   set cores [lmap name [expr {[info exists ::env(KIT_ROUTE_AS_CORE)] ? $::env(KIT_ROUTE_AS_CORE) : {}}] {
     [ord::get_db] findMaster $name}]
   for {set attempt 1} {1} {incr attempt} {
     foreach master $cores {
       $master setType CORE
     }
+    if {[llength [info procs kit_before_global_route]]} {
+      kit_before_global_route
+    }
     global_route -congestion_report_file $::env(REPORTS_DIR)/kit_congestion.rpt -verbose
+    if {[llength [info procs kit_after_global_route]]} {
+      kit_after_global_route
+    }
     foreach master $cores {
       $master setType BLOCK
     }
@@ -70,6 +69,48 @@ if {[llength $touched]} {
   }
 }
 
+if {[llength $touched]} {
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(KIT_PRE_ROUTE_TCL)] && $::env(KIT_PRE_ROUTE_TCL) ne ""} {
+    source $::env(KIT_PRE_ROUTE_TCL)
+  }
+  kit_release $touched
+  set report $::env(REPORTS_DIR)/kit_route_drc.rpt
+  kit_route $report
+
+  # markers left after the 64 iterations lie on a few nets: on the
+  # partition, 20 M3 shorts between a rerouted long net and an unchanged
+  # one. The signal nets named lose their wires and are routed again with
+  # fresh guides, for two rounds at most. The router also reports the
+  # clock nets' double spacing to the supply rails beside some unchanged
+  # clock pins (45 on the partition, none in the closure's own route); a
+  # clock net routed again there gets the same markers and moves the
+  # tree's arrivals, so those nets keep their wires and such markers are
+  # listed. The kit's rules ask for single spacing there, which sign-off's
+  # drc judges
+  for {set round 1} {1} {incr round} {
+    set nets {}
+    foreach net [route_marker_nets $report] {
+      if {[$net getSigType] ne "CLOCK"} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} break
+    if {$round == 3} {
+      error "kit: [llength $nets] signal nets still with markers after two rounds"
+    }
+    utl::warn FLW 946 "kit: markers on [llength $nets] signal nets, which are routed again (round $round)"
+    kit_release $nets
+    set report $::env(REPORTS_DIR)/kit_route_drc_$round.rpt
+    kit_route $report
+  }
+  set left [llength [regexp -all -inline -line {^\s*srcs:} [read [set stream [open $report]]]]]
+  close $stream
+  if {$left} {
+    utl::warn FLW 938 "kit: $left markers left, on clock and supply nets alone ([file tail $report])"
+  }
+}
+
 # every signal net with two pins or more has wires
 set unrouted [kit_unrouted]
 if {[llength $unrouted]} {
@@ -79,5 +120,6 @@ if {[llength $unrouted]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+write_db $::env(RESULTS_DIR)/kit_4_route.odb
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(KIT_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -27,3 +27,21 @@ proc route_stuck_nets {message} {
   }
   return [lsort -unique $stuck]
 }
+
+# the signal nets that a detailed route's marker report names
+proc route_marker_nets {report} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {word name} [regexp -all -inline {net:(\S+)} $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}

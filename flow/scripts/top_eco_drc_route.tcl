@@ -7,29 +7,12 @@ set block [ord::get_db_block]
 # the incremental route can end its 64 iterations with markers left, all on
 # a few nets (370 on the broadcast nets of the west strip in one run):
 # those nets lose their wires and are routed again, with fresh guides
-proc top_eco_marker_nets {report} {
-  set block [ord::get_db_block]
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set nets {}
-  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach {word name} [regexp -all -inline {net:(\S+)} $names] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 source $::env(FASTROUTE_TCL)
 source $::env(EFATE_CORR_HOOKS)/top_grt_pre.tcl
 set report $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 set partition [[ord::get_db] findMaster corr_slice]
 for {set round 1} {$round <= 3} {incr round} {
-  set nets [top_eco_marker_nets $report]
+  set nets [route_marker_nets $report]
   if {![llength $nets]} break
   if {$round == 3} {
     error "eco: [llength $nets] nets still with markers after two rounds"

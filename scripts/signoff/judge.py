@@ -39,14 +39,18 @@ class Check:
         return 0
 
 
-def run(check, body):
+def guarded(check, body):
     try:
         body()
     except Failure as error:
         check.item(False, str(error))
     except Exception as error:
         check.item(False, f"crashed: {type(error).__name__}: {error}")
-    sys.exit(check.finish())
+    return check
+
+
+def run(check, body):
+    sys.exit(guarded(check, body).finish())
 
 
 def need_file(path, what="file"):
