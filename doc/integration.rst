@@ -534,6 +534,36 @@ path's delay without derates, like the partition's. The top's constraints
 derate the partitions' early arcs by 0.907 for that reason, and an SoC that
 times hold on the block's outputs needs the same allowance.
 
+Hand-off folders
+~~~~~~~~~~~~~~~~
+
+``make handoff`` gathers the views of both levels for both builds, the
+closure and the kit-update ECO, into ``build/handoff/LEVEL/BUILD``. Each
+folder is written from that build's final layout, one session a corner, and
+``make handoff-check`` reads it back against its manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``, ``LEVEL.v``
+     - the final layout and netlist
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models, one session a corner
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics named for each corner, from the one set of extraction
+       rules (the kit's for the closure, the updated ones for the ECO)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints as read on the extracted layout at SS, written
+       out whole, with the reference registers named
+   * - ``LEVEL_pins.csv``
+     - each pin with its side, layer, position and order along its side
+   * - ``manifest.txt``
+     - each file's size and sha256, the database, its variant and the commit
+
 Corners and estimates
 ~~~~~~~~~~~~~~~~~~~~~
 
