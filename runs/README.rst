@@ -267,3 +267,63 @@ give the tool's lines, the diagnosis and the fix.
      - drc pass, lvs pass
      - 679 banned replaced, 19 other changes (0.04%)
      - corr_slice_kit_eco.rst
+   * - partition with one-row V4 landings (c329784)
+     - corr_slice
+     - GDS, sign-off PASS, release PASS
+     - +1.4 ps (signoff)
+     - 0
+     - +2.5 ps (FF)
+     - 0
+     - drc pass (40 windows), lvs pass
+     - IR 0.80% / 0.66%
+     - corr_slice_pdn.rst
+   * - top of fbf8a38 with the partition of c329784
+     - efate_corr
+     - GDS, sign-off OPEN (ir), release FAIL (ir)
+     - +12.3 ps (signoff)
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - drc pass (376 windows), lvs pass
+     - 39,130 cells, 15.9% SLVT
+     - corr_slice_pdn.rst, efate_corr_ir.rst
+   * - kit-update ECO on the partition of c329784, runs 1 to 3
+     - corr_slice
+     - ECO route stopped
+     - -0.54 and -6.11 ps (ECO session)
+     - not read
+     - +2.61 ps (FF, session)
+     - 71, 71 and 46 markers left
+     - not run
+     - 652 banned replaced
+     - corr_slice_kit_eco.rst
+   * - kit-update ECO on the partition, run 4 (1ee7964)
+     - corr_slice
+     - GDS, sign-off OPEN (electrical), release FAIL
+     - +5.1 ps (signoff)
+     - 0
+     - +2.6 ps (FF)
+     - no net routed again
+     - drc pass, lvs pass
+     - 652 banned replaced, 77 swaps (0.16%), 23.2% SLVT
+     - corr_slice_kit_eco.rst
+   * - kit-update ECO on the top, first run
+     - efate_corr
+     - GDS, sign-off stopped in drc
+     - met (signoff)
+     - 0
+     - not read
+     - 0 markers
+     - not run; clocks fail (bus port skew 81.6 ps)
+     - 800 banned replaced, 79 other changes (0.20%)
+     - efate_corr_kit_eco.rst
+   * - kit-update ECO on the top, second run (55db25f)
+     - efate_corr
+     - GDS, sign-off FAIL (levels), ir open
+     - +6.6 ps (signoff)
+     - 0
+     - +3.3 ps (FF)
+     - 0 markers
+     - drc pass (376 windows), lvs pass
+     - 83 other changes (0.21%), 13.9% SLVT
+     - efate_corr_kit_eco.rst

@@ -39,3 +39,17 @@ efate_corr,setup_slack_ns,0.0123
 efate_corr,synth_cells,31215
 efate_corr,timed_endpoints,32025
 efate_corr,wire_length_um,591821
+efate_corr_eco,bench_period_cycles,8342
+efate_corr_eco,cell_area_um2,4995.34
+efate_corr_eco,core_area_um2,182046
+efate_corr_eco,die_area_um2,183901
+efate_corr_eco,excepted_endpoints,5787
+efate_corr_eco,exceptions,9
+efate_corr_eco,hold_slack_ns,0.003328
+efate_corr_eco,max_delays_ns,6.909
+efate_corr_eco,period_ns,0.909
+efate_corr_eco,power_mw,411.593
+efate_corr_eco,setup_slack_ns,0.006571
+efate_corr_eco,synth_cells,31215
+efate_corr_eco,timed_endpoints,32025
+efate_corr_eco,wire_length_um,591808

@@ -91,9 +91,15 @@ def share(start, final):
             counts["added"] += 1
             changed.add(name)
     kept = sum(1 for name in replaced if name in after)
+    grouped_from = {GROUP.match(name).group(1) for name in grouped}
+    for name in replaced:
+        if name not in after and name not in grouped_from:
+            counts["removed"] += 1
+            changed.add(name)
+    gone = sum(1 for name in replaced if name not in after and name not in grouped_from)
     check.note(f"{len(before)} standard cells at the start (fill, decap, taps and macros apart), "
                f"{len(replaced)} of them banned: {kept} replaced in place by another cell, "
-               f"{len(replaced) - kept} by a group of {len(grouped)} cells")
+               f"{len(replaced) - kept - gone} by a group of {len(grouped)} cells, {gone} removed")
     check.note("other changes: " + ", ".join(f"{counts[kind]} {kind}" for kind in
                                               ("swapped", "resized", "moved", "removed", "added")))
     percent = 100.0 * len(changed) / len(before)

@@ -53,7 +53,9 @@ def sources():
 
 def partition():
     report = json.load(open(need_file(os.path.join(args.partition_run, "report.json"), "partition report")))
-    name = report.get("name")
+    # the design's top module names the partition's master, also for a
+    # configuration of another name such as the ECO's
+    name = report.get("top")
     milliwatts = report.get("figures", {}).get("power_mw")
     if not name:
         raise Failure(f"{args.partition_run}/report.json names no design")
