@@ -23,146 +23,130 @@ placement density is in runs/efate_corr_placed.png.
 
 ## Status
 
-Both levels are at GDS. The partition `corr_slice` is signed off: SIGNOFF
-PASS with 28 checks passed (runs/signoff/corr_slice_third.txt, the closed
-layout of 88e698b with its wider M5 grid over the register files, figures
-recorded; runs/corr_slice_pdn.rst).
+Both levels are at GDS in both builds: the closure, under the original kit,
+and the kit-update ECO of the closed layouts. The latest sign-off of each
+configuration:
 
-The top's run found 874 M4.W.3 markers ('M4 vertical width may not be an
-even integer multiple of its minimum width') inside the partitions: the
-V4 landings of the partition's widened M5 pairs, M4 patches of 0.216 by
-0.096 um on the register files' supply bars. The partition's own run reads
-the memories as their LEF pins, with which the patches merge, and passes;
-the top's run reads the partition's GDS, where the kit's memory cells are
-empty, without them. The top's drc row is therefore pending with a 'tool:'
-reason, and the partition's own drc stands in (runs/corr_slice_pdn.rst).
-
-The top `efate_corr` was rebuilt from synthesis on the partition's new
-views (runs/efate_corr_third_pass.rst). Its final layout, with the nets that
-the router had left with markers routed again, was signed off in
-runs/signoff/efate_corr_fifth.txt (flow of fbf8a38): 27 checks pass, among
-them slack in both modes at every corner (setup +12.3 ps at SS, hold
-+5.9 ps at FF), electrical (worst slew 0.315 ns), clocks (clock-pin slew
-40.0 ps, bus port skew 38.1 ps), routing with no router marker, equivalence,
-lvs, crossings, power (409.8 mW), bench, coverage, mutants and gate
-simulation. It failed drc on the markers described above and levels on a
-stale pending row. Run again with the rows as they stand now
-(runs/signoff/efate_corr_sixth.txt), the top reads SIGNOFF OPEN: 28 checks
-pass, levels among them, and only drc and ir are open, both with 'tool:'
-reasons. The IR drop (6.50% and 4.28%)
-stays open with a 'tool:' reason: sign-off reads each partition's current
-at one row of its straps, and the own check top_ir stands in. The
-project's own checks pass on it, flat timing included (each mode and
-corner within 2 ps of the lower level's figure but for shift setup, 14 to
-16 ps under the top's, and setup at FF, 83.4 ps above the partition's own;
-runs/flat_timing.rst), with only the top's kit-update checks open
-(runs/signoff/own_checks_fourth.txt). RTL freeze is declared below; the
-reset distribution changed after it, for the reason given there.
-
-| target (specification) | limit | measured | run, commit |
+| configuration | verdict | open | run |
 |---|---|---|---|
-| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps (SS), hold +2.5 ps, every mode and corner met | signoff corr_slice, 88e698b |
-| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF, +25.4 ps at SS, +8.7 ps in shift; met in both modes at every corner | signoff efate_corr, fbf8a38 (runs/signoff/efate_corr_fifth.txt) |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes at the partition | signoff corr_slice, 88e698b |
-| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; partition clocks check passes | signoff corr_slice, 88e698b |
-| period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`) | signoff bench, a8861ec |
-| SLVT share | 28% of cells | partition 24.4% of 47,774 cells; top 15.9% of 39,130 | slvt_share, 88e698b and fbf8a38 |
-| partition utilization | 53% on the final placement | 53.7% (core 94.2 x 188.5 um) | floorplan_targets, 88e698b |
-| partition outline | 2:1 | core 2.001, die 1.979 | floorplan_targets, 88e698b |
-| channels between partitions | 10 um or less | vertical channels 9.936 um, spine 9.99 um | floorplan_targets on the routed top, fbf8a38 |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% VDD, 0.66% VSS at its 460 and 437 landing points; top from the bumps to the landings 1.52% VDD, 1.28% VSS (top_ir), summed over the levels 2.32% and 1.94% (ir_sum); sign-off reads 6.50% and 4.28% with each partition's current at one row of its straps (tool limitation, open); estimates: typical-only memory views | signoff corr_slice ir, 88e698b; top_ir and ir_sum, fbf8a38 |
-| partition power | (workload) | 50.1 mW (estimate) | signoff corr_slice power, 88e698b |
-| top power | (workload) | 409.8 mW at TT (estimate) | signoff efate_corr power, fbf8a38 |
-| slew and load | Liberty's limits | partition met; top met, worst 0.315 ns against 0.32 | signoff electrical, 88e698b, fbf8a38 |
-| clock-pin slew | 60 ps at TT (sign-off's clocks check) | partition 41.7 ps; top 40.0 ps | signoff clocks, 88e698b, fbf8a38 |
-| bus stages | exactly 3 | 3 (`test=bus`) | signoff bench, a8861ec |
-| accumulate loop | one cycle | one cycle by construction; RF return assertion in every bench run | signoff bench, a8861ec |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis (41,083 placed, buffers and ties aside); top 31,215 at synthesis, 39,130 placed (size check passes at both levels) | signoff size, 88e698b, fbf8a38 |
-| coverage | 90% of lines and branches | top bench 100% and 100%; partition 100% and 100% | signoff coverage, 88e698b, fbf8a38 |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30, 20 of 20; partition 29 of 30, 20 of 20 | signoff mutants, 88e698b, fbf8a38 |
+| `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt, corr_slice_release.txt (c329784) |
+| `efate_corr` (closure) | SIGNOFF OPEN, 28 passed; `--release` FAIL on ir | ir (tool limitation) | runs/signoff/efate_corr_seventh.txt, efate_corr_release.txt (fbf8a38 with the partition of c329784) |
+| `corr_slice_eco` (kit update) | SIGNOFF OPEN, 28 passed | electrical: slew 0.3296 ns against 0.32 at one input pin's net | runs/signoff/corr_slice_eco_second.txt (1ee7964) |
+| `efate_corr_eco` (kit update) | SIGNOFF FAIL, 28 passed; `--release` FAIL on ir and levels | levels (the partition's ECO is not PASS), ir (tool limitation) | runs/signoff/efate_corr_eco_second.txt, efate_corr_eco_release.txt (55db25f) |
+
+So the design is not signed off as a whole. The partition is. The top's
+only open check in the closure is its IR drop, which sign-off reads with
+each partition's whole current at one row of its straps (6.50% and 4.28%
+against 2.0%); the project's own check top_ir, which spreads that current
+over the landing vias, reads 1.52% and 1.28%, and the drop summed over the
+levels is 2.32% and 1.94% against 3% (ir_sum). This limitation was tried
+again with signoff 1.6d and stands (runs/efate_corr_ir.rst). The
+partition's ECO misses slew at the `code_block[7]` input, whose 125 um net
+is over the limit with the kit update's wire capacitance; the buffer that
+would mend it needs a new route, which the ECO's router left shorted in
+three runs (runs/corr_slice_kit_eco.rst). The top's ECO meets slack,
+electrical and clocks at every corner, and fails levels because the
+partition's ECO is not signed off (runs/efate_corr_kit_eco.rst).
+
+| target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
+|---|---|---|---|
+| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps at SS, hold +2.5 ps at FF (corr_slice_fourth, c329784) | setup +5.1 ps at SS, hold +2.6 ps at FF (corr_slice_eco_second, 1ee7964) |
+| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF; met in both modes at every corner (efate_corr_seventh, fbf8a38) | setup +6.6 ps at SS, hold +3.3 ps at FF; met in both modes at every corner (efate_corr_eco_second, 55db25f) |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes (both levels) | same SDC (both levels) |
+| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes | same SDC |
+| bus port skew | 50 ps | 38.1 ps (efate_corr_seventh) | 35.0 ps (efate_corr_eco_second) |
+| period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`, a8861ec) | same RTL |
+| SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_fifth) | partition 23.2%; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_fifth) |
+| banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*) |
+| changed instances besides the replacements | 5% per partition | | partition 77 swaps, 0.16%; top 78 swaps, 4 clock delay stages removed, 1 buffer added, 0.21% (kit_share_*) |
+| partition utilization | 53% on the final placement | 53.7% (floorplan_targets, 88e698b) | unchanged |
+| partition outline | 2:1 | core 2.001, die 1.979 | unchanged (frozen) |
+| channels between partitions | 10 um or less | 9.936 um, spine 9.99 um (floorplan_targets, fbf8a38) | unchanged (frozen) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.52% / 1.28% (top_ir), summed 2.32% / 1.94% (ir_sum); sign-off's top figure 6.50% / 4.28% (tool limitation) | partition 0.79% / 0.66% (corr_slice_eco_second); top 1.53% / 1.30% (top_ir_kit), summed 2.32% / 1.96% (ir_sum_kit); sign-off's top figure 6.52% / 4.30% (tool limitation) |
+| power | (workload) | partition 50.1 mW, top 409.8 mW at TT (estimates) | partition 50.3 mW; top 411.6 mW (estimates) |
+| slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns | partition: one pin at 0.3296 ns (open); top met, worst 0.3125 ns |
+| clock-pin slew | 60 ps at TT | partition 41.7 ps; top 40.0 ps | met at both levels |
+| bus stages / accumulate loop | exactly 3 / one cycle | 3 (`test=bus`); one cycle, RF return assertion in every bench run (a8861ec) | same RTL; bench and gate simulation pass in the ECO runs |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis; top 31,215 at synthesis, 39,130 placed (size check passes) | partition 47,782 instances, top 39,139 (ECO netlists) |
+| coverage / mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; 29 of 30, 20 of 20 at both levels | same benches, passed in the ECO runs |
 
 Figures that rest on the memories' typical-only views (every path into or out
-of a memory, and the memories' power and IR drop) are estimates.
+of a memory, and the memories' power and IR drop) are estimates. The own
+checks' figures are from runs/signoff/own_checks_fifth.txt.
 
 Closed:
 
-- partition: scan chains stitched by location (4 chains of 941 flops), clock
-  tree with the memories on the register tree and far leaf buffers moved to
-  their sinks, global and detailed routing with no overflow and no
-  violation, ECO by threshold-voltage swaps, GDS, and its hand-off views
-  (LEF, Liberty at SS, TT and FF written one corner a session with
-  `scan_en` free and each input's setup and hold taken from the derated
-  paths, netlist, SPEF, SDC) by `make corr_slice-final-views`;
-- partition sign-off: SIGNOFF PASS, 28 checks passed, IR 0.80% and 0.66%
-  with the wider M5 pairs over the register files
-  (runs/signoff/corr_slice_third.txt, runs/corr_slice_pdn.rst);
-- top reset distribution: a synchronizer beside each region's loads, only the
-  release carried on, every handshake output falling with its reset even with
-  the clock held (bench: resets mid-transfer with the sink stalled or the
-  clock held, first bus word at bus edge 5; four-state reset simulation);
-- top scan: the core chains enter partition 0 from their ports and take the
-  top's flops after partition 7, so equiv and rtl pass; the divider flop is
-  unscanned;
-- top clock tree: the trunk and H-tree to the partitions' taps, the register
-  domain balanced at SS alone, the bus clock on one trunk to the second stage
-  with equal branches west and east, and the groups balanced again on the
-  router's parasitics;
-- top global route: the partitions are routed as core cells, since the router
-  halves the layer above a block's highest obstruction; no overflow after
-  one iteration, in seconds (runs/efate_corr_grt.rst);
-- top timing: repair sessions at global route and after routing, one corner
-  and mode a session, read the wires before the SDC (whose port budgets take
-  their reference registers from the clock arrivals), repair hold at SS as
-  well as FF, and size up the broadcast drivers that repair_design left over
-  the slew limit; on the rebuilt top sign-off's slack, electrical, clocks
-  and levels checks pass (runs/efate_corr_third_pass.rst);
-- views and flat timing: the cause of the 10.6 ps block-to-top hold gap
-  (the view's one late-path arc without derates) and of the 31.5 ps shift
-  gap is recorded in runs/flat_timing.rst; the top derates the views' early
-  arcs by 0.907, the views carry derated checks, and the flat check reads
-  the constraints as sign-off applied them;
-- hand-off views of the top (`make efate_corr-views`: abstract, Liberty at
-  SS, TT and FF, netlist, SPEF, SDC) and the integration manual
-  (doc/integration.rst);
+- partition closure: scan chains stitched by location, clock tree with the
+  memories on the register tree, routing with no violation, ECO by
+  threshold-voltage swaps, the register files' V4 landings split into one-row
+  vias so that no 0.096 um M4 patch stands where the memories' cells are
+  empty (runs/corr_slice_pdn.rst), GDS and hand-off views; SIGNOFF PASS;
+- top closure: reset distribution by region, scan through the partitions
+  in RTL order, clock trunks and the H-tree balanced one corner at a time,
+  global route with no overflow, repair sessions at global route and after
+  routing one corner a session, the marked nets routed again, drc passing
+  with the partition's new landings; 28 sign-off checks pass and flat timing
+  passes (runs/efate_corr_third_pass.rst, runs/flat_timing.rst);
 - top supply: the SoC's bumps (80 um array, 40 um pads) as sign-off's
-  sources, M8 and M9 at 2.0 um on 6.0 um, derived in doc/integration.rst;
+  sources, M8 and M9 at 2.0 um on 6.0 um (doc/integration.rst);
 - kit update: the banned list derived from the Liberty and checked against
-  the specification, the scaled extraction rules and layer RC checked layer
-  by layer, the trial (runs/corr_slice_kit_trial.rst), the ECO flow of both
-  levels (`make corr_slice-kit-eco corr_slice-kit-views`,
-  `efate_corr-kit-eco`), its sign-off configurations with `[frozen]`, and
-  its own checks (banned instances, changed share against 5%, macros, pins,
-  outline and special wires unchanged), each seen to fail on its bad case
-  (runs/corr_slice_kit_eco.rst);
-- the project's own checks (`scripts/signoff/`, `scripts/kit/`), each seen
-  to fail on its bad input, run by `make signoff` through
-  `scripts/signoff_checks.sh`; on the final top and partition all pass,
-  flat timing included, but the three checks of the top's kit-update ECO,
-  which has not run (runs/signoff/own_checks_fourth.txt).
+  the specification, the scaled extraction rules and layer RC, the ECO of
+  both levels by script on the closed databases (`make corr_slice-kit-eco`,
+  `make efate_corr-kit-eco`): twins in place of the banned cells, repair by
+  threshold-voltage swaps, the top's clock delay chains shortened where the
+  banned cells' twins made them slow, the changed nets routed again with
+  marker rounds, and threshold-voltage swaps and useful skew on the routed
+  ECO's own extraction (runs/corr_slice_kit_eco.rst, runs/efate_corr_kit_eco.rst);
+- hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, SDC by mode and the pin order of both levels for both
+  builds, with a manifest, and `make handoff-check` reads them back
+  (doc/integration.rst, Hand-off folders);
+- the project's own checks (`scripts/signoff_checks.sh`), each seen to fail
+  on its bad input, including scan shift through every chain on the final
+  top, the ECO layouts' SLVT share, IR drop summed over the levels and flat
+  timing, and the kit checks (banned instances, changed share, frozen
+  macros, pins, outline and special wires).
 
-Open (signoff/pending, scripts/signoff/pending):
+Open (signoff/pending):
 
-- top DRC in sign-off: 874 M4.W.3 markers on the partition's V4 landings,
-  which stand alone only because the top's run reads the memories' empty
-  cells without their LEF pins (tool limitation; the partition's own drc,
-  which reads the pins, passes). A single-row via on the register files
-  would remove them at the top too; not tried;
-- top IR drop in sign-off, with each partition's current at one row of its
-  straps (tool limitation); top_ir reads the top's own share from the bumps
-  to the landing vias;
-- scan shift through every chain ran on the top's layout before the marker
-  reroute, whose netlist differs from the final one only by the Vt swaps of
-  the bus clock roots; it was not run again on the final netlist;
-- the kit-update ECO of the signed partition fails setup by 4.2 ps at SS
-  and slew at one pin (runs/signoff/corr_slice_eco_first.txt); the top's
-  kit-update ECO has not run, and its three own checks are listed open;
-  release 1.0 is not made;
-- the partition closes with 1.4 ps of setup and 2.5 ps of hold, less than
-  the kit update's setup margin of the specification and the few ps of hold
-  that flat timing has shown a block can lose;
+- top IR drop in sign-off (tool limitation, above); top_ir and ir_sum stand
+  in;
+- slew at the partition ECO's `code_block[7]` input (above);
+- the top's ECO fails levels, since the partition's ECO is not signed
+  off; its hold at FF (+3.3 ps in sign-off) is not checked inside the ECO,
+  whose top sessions load one corner, and its replacement and repair
+  sessions read the partition's ECO views from before the partition's last
+  swap step, while its later sessions and its sign-off read the final ones;
+- the partition closes with 1.4 ps of setup and 2.5 ps of hold; the ECO
+  reached +5.1 ps only by useful skew on the register files' clock leaves;
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`, which carries this
+section. It is made from the best routed databases with open items, as
+listed above, and the design is not signed off as a whole: only the
+partition's closure passes its release bars. Each configuration was run
+with `signoff run --release`:
+
+| configuration | `--release` verdict | what fails | run |
+|---|---|---|---|
+| `corr_slice` | SIGNOFF PASS, 29 passed | nothing | runs/signoff/corr_slice_release.txt |
+| `efate_corr` | SIGNOFF FAIL, 29 passed | ir (tool limitation) | runs/signoff/efate_corr_release.txt |
+| `corr_slice_eco` | SIGNOFF FAIL, 29 passed | electrical (slew at the `code_block[7]` input) | runs/signoff/corr_slice_eco_release.txt |
+| `efate_corr_eco` | SIGNOFF FAIL, 29 passed | ir (tool limitation), levels (the partition's ECO is not PASS) | runs/signoff/efate_corr_eco_release.txt |
+
+The release rests on the layouts and sign-off runs named in the tables
+above: the partition's closed layout of c329784, the top's final layout of
+fbf8a38 merged with that partition's GDS, and the ECO layouts written by
+the flows of 1ee7964 (partition) and 55db25f (top). Each was built stage
+by stage with `make` in a persistent build folder; `make signoff` from an
+empty build folder, which rebuilds them all, was not run for this release. The hand-off folders of both
+levels and builds are written by `make handoff` and read back by `make
+handoff-check`, which passed on all four folders (the closure's written at c329784 with uncommitted flow changes that the manifests list, the ECO's at 55db25f). CI (`make test` through `.ci/run`, empty
+HOME, fresh clone of 55db25f) passed 11 steps.
 
 The RTL is frozen at commit a8861ec (the rotator's input register), with the
 reset of `res_last` from 54890c7 before it. Each later RTL change needs a
@@ -253,9 +237,11 @@ clock tree with its one-corner balance, setup and hold sessions, global
 route and its repair sessions, detailed route, the post-route stage,
 finish, the routed picture and the top's hand-off views), checks that the
 committed feed points match the top's grid, writes the memory views for
-power, runs `signoff run` on both configurations, the partition's
-kit-update ECO with its views and sign-off, and then the project's own
-checks (`scripts/signoff_checks.sh`), each also on its bad input.
+power, runs `signoff run` on both configurations, the kit-update ECO of the
+partition (with its views) and of the top, each with its sign-off, writes
+the hand-off folders of both levels and builds (`make handoff`), and then
+runs the project's own checks (`scripts/signoff_checks.sh`), each also on
+its bad input.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
