@@ -29,19 +29,51 @@ bench:
 test: ci
 
 # every level from a clean checkout to GDS, the sign-off command on both,
-# then the project's own checks
-signoff:
-	$(MAKE) corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
-	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
-	$(MAKE) efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
-	  efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture efate_corr-views
-	$(MAKE) sources-check macro-views
-	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
-	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
-	$(MAKE) corr_slice-kit-eco corr_slice-kit-views corr_slice-kit-signoff
-	$(MAKE) efate_corr-kit-eco efate_corr-kit-signoff
-	$(MAKE) handoff
+# then the project's own checks. The parts below depend on each other as
+# their prerequisites say, so that `make -j3 signoff` runs the partition's
+# sign-off and its kit-update ECO beside the top's closure, and the top's
+# ECO beside the top's sign-off. The sign-off runs themselves go one at a
+# time, since a top's run reads the partition's run folder, which a run
+# empties first. Each part runs its own steps in order (-j1)
+SIGNOFF_PARTS = signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
+  signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-handoff
+.PHONY: $(SIGNOFF_PARTS)
+
+signoff: $(SIGNOFF_PARTS)
 	bash scripts/signoff_checks.sh
+
+signoff-slice:
+	$(MAKE) -j1 corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
+	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
+
+signoff-top: signoff-slice
+	$(MAKE) -j1 efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
+	  efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture efate_corr-views
+
+signoff-inputs: signoff-top
+	$(MAKE) -j1 sources-check macro-views
+
+signoff-run-slice: signoff-slice
+	$(MAKE) -j1 macro-views
+	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
+
+signoff-slice-kit: signoff-slice
+	$(MAKE) -j1 corr_slice-kit-eco corr_slice-kit-views
+
+signoff-run-slice-kit: signoff-slice-kit signoff-run-slice
+	$(MAKE) -j1 macro-views corr_slice-kit-signoff
+
+signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit
+	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
+
+signoff-top-kit: signoff-top signoff-slice-kit
+	$(MAKE) -j1 efate_corr-kit-eco
+
+signoff-run-top-kit: signoff-top-kit signoff-run-slice-kit signoff-run-top
+	$(MAKE) -j1 efate_corr-kit-signoff
+
+signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top
+	$(MAKE) -j1 handoff
 
 # the memories' views for sign-off, without the kit's internal power
 macro-views:

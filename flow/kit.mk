@@ -32,7 +32,7 @@ KIT_KEEP_FOOTPRINTS ?= 1
 KIT_SETUP_MOVES ?= vt_swap
 KIT_SETTINGS = KIT_HOOKS=$(KIT_HOOKS) KIT_SETUP_MARGIN=5 KIT_SLOW_TWIN_MARGIN=10 KIT_HOLD_MARGIN=0 \
   KIT_KEEP_FOOTPRINTS=$(KIT_KEEP_FOOTPRINTS) KIT_SETUP_MOVES=$(KIT_SETUP_MOVES) KIT_CLOCK_SLEW=58 \
-  KIT_SWAP_HOLD_FLOOR=1 KIT_SLEW_LIMIT=320
+  KIT_SWAP_HOLD_FLOOR=1 KIT_SLEW_LIMIT=320 KIT_HOLD_BUFFER=BUFx2_ASAP7_75t_R
 
 # on the partition, repair_design's only change was a buffer at the
 # code_block[7] input pin for its 125 um net to the west edge, over the slew
@@ -40,7 +40,8 @@ KIT_SETTINGS = KIT_HOOKS=$(KIT_HOOKS) KIT_SETUP_MARGIN=5 KIT_SLOW_TWIN_MARGIN=10
 # an unchanged long net in the west strip, and with the strips closed to it
 # a net of the interpolator, through two rounds of fresh guides each (three
 # runs, runs/corr_slice_kit_eco.rst). The partition's ECO therefore adds
-# no cell and routes nothing, and the slew miss stays listed
+# no cell; the route step takes that net from M3 to M5 instead, on guides
+# of its own (corr_slice_kit_route_pre.tcl)
 KIT_SLICE_REPAIR_DESIGN ?= 0
 
 # the banned cells join the flow's don't-use list, and the updated rules
@@ -64,7 +65,7 @@ KIT_TOP_ORFS = $(call KIT_ORFS,$(KIT_TOP_FOLDER),$(EFATE_CORR_DONT_USE)) KIT_REP
   KIT_START_SDC=$(KIT_TOP_START)/6_1_fill.sdc KIT_PRE_ROUTE_TCL=$(KIT_HOOKS)/top_grt_pre.tcl KIT_ROUTE_AS_CORE=corr_slice \
   KIT_TYPICAL_LIBS=$(KIT_VIEWS)/corr_slice_TT.lib ADDITIONAL_GDS=$(KIT_SLICE_RESULTS)/6_final.gds
 
-.PHONY: kit-rules corr_slice-kit-eco corr_slice-kit-swap corr_slice-kit-views corr_slice-kit-signoff efate_corr-kit-eco \
+.PHONY: kit-rules corr_slice-kit-eco corr_slice-kit-hold corr_slice-kit-swap corr_slice-kit-views corr_slice-kit-signoff efate_corr-kit-eco \
   efate_corr-kit-swap efate_corr-kit-signoff
 
 # the banned list with each cell's alternatives, and the updated rules
@@ -96,7 +97,16 @@ corr_slice-kit-eco:
 	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_apply.tcl RUN_LOG_NAME_STEM=kit_2_apply
 	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_clock.tcl RUN_LOG_NAME_STEM=kit_3_clock CORNERS=typical
 	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_route.tcl RUN_LOG_NAME_STEM=kit_4_route
+	$(MAKE) --no-print-directory corr_slice-kit-hold
 	$(MAKE) --no-print-directory corr_slice-kit-swap
+
+# hold on the routed ECO's own extraction: buffers where the route made a
+# path too fast (the code_block[7] input on M5), and their nets routed
+corr_slice-kit-hold:
+	$(call KIT_EXTRACT,$(KIT_SLICE_RESULTS)/kit_4_route.odb,$(KIT_FOLDER),routed)
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_hold.tcl RUN_LOG_NAME_STEM=kit_4_hold
+	$(KIT_SLICE_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/kit_eco_route.tcl RUN_LOG_NAME_STEM=kit_4_route_hold \
+	  KIT_ROUTE_FROM=kit_4_hold KIT_ROUTE_LIST=hold_nets.txt KIT_ROUTE_HOOK_NETS=0
 
 # threshold-voltage swaps on the routed ECO's own extraction, which need no
 # route, then the stock final report and GDS
@@ -152,3 +162,6 @@ corr_slice-kit-do-%:
 
 efate_corr-kit-run-%:
 	$(KIT_TOP_ORFS) run RUN_SCRIPT=$(KIT_HOOKS)/$*.tcl RUN_LOG_NAME_STEM=$* $(KIT_RUN_ARGS)
+
+efate_corr-kit-do-%:
+	$(KIT_TOP_ORFS) do-$*

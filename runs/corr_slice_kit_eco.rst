@@ -317,3 +317,113 @@ took its LVT twin. The leaf drivers of the register files' read and write
 clocks (``clkbuf_macro_7`` faster, ``clkbuf_macro_6`` slower) each gave
 about 2.4 ps there. Those paths rest on the memory's typical-only view and
 are estimates.
+
+ECO with the code_block[7] input on M5
+--------------------------------------
+
+The slew miss at ``wire4547/A`` lies on the ``code_block[7]`` input: its M5
+pin at the north edge, (1.26, 190.58) um, and its only load, the buffer
+``wire4547`` that the closure's repair put at (1.19, 60.21) um, 130 um
+apart. The closure routed the net down the west strip between die and core
+on M3 (x = 0.513 um), where the updated extraction gives it 4,052 ohm and
+28.3 fF, 22 fF of that coupling to the two long nets beside it in the
+strip. M3 has 36 ohm/um in the kit's layer RC, M5 19 ohm/um, and the
+column of M5 tracks west of the first supply straps (x = 1.38 and 1.57 um)
+holds no signal wire from y = 60 to 189.5 um; the memories on that edge
+obstruct M1 to M4 only. So the ECO routes that net again on M5 and adds no
+cell for it.
+
+``corr_slice_kit_route_pre.tcl`` names the net, and after each global route
+of the route step replaces its guides by a via stack from M1 to M5 at the
+buffer's gcell and an M5 column, one gcell wider to the west, up to the
+pin's gcell; it stops if the net is not one port to one pin or the pins lie
+more than a gcell column apart. The detailed router then drew it straight
+down M5 at x = 1.26 um: 2,457 ohm and 13.1 fF under the updated rules.
+
+Three runs decided the flow (``make corr_slice-kit-run-kit_eco_route``, four
+threads, on ``kit_3_clock.odb`` of the run before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - route
+     - result
+   * - 1
+     - ``code_block[7]`` on its M5 guides; DRT-1231 on
+       ``collect/out_q[10]$_DFF_P_/SE`` in the first attempt, whose five
+       nets (``CLK``, ``D``, ``QN``, ``SE``, ``SI``) were released for the
+       second
+     - 45 markers left after 64 iterations, all between clock nets and the
+       rails but one, between the clock net
+       ``clknet_0_collect/rows[0].row_clock`` and the unchanged net
+       ``collect/_1756_`` on M2 at (49.78, 25.16); that net was routed
+       again in two marker rounds and kept its marker in both, and the run
+       was stopped before the step's error
+   * - 2
+     - as run 1, with marker rounds only for markers on a net that the ECO
+       routed
+     - 45 markers, none on a routed net, listed and left as the start has
+       them; setup at SS -6.39 ps on its own extraction, hold at FF
+       -10.59 ps at ``code_block_q[7]$_DFF_P_/D``
+   * - 3
+     - the hold step (below) and a second route of its two nets
+     - no marker left; the router also cleared the 45 clock markers
+
+The closer wire made the input faster as well as sharper. The slew at
+``wire4547/A`` fell from 0.3296 ns to 0.092 ns at SS (rising; 0.082 ns
+falling, in the ECO's session on its own extraction), but the path from
+the port to its pin flop lost about 40 ps at FF, and hold against the
+port's minimum input delay of 0 read -10.59 ps at FF and -9.05 ps at SS::
+
+    code_block[7] (in)   ->  wire4547 (BUFx12f_ASAP7_75t_R)  ->  code_block_q[7]$_DFF_P_/D
+    data arrival 221.64 ps, required 232.23 ps (capture clock at 218.97 ps)
+
+A new step, ``kit_eco_hold.tcl`` (``make corr_slice-kit-hold``), reads the
+routed ECO with its own extraction and puts plain buffers
+(``BUFx2_ASAP7_75t_R``) ahead of each endpoint under the hold floor of 1 ps,
+one at a time until the endpoint meets it at both corners, at most three,
+legalizing the new cell alone; the nets that it splits go to a second route.
+It added one buffer, ``kit_hold_1``, at (1.89, 24.30) um beside the flop,
+and estimated hold there at +3.62 ps. The second route ran on the two nets
+without DRT-1231 and left no marker. The swap step then took setup at SS
+from -6.39 to +5.17 ps with 28 swaps, 16 of them capture registers and 10
+clock leaf drivers, with hold at FF at +3.05 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO of 1ee7964
+     - this ECO
+   * - banned instances left
+     - 0
+     - 0
+   * - changed apart from the replacements (kit_share_partition)
+     - 77 swaps, 0.16%
+     - 80 swaps and 1 buffer, 0.17% of 47,774
+   * - setup at SS, func (sign-off)
+     - +5.07 ps
+     - +5.17 ps
+   * - hold at FF (sign-off)
+     - +2.61 ps
+     - +3.26 ps, at ``code_block_q[7]$_DFF_P_/D``
+   * - worst slew at SS (sign-off)
+     - 0.3296 ns at ``wire4547/A``, over 0.32
+     - 0.2986 ns at ``wire4548/A``
+   * - power at TT
+     - 50.3 mW
+     - 50.3 mW (estimate)
+
+Sign-off of this ECO (``runs/signoff/corr_slice_eco_third.txt``, with
+``--record``): SIGNOFF PASS, 29 passed. Its first run failed only because
+the pending row of the slew miss was still listed with nothing failing
+under it; the row was removed and the run repeated. Hold at FF is +3.26 ps,
+at ``code_block_q[7]$_DFF_P_/D`` behind the new buffer, and setup at SS
++5.17 ps on the interpolator's product path. The own checks read 652
+replacements in place, 80 swaps and one added cell, 0.17% of 47,774.
+
+The route step releases all signal and clock nets of a cell that DRT-1231
+names; here that took the clock leaf net ``clknet_2_2__leaf_collect/out_clock``
+(14 pins) through the route again. The sign-off above includes its effect;
+whether a release without the clock net would serve was not tried.

@@ -13,18 +13,18 @@ corr_slice,synth_cells,43763
 corr_slice,timed_endpoints,19998
 corr_slice,wire_length_um,223269
 corr_slice_eco,bench_period_cycles,8342
-corr_slice_eco,cell_area_um2,6241.04
+corr_slice_eco,cell_area_um2,6241.11
 corr_slice_eco,core_area_um2,17748.4
 corr_slice_eco,die_area_um2,18363.6
 corr_slice_eco,excepted_endpoints,0
 corr_slice_eco,exceptions,1
-corr_slice_eco,hold_slack_ns,0.002606
+corr_slice_eco,hold_slack_ns,0.003256
 corr_slice_eco,period_ns,0.909
-corr_slice_eco,power_mw,50.3119
-corr_slice_eco,setup_slack_ns,0.005073
+corr_slice_eco,power_mw,50.3116
+corr_slice_eco,setup_slack_ns,0.005167
 corr_slice_eco,synth_cells,43763
 corr_slice_eco,timed_endpoints,19998
-corr_slice_eco,wire_length_um,223269
+corr_slice_eco,wire_length_um,223276
 efate_corr,bench_period_cycles,8342
 efate_corr,cell_area_um2,4995.31
 efate_corr,core_area_um2,182046

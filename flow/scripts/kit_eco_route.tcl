@@ -2,13 +2,21 @@ source $::env(KIT_HOOKS)/kit_eco_lib.tcl
 source $::env(KIT_HOOKS)/route_stuck.tcl
 set folder $::env(KIT_FOLDER)
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/kit_3_clock.odb
+# the first route starts from the clock step and routes the nets that the
+# sessions before it changed; a second one may follow the hold step
+proc kit_env {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+read_db $::env(RESULTS_DIR)/[kit_env KIT_ROUTE_FROM kit_3_clock].odb
 set block [ord::get_db_block]
 
 # the changed nets lose their wires, and the global route draws guides for
-# every net without wires while the others keep theirs
+# every net without wires while the others keep theirs. The nets that lost
+# their wires are remembered
+set ::kit_routed [dict create]
 proc kit_release {nets} {
   foreach net $nets {
+    dict set ::kit_routed [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -27,11 +35,20 @@ proc kit_unrouted {} {
 }
 
 set touched {}
-foreach name [kit_read_list $folder/changed_nets.txt] {
+foreach name [kit_read_list $folder/[kit_env KIT_ROUTE_LIST changed_nets.txt]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     lappend touched $net
   }
+}
+# a level's hook may name nets that lose their wires and are routed again
+# on guides of its own
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(KIT_PRE_ROUTE_TCL)] && $::env(KIT_PRE_ROUTE_TCL) ne ""} {
+  source $::env(KIT_PRE_ROUTE_TCL)
+}
+if {[llength [info procs kit_rerouted_nets]] && [kit_env KIT_ROUTE_HOOK_NETS 1]} {
+  set touched [concat $touched [kit_rerouted_nets]]
 }
 set touched [lsort -unique [concat $touched [kit_unrouted]]]
 utl::info FLW 970 "kit: [llength $touched] nets routed again"
@@ -70,31 +87,39 @@ proc kit_route {report} {
 }
 
 if {[llength $touched]} {
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(KIT_PRE_ROUTE_TCL)] && $::env(KIT_PRE_ROUTE_TCL) ne ""} {
-    source $::env(KIT_PRE_ROUTE_TCL)
-  }
   kit_release $touched
   set report $::env(REPORTS_DIR)/kit_route_drc.rpt
   kit_route $report
 
   # markers left after the 64 iterations lie on a few nets: on the
   # partition, 20 M3 shorts between a rerouted long net and an unchanged
-  # one. The signal nets named lose their wires and are routed again with
-  # fresh guides, for two rounds at most. The router also reports the
-  # clock nets' double spacing to the supply rails beside some unchanged
-  # clock pins (45 on the partition, none in the closure's own route); a
-  # clock net routed again there gets the same markers and moves the
-  # tree's arrivals, so those nets keep their wires and such markers are
-  # listed. The kit's rules ask for single spacing there, which sign-off's
-  # drc judges
+  # one. Where a marker names a net that this ECO routed, its signal nets
+  # lose their wires and are routed again with fresh guides, for two rounds
+  # at most. The router also reports the clock nets' double spacing beside
+  # some unchanged clock pins and wires, to the supply rails and to one
+  # unchanged signal net (46 on the partition, none in the closure's own
+  # route); routed again, such a net kept its marker through two rounds, and
+  # a clock net routed again moves the tree's arrivals. Markers between
+  # nets that the ECO did not route are therefore listed and left as the
+  # start has them. The kit's rules ask for single spacing there, which
+  # sign-off's drc judges
   for {set round 1} {1} {incr round} {
     set nets {}
-    foreach net [route_marker_nets $report] {
-      if {[$net getSigType] ne "CLOCK"} {
-        lappend nets $net
+    foreach {marker} [route_markers $report] {
+      set ours 0
+      foreach net $marker {
+        if {[dict exists $::kit_routed [$net getName]]} {
+          set ours 1
+        }
+      }
+      if {!$ours} continue
+      foreach net $marker {
+        if {[$net getSigType] ne "CLOCK"} {
+          lappend nets $net
+        }
       }
     }
+    set nets [lsort -unique $nets]
     if {![llength $nets]} break
     if {$round == 3} {
       error "kit: [llength $nets] signal nets still with markers after two rounds"
@@ -107,7 +132,7 @@ if {[llength $touched]} {
   set left [llength [regexp -all -inline -line {^\s*srcs:} [read [set stream [open $report]]]]]
   close $stream
   if {$left} {
-    utl::warn FLW 938 "kit: $left markers left, on clock and supply nets alone ([file tail $report])"
+    utl::warn FLW 938 "kit: $left markers left, none on a net that the ECO routed ([file tail $report])"
   }
 }
 

@@ -28,20 +28,35 @@ proc route_stuck_nets {message} {
   return [lsort -unique $stuck]
 }
 
-# the signal nets that a detailed route's marker report names
-proc route_marker_nets {report} {
+# each marker of a detailed route's report as the list of its signal and
+# clock nets
+proc route_markers {report} {
   set block [ord::get_db_block]
   set stream [open $report]
   set text [read $stream]
   close $stream
-  set nets {}
+  set markers {}
   foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set nets {}
     foreach {word name} [regexp -all -inline {net:(\S+)} $names] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net eq "NULL"} {
+        utl::error FLW 939 "route: marker on $name, which is no net of the block"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
         lappend nets $net
       }
     }
+    lappend markers $nets
+  }
+  return $markers
+}
+
+# the signal and clock nets that a detailed route's marker report names
+proc route_marker_nets {report} {
+  set nets {}
+  foreach marker [route_markers $report] {
+    lappend nets {*}$marker
   }
   return [lsort -unique $nets]
 }

@@ -241,7 +241,12 @@ power, runs `signoff run` on both configurations, the kit-update ECO of the
 partition (with its views) and of the top, each with its sign-off, writes
 the hand-off folders of both levels and builds (`make handoff`), and then
 runs the project's own checks (`scripts/signoff_checks.sh`), each also on
-its bad input.
+its bad input. Its parts are targets whose prerequisites give their order,
+so `make -j3 signoff` runs the partition's sign-off and its kit-update ECO
+beside the top's closure, and the top's ECO beside the top's sign-off; the
+sign-off runs themselves still go one at a time, since the top's run reads
+the partition's run folder. Each part runs its own steps in order, at the
+thread counts that the flow pins.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
