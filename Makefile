@@ -31,10 +31,13 @@ test: ci
 # every level from a clean checkout to GDS, the sign-off command on both,
 # then the project's own checks. The parts below depend on each other as
 # their prerequisites say, so that `make -j3 signoff` runs the partition's
-# sign-off and its kit-update ECO beside the top's closure, and the top's
-# ECO beside the top's sign-off. The sign-off runs themselves go one at a
-# time, since a top's run reads the partition's run folder, which a run
-# empties first. Each part runs its own steps in order (-j1)
+# sign-off and its kit-update ECO beside the top's closure. The top's
+# detailed routes take about 23 GB, and one of them was killed for memory
+# with the top's sign-off beside it, so nothing else that loads the top runs
+# beside the top's build or its ECO: the top's sign-off runs follow both.
+# The sign-off runs go one at a time, since a top's run reads the
+# partition's run folder, which a run empties first. Each part runs its
+# own steps in order (-j1)
 SIGNOFF_PARTS = signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
   signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-handoff
 .PHONY: $(SIGNOFF_PARTS)
@@ -57,13 +60,13 @@ signoff-run-slice: signoff-slice
 	$(MAKE) -j1 macro-views
 	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
 
-signoff-slice-kit: signoff-slice
+signoff-slice-kit: signoff-run-slice
 	$(MAKE) -j1 corr_slice-kit-eco corr_slice-kit-views
 
 signoff-run-slice-kit: signoff-slice-kit signoff-run-slice
 	$(MAKE) -j1 macro-views corr_slice-kit-signoff
 
-signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit
+signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit signoff-top-kit
 	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
 
 signoff-top-kit: signoff-top signoff-slice-kit

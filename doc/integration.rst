@@ -582,3 +582,46 @@ Kit update
 After the kit update (Efate-CORR specification, Kit update) both levels are
 reworked by an ECO on their routed layouts, and their views are written
 again from the reworked layouts.
+
+What stays and what changes:
+
+- The outline, the pins and their order, the macros and the supply wires of
+  both levels are those of the closure; sign-off's ``frozen`` check and the
+  project's ``kit_frozen`` checks compare them with the closed databases.
+- No banned cell is left at either level. Apart from the replacements, the
+  partition changes 81 instances (threshold-voltage twins and one hold
+  buffer) and the top 82 (twins, four clock delay stages removed and one
+  buffer), under 0.25% at each level.
+- In the partition, the ``code_block[7]`` input runs on M5 from its pin to
+  its buffer, in place of the closure's M3 in the west strip, and a buffer
+  ahead of its pin flop keeps hold against the port's minimum input delay.
+  The pin, its budget and its load are unchanged.
+- The views of the ECO build are written from the reworked layouts with the
+  updated extraction rules (``make handoff-eco``), and the top's ECO is
+  timed with the partition's ECO views.
+
+Known open items
+----------------
+
+These hold for release 1.1 and are listed in the project's README with the
+runs that measured them.
+
+- The top's static IR drop is not signed off. Sign-off loads each partition
+  as one instance and puts its whole current into one row of the
+  partition's M5 straps, and reads 6.50% on VDD and 4.28% on VSS against the
+  top's 2.0%. The project's own analysis, with each partition's current
+  spread over its landing vias and the bumps of the Supply and bump plan,
+  reads 1.52% and 1.28%, and 2.32% and 1.94% summed over the levels, against
+  3%. The figures rest on the memories' typical-only views and on the 80 um
+  bump array, which the package has to provide.
+- Hold at FF of the top's ECO is judged only by sign-off (+3.3 ps); the
+  ECO's own sessions load the slow corner alone, since with both corners
+  loaded the divided register clock mixes their latencies.
+- The partition closes with 1.4 ps of setup and 2.5 ps of hold in the
+  closure, and its ECO with 5.2 ps and 3.3 ps; the ECO's setup rests on
+  useful skew at the register files' clock leaves, whose paths rest on the
+  memories' typical-only views.
+- Every figure that involves the memories (paths into and out of them,
+  their power and the IR drop) is an estimate.
+- The RTL builds LANES = 4; the 6-lane schedule is specified and modelled but
+  not built.

@@ -327,3 +327,36 @@ give the tool's lines, the diagnosis and the fix.
      - drc pass (376 windows), lvs pass
      - 83 other changes (0.21%), 13.9% SLVT
      - efate_corr_kit_eco.rst
+   * - kit-update ECO on the partition, code_block[7] on M5 and one hold
+       buffer (a4a596f)
+     - corr_slice
+     - GDS, sign-off PASS
+     - +5.17 ps (signoff)
+     - 0
+     - +3.26 ps (FF)
+     - 0 markers after the hold route
+     - drc pass, lvs pass
+     - 652 banned replaced, 80 swaps and 1 buffer (0.17%)
+     - corr_slice_kit_eco.rst, signoff/corr_slice_eco_third.txt
+   * - kit-update ECO on the top, swap step again with the partition's ECO
+       of a4a596f
+     - efate_corr
+     - GDS, sign-off OPEN (ir, tool)
+     - +6.6 ps (signoff)
+     - 0
+     - +3.3 ps (FF)
+     - not routed again
+     - drc pass, lvs pass, levels pass
+     - 800 banned replaced or removed, 82 other changes (0.21%), 13.9% SLVT
+     - efate_corr_kit_eco.rst, signoff/efate_corr_eco_third.txt
+   * - make signoff from an empty build folder (c44e881)
+     - both
+     - stopped in the top's post-route route (OOM kill)
+     - not reached
+     -
+     -
+     -
+     - not reached
+     - partition closure and views and the top through its post-route
+       repair sessions byte-identical to the persistent build
+     - make_signoff_fresh.rst

@@ -123,3 +123,30 @@ Not checked
   and TT was read only in sign-off.
 - The share check counted the four removed delay stages as replacements
   until this run; it now counts them as removed.
+
+With the partition's ECO of a4a596f
+-----------------------------------
+
+The partition's ECO of a4a596f routes the ``code_block[7]`` input on M5 and
+adds one hold buffer inside the partition (runs/corr_slice_kit_eco.rst); its
+pins, its outline and the budgets of its views stay. Its views were written
+again (``make corr_slice-kit-views``), and the top's ECO was taken up again
+from its swap step, which reads them: ``make efate_corr-kit-swap`` on the
+routed top of 55db25f's flow. The routed top read setup +6.57 ps at SS
+with the new views, as before; the step found no capture register under its
+margin and no clock leaf to move, and its slew pass gave 75 of 105 drivers
+over 313.6 ps their faster twin, as in the run before. Its GDS merged the
+partition's new GDS.
+
+Sign-off (``runs/signoff/efate_corr_eco_third.txt``): SIGNOFF OPEN, 30
+passed, only ir open, the 'tool:' row of the closure (6.52% and 4.30%).
+Levels passes, reading the partition's PASS run on the same GDS. Slack at
+every corner in both modes (+6.57 ps at SS, +3.33 ps at FF), electrical
+(worst slew 0.3125 ns), clocks (bus port skew 35.0 ps), drc, lvs, equiv and
+frozen pass; power at TT 411.6 mW (estimate).
+
+The replacement, repair, clock and route sessions of this layout read the
+partition's ECO views of 55db25f, from before the input route and the hold
+buffer; they were not run again. The two sets of views were not compared
+arc by arc: they differ at least at the ``code_block[7]`` input, and
+wherever the partition's swap step moved a port register's clock.

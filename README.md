@@ -31,48 +31,47 @@ configuration:
 |---|---|---|---|
 | `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt, corr_slice_release.txt (c329784) |
 | `efate_corr` (closure) | SIGNOFF OPEN, 28 passed; `--release` FAIL on ir | ir (tool limitation) | runs/signoff/efate_corr_seventh.txt, efate_corr_release.txt (fbf8a38 with the partition of c329784) |
-| `corr_slice_eco` (kit update) | SIGNOFF OPEN, 28 passed | electrical: slew 0.3296 ns against 0.32 at one input pin's net | runs/signoff/corr_slice_eco_second.txt (1ee7964) |
-| `efate_corr_eco` (kit update) | SIGNOFF FAIL, 28 passed; `--release` FAIL on ir and levels | levels (the partition's ECO is not PASS), ir (tool limitation) | runs/signoff/efate_corr_eco_second.txt, efate_corr_eco_release.txt (55db25f) |
+| `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt, corr_slice_eco_release_second.txt (a4a596f) |
+| `efate_corr_eco` (kit update) | SIGNOFF OPEN, 30 passed; `--release` FAIL on ir alone, 30 passed | ir (tool limitation) | runs/signoff/efate_corr_eco_third.txt, efate_corr_eco_release_second.txt (a4a596f, swap step and GDS of the top again with the partition's ECO of a4a596f) |
 
-So the design is not signed off as a whole. The partition is. The top's
-only open check in the closure is its IR drop, which sign-off reads with
-each partition's whole current at one row of its straps (6.50% and 4.28%
-against 2.0%); the project's own check top_ir, which spreads that current
-over the landing vias, reads 1.52% and 1.28%, and the drop summed over the
-levels is 2.32% and 1.94% against 3% (ir_sum). This limitation was tried
-again with signoff 1.6d and stands (runs/efate_corr_ir.rst). The
-partition's ECO misses slew at the `code_block[7]` input, whose 125 um net
-is over the limit with the kit update's wire capacitance; the buffer that
-would mend it needs a new route, which the ECO's router left shorted in
-three runs (runs/corr_slice_kit_eco.rst). The top's ECO meets slack,
-electrical and clocks at every corner, and fails levels because the
-partition's ECO is not signed off (runs/efate_corr_kit_eco.rst).
+So the design is not signed off as a whole. The partition is, in both
+builds, and the top's only open check in both builds is its IR drop, which
+sign-off reads with each partition's whole current at one row of its
+straps (6.50% and 4.28% against 2.0% in the closure, 6.52% and 4.30% in the
+ECO); the project's own check top_ir, which spreads that current over the
+landing vias, reads 1.52% and 1.28%, and the drop summed over the levels is
+2.32% and 1.94% against 3% (ir_sum). This limitation was tried again with
+signoff 1.6d and stands (runs/efate_corr_ir.rst). The partition's ECO now
+routes the `code_block[7]` input on M5, which cleared its slew miss, and a
+hold buffer after the route keeps that faster input's hold
+(runs/corr_slice_kit_eco.rst); the top's ECO, timed with those views,
+passes levels (runs/efate_corr_kit_eco.rst).
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
-| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps at SS, hold +2.5 ps at FF (corr_slice_fourth, c329784) | setup +5.1 ps at SS, hold +2.6 ps at FF (corr_slice_eco_second, 1ee7964) |
-| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF; met in both modes at every corner (efate_corr_seventh, fbf8a38) | setup +6.6 ps at SS, hold +3.3 ps at FF; met in both modes at every corner (efate_corr_eco_second, 55db25f) |
+| core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps at SS, hold +2.5 ps at FF (corr_slice_fourth, c329784) | setup +5.2 ps at SS, hold +3.3 ps at FF (corr_slice_eco_third, a4a596f) |
+| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF; met in both modes at every corner (efate_corr_seventh, fbf8a38) | setup +6.6 ps at SS, hold +3.3 ps at FF; met in both modes at every corner (efate_corr_eco_third, a4a596f) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes (both levels) | same SDC (both levels) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes | same SDC |
-| bus port skew | 50 ps | 38.1 ps (efate_corr_seventh) | 35.0 ps (efate_corr_eco_second) |
+| bus port skew | 50 ps | 38.1 ps (efate_corr_seventh) | 35.0 ps (efate_corr_eco_third) |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`, a8861ec) | same RTL |
-| SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_fifth) | partition 23.2%; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_fifth) |
-| banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*) |
-| changed instances besides the replacements | 5% per partition | | partition 77 swaps, 0.16%; top 78 swaps, 4 clock delay stages removed, 1 buffer added, 0.21% (kit_share_*) |
+| SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_sixth) | partition 23.2% of 47,775; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_sixth) |
+| banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*, own_checks_sixth) |
+| changed instances besides the replacements | 5% per partition | | partition 80 swaps and 1 hold buffer, 0.17%; top 77 swaps, 4 clock delay stages removed, 1 buffer added, 0.21% (kit_share_*, own_checks_sixth) |
 | partition utilization | 53% on the final placement | 53.7% (floorplan_targets, 88e698b) | unchanged |
 | partition outline | 2:1 | core 2.001, die 1.979 | unchanged (frozen) |
 | channels between partitions | 10 um or less | 9.936 um, spine 9.99 um (floorplan_targets, fbf8a38) | unchanged (frozen) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.52% / 1.28% (top_ir), summed 2.32% / 1.94% (ir_sum); sign-off's top figure 6.50% / 4.28% (tool limitation) | partition 0.79% / 0.66% (corr_slice_eco_second); top 1.53% / 1.30% (top_ir_kit), summed 2.32% / 1.96% (ir_sum_kit); sign-off's top figure 6.52% / 4.30% (tool limitation) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.52% / 1.28% (top_ir), summed 2.32% / 1.94% (ir_sum); sign-off's top figure 6.50% / 4.28% (tool limitation) | partition 0.79% / 0.66% (corr_slice_eco_third); top 1.53% / 1.30% (top_ir_kit), summed 2.32% / 1.96% (ir_sum_kit); sign-off's top figure 6.52% / 4.30% (tool limitation) |
 | power | (workload) | partition 50.1 mW, top 409.8 mW at TT (estimates) | partition 50.3 mW; top 411.6 mW (estimates) |
-| slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns | partition: one pin at 0.3296 ns (open); top met, worst 0.3125 ns |
+| slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns | partition met, worst 0.2986 ns (corr_slice_eco_third); top met, worst 0.3125 ns (efate_corr_eco_third) |
 | clock-pin slew | 60 ps at TT | partition 41.7 ps; top 40.0 ps | met at both levels |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 (`test=bus`); one cycle, RF return assertion in every bench run (a8861ec) | same RTL; bench and gate simulation pass in the ECO runs |
-| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis; top 31,215 at synthesis, 39,130 placed (size check passes) | partition 47,782 instances, top 39,139 (ECO netlists) |
+| cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis; top 31,215 at synthesis, 39,130 placed (size check passes) | partition 47,775 standard cells, top 39,127 (slvt_share_*_kit); size check 41,083 and 27,600 cells, buffers and ties aside (corr_slice_eco_third, efate_corr_eco_third) |
 | coverage / mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; 29 of 30, 20 of 20 at both levels | same benches, passed in the ECO runs |
 
 Figures that rest on the memories' typical-only views (every path into or out
 of a memory, and the memories' power and IR drop) are estimates. The own
-checks' figures are from runs/signoff/own_checks_fifth.txt.
+checks' figures are from runs/signoff/own_checks_sixth.txt.
 
 Closed:
 
@@ -95,8 +94,11 @@ Closed:
   `make efate_corr-kit-eco`): twins in place of the banned cells, repair by
   threshold-voltage swaps, the top's clock delay chains shortened where the
   banned cells' twins made them slow, the changed nets routed again with
-  marker rounds, and threshold-voltage swaps and useful skew on the routed
-  ECO's own extraction (runs/corr_slice_kit_eco.rst, runs/efate_corr_kit_eco.rst);
+  marker rounds, the partition's `code_block[7]` input routed again on M5
+  by guides of its own, a hold step with its own route after the route,
+  and threshold-voltage swaps and useful skew on the routed ECO's own
+  extraction; the partition's ECO signs off, and the top's ECO has only the
+  tool's ir row open (runs/corr_slice_kit_eco.rst, runs/efate_corr_kit_eco.rst);
 - hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC by mode and the pin order of both levels for both
   builds, with a manifest, and `make handoff-check` reads them back
@@ -107,46 +109,66 @@ Closed:
   timing, and the kit checks (banned instances, changed share, frozen
   macros, pins, outline and special wires).
 
-Open (signoff/pending):
+Open (signoff/pending lists the first; the rest are weaknesses and items
+not checked):
 
-- top IR drop in sign-off (tool limitation, above); top_ir and ir_sum stand
-  in;
-- slew at the partition ECO's `code_block[7]` input (above);
-- the top's ECO fails levels, since the partition's ECO is not signed
-  off; its hold at FF (+3.3 ps in sign-off) is not checked inside the ECO,
-  whose top sessions load one corner, and its replacement and repair
-  sessions read the partition's ECO views from before the partition's last
-  swap step, while its later sessions and its sign-off read the final ones;
-- the partition closes with 1.4 ps of setup and 2.5 ps of hold; the ECO
-  reached +5.1 ps only by useful skew on the register files' clock leaves;
+- top IR drop in sign-off (tool limitation, above), in both builds; top_ir
+  and ir_sum stand in;
+- `make signoff` from an empty build folder has not run to the end: the one
+  run was stopped for memory in the top's post-route route, after
+  reproducing everything before it byte for byte
+  (runs/make_signoff_fresh.rst);
+- the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
+  the ECO, whose top sessions load one corner, and its replacement, repair,
+  clock and route sessions read the partition's ECO views of 55db25f, from
+  before the partition's input route and hold buffer of a4a596f; its swap
+  step, its GDS and its sign-off read the final views;
+- the partition closes with 1.4 ps of setup and 2.5 ps of hold; its ECO
+  reached +5.2 ps only by useful skew on the register files' clock leaves,
+  and its hold at FF is +3.3 ps at the new buffer;
+- the partition ECO's route step released the five nets of a flop that
+  DRT-1231 named, its clock leaf net among them; whether releasing the
+  signal nets alone would serve was not tried;
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `release-1.0`, which carries this
-section. It is made from the best routed databases with open items, as
-listed above, and the design is not signed off as a whole: only the
-partition's closure passes its release bars. Each configuration was run
-with `signoff run --release`:
+Release 1.1 is the commit tagged `release-1.1`, which carries this
+section. It is made from the best routed databases. The design is not
+signed off as a whole, since the top's IR drop stays open in both builds
+as a tool limitation; every other check of the four configurations
+passes. Each configuration was run with `signoff run --release`:
 
 | configuration | `--release` verdict | what fails | run |
 |---|---|---|---|
-| `corr_slice` | SIGNOFF PASS, 29 passed | nothing | runs/signoff/corr_slice_release.txt |
-| `efate_corr` | SIGNOFF FAIL, 29 passed | ir (tool limitation) | runs/signoff/efate_corr_release.txt |
-| `corr_slice_eco` | SIGNOFF FAIL, 29 passed | electrical (slew at the `code_block[7]` input) | runs/signoff/corr_slice_eco_release.txt |
-| `efate_corr_eco` | SIGNOFF FAIL, 29 passed | ir (tool limitation), levels (the partition's ECO is not PASS) | runs/signoff/efate_corr_eco_release.txt |
+| `corr_slice` | SIGNOFF PASS, 29 passed | nothing | runs/signoff/corr_slice_release.txt (c329784; layout unchanged since) |
+| `efate_corr` | SIGNOFF FAIL, 29 passed | ir (tool limitation) | runs/signoff/efate_corr_release.txt (fbf8a38; layout unchanged since) |
+| `corr_slice_eco` | SIGNOFF PASS, 30 passed | nothing | runs/signoff/corr_slice_eco_release_second.txt (a4a596f) |
+| `efate_corr_eco` | SIGNOFF FAIL, 30 passed | ir (tool limitation) | runs/signoff/efate_corr_eco_release_second.txt (a4a596f) |
 
 The release rests on the layouts and sign-off runs named in the tables
 above: the partition's closed layout of c329784, the top's final layout of
-fbf8a38 merged with that partition's GDS, and the ECO layouts written by
-the flows of 1ee7964 (partition) and 55db25f (top). Each was built stage
-by stage with `make` in a persistent build folder; `make signoff` from an
-empty build folder, which rebuilds them all, was not run for this release. The hand-off folders of both
-levels and builds are written by `make handoff` and read back by `make
-handoff-check`, which passed on all four folders (the closure's written at c329784 with uncommitted flow changes that the manifests list, the ECO's at 55db25f). CI (`make test` through `.ci/run`, empty
-HOME, fresh clone of 55db25f) passed 11 steps.
+fbf8a38 merged with that partition's GDS, the partition's ECO layout
+written by the ECO flow of a4a596f (its replacement and repair sessions
+ran with scripts unchanged since 1ee7964, and its clock session, run again
+at a4a596f, wrote a database identical to the one that the route step
+read), and the top's ECO layout of 55db25f's
+flow with its swap step and GDS again at a4a596f. Each was built stage by
+stage with `make` in a persistent build folder. `make signoff` ran once from an empty build
+folder, at c44e881, and was stopped by the kernel's OOM killer in the top's
+post-route detailed route; up to there it rebuilt the partition's closed
+layout and hand-off views and the top's layout through its post-route
+repair sessions byte for byte (runs/make_signoff_fresh.rst). The hand-off
+folders of both levels and builds were written by `make handoff` at
+a4a596f, and `make handoff-check` passed on all four. CI (`make test` through `.ci/run`, empty HOME, fresh
+clone) passed 11 steps on a4a596f; CI_FINAL
+
+Release 1.0 (tag `release-1.0`, c44e881) came before the partition's ECO
+passed: its `--release` runs gave `corr_slice` PASS, `efate_corr` FAIL on
+ir, `corr_slice_eco` FAIL on the slew at the `code_block[7]` input and
+`efate_corr_eco` FAIL on ir and levels (runs/signoff/*_release.txt).
 
 The RTL is frozen at commit a8861ec (the rotator's input register), with the
 reset of `res_last` from 54890c7 before it. Each later RTL change needs a
@@ -243,10 +265,13 @@ the hand-off folders of both levels and builds (`make handoff`), and then
 runs the project's own checks (`scripts/signoff_checks.sh`), each also on
 its bad input. Its parts are targets whose prerequisites give their order,
 so `make -j3 signoff` runs the partition's sign-off and its kit-update ECO
-beside the top's closure, and the top's ECO beside the top's sign-off; the
-sign-off runs themselves still go one at a time, since the top's run reads
-the partition's run folder. Each part runs its own steps in order, at the
-thread counts that the flow pins.
+beside the top's closure. Nothing else that loads the top runs beside the
+top's builds, whose detailed routes take about 23 GB (one was killed for
+memory with a top sign-off beside it, runs/make_signoff_fresh.rst), and the
+sign-off runs go one at a time, since the top's run reads the partition's
+run folder. Each part runs its own steps in order, at the thread counts
+that the flow pins. From an empty folder the whole takes about nine hours
+in order and about seven with -j3 (estimated from the stages' own times).
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
