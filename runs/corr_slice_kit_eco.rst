@@ -357,14 +357,15 @@ threads, on ``kit_3_clock.odb`` of the run before):
      - 45 markers left after 64 iterations, all between clock nets and the
        rails but one, between the clock net
        ``clknet_0_collect/rows[0].row_clock`` and the unchanged net
-       ``collect/_1756_`` on M2 at (49.78, 25.16); that net was routed
-       again in two marker rounds and kept its marker in both, and the run
-       was stopped before the step's error
+       ``collect/_1756_`` on M2 at (49.78, 25.16); routed again in a
+       marker round, that net kept its marker, as it had after both rounds
+       of an earlier run of the same step in the previous pass, and this
+       run was stopped in its second round
    * - 2
      - as run 1, with marker rounds only for markers on a net that the ECO
        routed
      - 45 markers, none on a routed net, listed and left as the start has
-       them; setup at SS -6.39 ps on its own extraction, hold at FF
+       them; setup at SS -6.35 ps on its own extraction, hold at FF
        -10.59 ps at ``code_block_q[7]$_DFF_P_/D``
    * - 3
      - the hold step (below) and a second route of its two nets
