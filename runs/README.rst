@@ -358,5 +358,6 @@ give the tool's lines, the diagnosis and the fix.
      -
      - not reached
      - partition closure and views and the top through its post-route
-       repair sessions byte-identical to the persistent build
+       repair sessions byte-identical to the persistent build; the top's
+       remaining closure targets, resumed, gave a byte-identical DEF
      - make_signoff_fresh.rst

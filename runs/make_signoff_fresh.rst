@@ -34,16 +34,28 @@ the README's tables and the release name:
        byte-identical
    * - top: post-route repair sessions
      - ``5_4_1_eco_setup.odb`` to ``5_4_4_eco_setup.odb`` byte-identical
-   * - top: post-route routes, finish, views; both sign-off runs; the ECO
-       builds; hand-off; own checks
+   * - top: post-route routes, finish, views (resumed, below)
+     - ``6_final.v`` byte-identical; the DEF written from each
+       ``6_final.odb`` byte-identical, header included; the two odb files
+       differ in data that the DEF does not carry, which was not read
+       further
+   * - both sign-off runs; the ECO builds; hand-off; own checks
      - not reached
 
+The top's remaining closure steps were then run in the same folder and
+clone, with nothing else loading the machine: ``make efate_corr-eco
+efate_corr-final efate_corr-picture efate_corr-views`` (2 h 6 min, of
+which the two post-route detailed routes took about 1 h 45 min). Its logs
+give the same counts as the persistent build's (2,867 nets routed again,
+DRT-1231 on ``register_file/code[82]$_DFFE_PP_/SI`` and its five nets
+released, 370 markers, 309 nets in the first marker round).
+
 The partition's closure took 25 minutes from an empty folder to its
-hand-off views, and the top 1 h 39 min to the end of its detailed route.
-The run shows that the committed flow rebuilds the partition's signed-off
-layout and the top up to its post-route routes exactly; it does not show
-the top's final layout, the sign-off verdicts or the ECO builds from an
-empty folder. Issue of memory: the top's detailed routes need about 23 GB,
+hand-off views, and the top 1 h 39 min to the end of its detailed route
+and 2 h 6 min more to its views. The committed flow of c44e881 thus
+rebuilds both levels' closed layouts exactly. The run does not show the
+sign-off verdicts or the ECO builds from an empty folder, and the resumed
+part was not ``make signoff`` itself but the same targets in its order. Issue of memory: the top's detailed routes need about 23 GB,
 so nothing that loads the top (a sign-off run with four jobs, flat timing)
 may run beside them on this 47 GB machine. ``make -j3 signoff`` overlaps
 no such step with a top route except the partition's sign-off and ECO,

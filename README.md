@@ -115,9 +115,10 @@ not checked):
 - top IR drop in sign-off (tool limitation, above), in both builds; top_ir
   and ir_sum stand in;
 - `make signoff` from an empty build folder has not run to the end: the one
-  run was stopped for memory in the top's post-route route, after
-  reproducing everything before it byte for byte
-  (runs/make_signoff_fresh.rst);
+  run was stopped for memory in the top's post-route route; with the top's
+  remaining closure targets run after it, both closed layouts came out
+  identical to the persistent build's, but its sign-off runs, ECO builds,
+  hand-off and own checks did not run (runs/make_signoff_fresh.rst);
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
   the ECO, whose top sessions load one corner, and its replacement, repair,
   clock and route sessions read the partition's ECO views of 55db25f, from
@@ -160,7 +161,9 @@ stage with `make` in a persistent build folder. `make signoff` ran once from an 
 folder, at c44e881, and was stopped by the kernel's OOM killer in the top's
 post-route detailed route; up to there it rebuilt the partition's closed
 layout and hand-off views and the top's layout through its post-route
-repair sessions byte for byte (runs/make_signoff_fresh.rst). The hand-off
+repair sessions byte for byte, and the top's remaining closure targets,
+run after it in the same folder, gave a final layout whose DEF is
+byte-identical to the persistent build's (runs/make_signoff_fresh.rst). The hand-off
 folders of both levels and builds were written by `make handoff` at
 a4a596f, and `make handoff-check` passed on all four. CI (`make test` through `.ci/run`, empty HOME, fresh
 clone) passed 11 steps on a4a596f and on 5aa04a8, whose successor, the
