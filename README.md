@@ -166,8 +166,8 @@ run after it in the same folder, gave a final layout whose DEF is
 byte-identical to the persistent build's (runs/make_signoff_fresh.rst). The hand-off
 folders of both levels and builds were written by `make handoff` at
 a4a596f, and `make handoff-check` passed on all four. CI (`make test` through `.ci/run`, empty HOME, fresh
-clone) passed 11 steps on a4a596f and on 5aa04a8, whose successor, the
-release commit, changes only this README.
+clone) passed 11 steps on a4a596f and on 5aa04a8; the commits from
+5aa04a8 to the release change only this README and the run records.
 
 Release 1.0 (tag `release-1.0`, c44e881) came before the partition's ECO
 passed: its `--release` runs gave `corr_slice` PASS, `efate_corr` FAIL on
