@@ -37,46 +37,61 @@ test: ci
 # beside the top's build or its ECO: the top's sign-off runs follow both.
 # The sign-off runs go one at a time, since a top's run reads the
 # partition's run folder, which a run empties first. Each part runs its
-# own steps in order (-j1)
-SIGNOFF_PARTS = signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
+# targets in order through scripts/stage.py, which skips a target whose
+# inputs (the committed files, the tools, and the stamps of the targets
+# named after --after) and outputs are unchanged since it last passed, so
+# that a make signoff stopped part way goes on where it stopped. The names
+# after --after are what each target reads; the prerequisites only order
+# the parts
+SIGNOFF_PARTS = signoff-views signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
   signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-handoff
-.PHONY: $(SIGNOFF_PARTS)
+.PHONY: $(SIGNOFF_PARTS) closure-signoff-slice closure-signoff-top
+STAGE = STAGE_MAKE="$(MAKE)" $(PYTHON) scripts/stage.py run
 
 signoff: $(SIGNOFF_PARTS)
 	bash scripts/signoff_checks.sh
 
+signoff-views:
+	$(STAGE) -- macro-views
+
 signoff-slice:
-	$(MAKE) -j1 corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
+	$(STAGE) -- corr_slice-synth corr_slice-floorplan corr_slice-place corr_slice-cts corr_slice-global-route \
 	  corr_slice-route corr_slice-final corr_slice-eco corr_slice-final-views
 
 signoff-top: signoff-slice
-	$(MAKE) -j1 efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts efate_corr-global-route \
-	  efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture efate_corr-views
+	$(STAGE) --after corr_slice-final-views -- efate_corr-synth efate_corr-floorplan efate_corr-place efate_corr-cts \
+	  efate_corr-global-route efate_corr-grt-repair efate_corr-route efate_corr-eco efate_corr-final efate_corr-picture \
+	  efate_corr-views
 
 signoff-inputs: signoff-top
-	$(MAKE) -j1 sources-check macro-views
+	$(STAGE) --after efate_corr-views -- sources-check
 
-signoff-run-slice: signoff-slice
-	$(MAKE) -j1 macro-views
-	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
+signoff-run-slice: signoff-slice signoff-views
+	$(STAGE) --after corr_slice-final-views macro-views -- closure-signoff-slice
 
 signoff-slice-kit: signoff-run-slice
-	$(MAKE) -j1 corr_slice-kit-eco corr_slice-kit-views
+	$(STAGE) --after corr_slice-final-views -- corr_slice-kit-eco corr_slice-kit-views
 
 signoff-run-slice-kit: signoff-slice-kit signoff-run-slice
-	$(MAKE) -j1 macro-views corr_slice-kit-signoff
+	$(STAGE) --after corr_slice-kit-views macro-views closure-signoff-slice -- corr_slice-kit-signoff
 
 signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit signoff-top-kit
-	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
+	$(STAGE) --after efate_corr-views sources-check macro-views closure-signoff-slice -- closure-signoff-top
 
 signoff-top-kit: signoff-top signoff-slice-kit
-	$(MAKE) -j1 efate_corr-kit-eco
+	$(STAGE) --after efate_corr-views corr_slice-kit-views -- efate_corr-kit-eco
 
 signoff-run-top-kit: signoff-top-kit signoff-run-slice-kit signoff-run-top
-	$(MAKE) -j1 efate_corr-kit-signoff
+	$(STAGE) --after efate_corr-kit-eco sources-check macro-views corr_slice-kit-signoff -- efate_corr-kit-signoff
 
 signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top
-	$(MAKE) -j1 handoff
+	$(STAGE) --after efate_corr-kit-eco efate_corr-views -- handoff
+
+closure-signoff-slice:
+	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
+
+closure-signoff-top:
+	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
 
 # the memories' views for sign-off, without the kit's internal power
 macro-views:

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Runs make targets in order, each at most once for the same inputs.
+
+make signoff takes longer than a working session, and its targets rerun
+their steps whatever the files' dates, so that a new checkout with old
+dates, or old results with a new checkout, can't fool it. This runner gives
+each target a stamp under build/stamps that records a key and the hashes of
+the target's outputs. The key is a hash of the committed inputs (every
+tracked file but the README, the run records, CI and the documents other
+than the specification), of the tools' versions and of the flow's own
+Makefile and platform configuration, of the target's name and of the stamps
+that it follows. A target whose stamp has the same key and whose outputs
+still hash the same is skipped; any other runs, and its stamp is written
+only once it has passed and its outputs exist.
+
+    stage.py run --after signoff-slice -- efate_corr-synth efate_corr-floorplan ...
+    stage.py alias NAME --after A B ...    a stamp that stands for others
+    stage.py key TARGET --after A ...      prints the key, runs nothing
+
+Outputs per target are listed in flow/stage_outputs.txt (target, then
+paths or glob patterns under the project's root). A pattern that matches
+nothing is an error, since a target that wrote nothing has not passed.
+"""
+import argparse
+import glob
+import hashlib
+import os
+import shlex
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+STAMPS = os.path.join(ROOT, "build", "stamps")
+OUTPUTS = os.path.join(ROOT, "flow", "stage_outputs.txt")
+
+# tracked files that no build step reads
+NOT_INPUTS = ("README.md", "runs/", ".ci/", "doc/")
+INPUTS_TOO = ("doc/specification.rst",)
+
+TOOLS = [
+    ["openroad", "-version"],
+    ["yosys", "-V"],
+    ["signoff", "--version"],
+    ["verilator", "--version"],
+    ["iverilog", "-V"],
+    ["klayout", "-v"],
+]
+
+
+def fail(message):
+    print(f"stage: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def tracked_files():
+    try:
+        listing = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
+                                 capture_output=True).stdout.decode()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"no file list from git ({error}), so no key can be formed")
+    names = [name for name in listing.split("\0") if name]
+    return sorted(name for name in names
+                  if name in INPUTS_TOO or not name.startswith(NOT_INPUTS))
+
+
+_base = None
+
+
+def base_key():
+    """The hash of everything that every target reads."""
+    global _base
+    if _base is not None:
+        return _base
+    digest = hashlib.sha256()
+    for name in tracked_files():
+        path = os.path.join(ROOT, name)
+        if os.path.islink(path):
+            digest.update(f"{name} -> {os.readlink(path)}\n".encode())
+        elif os.path.isfile(path):
+            digest.update(f"{name} {file_hash(path)}\n".encode())
+        else:
+            digest.update(f"{name} missing\n".encode())
+    for command in TOOLS:
+        try:
+            result = subprocess.run(command, capture_output=True, timeout=60)
+            version = (result.stdout + result.stderr).decode(errors="replace").strip().splitlines()[:2]
+        except (OSError, subprocess.TimeoutExpired) as error:
+            fail(f"{command[0]} gave no version ({error})")
+        digest.update(f"{command[0]} {version}\n".encode())
+    flow = os.environ.get("FLOW_HOME")
+    if not flow:
+        fail("FLOW_HOME is not set")
+    for name in ("Makefile", "platforms/asap7/config.mk"):
+        path = os.path.join(flow, name)
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+        digest.update(f"flow {name} {file_hash(path)}\n".encode())
+    _base = digest.hexdigest()
+    return _base
+
+
+def stamp_path(name):
+    return os.path.join(STAMPS, name)
+
+
+def read_stamp(name):
+    path = stamp_path(name)
+    if not os.path.isfile(path):
+        return None
+    with open(path) as handle:
+        return handle.read()
+
+
+def key(name, after):
+    digest = hashlib.sha256()
+    digest.update(f"{base_key()}\n{name}\n".encode())
+    for other in after:
+        content = read_stamp(other)
+        if content is None:
+            fail(f"{name} follows {other}, which has no stamp")
+        digest.update(f"after {other}\n{content}".encode())
+    return digest.hexdigest()
+
+
+def declared_outputs():
+    table = {}
+    with open(OUTPUTS) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) < 2:
+                fail(f"{OUTPUTS}:{number}: a target needs at least one output")
+            table.setdefault(fields[0], []).extend(fields[1:])
+    return table
+
+
+def output_hashes(name, patterns):
+    lines = []
+    for pattern in patterns:
+        matches = sorted(glob.glob(os.path.join(ROOT, pattern), recursive=True))
+        files = [path for path in matches if os.path.isfile(path)]
+        if not files:
+            return None, f"{name}: no output matches {pattern}"
+        for path in files:
+            lines.append(f"{file_hash(path)} {os.path.relpath(path, ROOT)}")
+    return lines, None
+
+
+def fresh(name, wanted, patterns):
+    content = read_stamp(name)
+    if content is None:
+        return False, "no stamp"
+    lines = content.splitlines()
+    if not lines or lines[0] != f"key {wanted}":
+        return False, "its inputs changed"
+    recorded = lines[1:]
+    now, error = output_hashes(name, patterns)
+    if error:
+        return False, error
+    if now != recorded:
+        return False, "its outputs changed since its stamp"
+    return True, ""
+
+
+def write_stamp(name, wanted, patterns):
+    lines, error = output_hashes(name, patterns)
+    if error:
+        fail(error)
+    os.makedirs(STAMPS, exist_ok=True)
+    temporary = stamp_path(name) + ".new"
+    with open(temporary, "w") as handle:
+        handle.write("\n".join([f"key {wanted}"] + lines) + "\n")
+    os.replace(temporary, stamp_path(name))
+
+
+def run(arguments):
+    table = declared_outputs()
+    make = shlex.split(os.environ.get("STAGE_MAKE", "make"))
+    after = list(arguments.after)
+    for target in arguments.targets:
+        patterns = table.get(target)
+        if patterns is None:
+            fail(f"{target} has no outputs in {OUTPUTS}")
+        wanted = key(target, after)
+        is_fresh, reason = fresh(target, wanted, patterns)
+        if is_fresh:
+            print(f"stage: {target}: inputs and outputs unchanged since its stamp, not run again", flush=True)
+        else:
+            print(f"stage: {target}: runs ({reason})", flush=True)
+            if os.path.exists(stamp_path(target)):
+                os.remove(stamp_path(target))
+            result = subprocess.run(make + ["--no-print-directory", "-j1", target], cwd=ROOT)
+            if result.returncode != 0:
+                fail(f"{target} failed (exit {result.returncode}); no stamp written")
+            write_stamp(target, wanted, patterns)
+        after = [target]
+
+
+def alias(arguments):
+    wanted = key(arguments.name, arguments.after)
+    os.makedirs(STAMPS, exist_ok=True)
+    with open(stamp_path(arguments.name), "w") as handle:
+        handle.write(f"key {wanted}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    runner = commands.add_parser("run")
+    runner.add_argument("--after", nargs="*", default=[])
+    runner.add_argument("targets", nargs="+")
+    named = commands.add_parser("alias")
+    named.add_argument("name")
+    named.add_argument("--after", nargs="*", default=[])
+    shown = commands.add_parser("key")
+    shown.add_argument("name")
+    shown.add_argument("--after", nargs="*", default=[])
+    arguments = parser.parse_args()
+    if arguments.command == "run":
+        run(arguments)
+    elif arguments.command == "alias":
+        alias(arguments)
+    else:
+        print(key(arguments.name, arguments.after))
+
+
+if __name__ == "__main__":
+    main()
