@@ -147,3 +147,20 @@ figure is void. The full run with the partition's 50.1 mW
 (``runs/signoff/efate_corr_seventh.txt``) reads 6.50% on VDD and 4.28% on
 VSS at ``partition[1]`` and ``partition[2]``, as before, so the row stays
 open with its 'tool:' reason.
+
+Not tried
+---------
+
+The installed sign-off is still 1.6d, the version of the retry above, so
+its ir check was not run again on unchanged inputs; the top's sign-off in
+the second ``make signoff`` from an empty folder (runs/make_signoff_fresh.rst)
+reads it again on a layout rebuilt from scratch.
+
+One change would move sign-off's figure: an M6 landing row of each net on
+every partition's centre row, where the solver puts the partition's load,
+so that its current would reach the top's grid through one via instead of
+4 to 5 um of M5. It would serve only the solver's model, since the
+partition's real current enters at every landing and is already judged by
+the partition's own analysis from those landings, and it would take two M6
+tracks of each net from the bus over every partition row and a top built
+again from its floorplan. It was not done.

@@ -274,8 +274,17 @@ top's builds, whose detailed routes take about 23 GB (one was killed for
 memory with a top sign-off beside it, runs/make_signoff_fresh.rst), and the
 sign-off runs go one at a time, since the top's run reads the partition's
 run folder. Each part runs its own steps in order, at the thread counts
-that the flow pins. From an empty folder the whole takes about nine hours
-in order and about seven with -j3 (estimated from the stages' own times).
+that the flow pins, through `scripts/stage.py`: each target gets a stamp
+in `build/stamps` with a key (a hash of the committed files that the build
+reads, that is all but this README, `runs/`, `.ci/` and the documents other
+than the specification; the tools' versions; the flow's Makefile and
+platform configuration; and the stamps of the targets that it reads) and
+the hashes of its outputs (`flow/stage_outputs.txt`). A target whose key
+and outputs are unchanged is not run again, so a `make signoff` that was
+stopped goes on where it stopped, and a checkout with other file dates
+changes nothing; a change to any committed build input runs every target
+again, and a target's new outputs run again the targets that read them. From an empty folder the whole takes about nine hours in
+order and about seven with -j3 (estimated from the stages' own times).
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
