@@ -7,9 +7,9 @@ by 10% (specification, Kit update). A copy of the closed partition
 ``build/signoff/corr_slice``) had its banned instances replaced by their LVT
 or RVT twins, and was timed with the kit's and with the scaled extraction
 rules, one mode and corner a session. Neither the closed partition nor the
-flow was changed. Every run is in ``build/helper_kit`` with two threads,
+flow was changed. Every run is in ``build/kit_trial`` with two threads,
 from ``scripts/kit/trial.sh``, and the sign-off runs are in
-``build/signoff/helper_kit_*``.
+``build/signoff/kit_trial_*``.
 
 Banned instances
 ----------------
@@ -84,7 +84,7 @@ Checks
 ``scripts/kit/checks.sh`` derives the banned list from the installed
 Liberty and compares it with the specification's table, and compares the
 scaled rules and layer RC with the kit's, layer by layer. Both pass, and
-each fails on its bad cases (``build/helper_kit/checks/logs``)::
+each fails on its bad cases (``build/kit_trial/checks/logs``)::
 
     pass  banned_cells
     pass  banned_cells_bad (failed as it should: FAIL banned_cells: INVx1 (INV) is banned by the rule and missing from the list (and 1 more))
@@ -120,27 +120,27 @@ and the two agree to the last digit.
      - +0.40 ps
      - +2,281.0 ps
      - +0.76 ps
-     - ``build/signoff/helper_kit_cells``
+     - ``build/signoff/kit_trial_cells``
    * - RC only: closed layout, scaled rules
      - +2.51 ps
      - +2,256.3 ps
      - +1.99 ps
-     - ``build/signoff/helper_kit_rc``
+     - ``build/signoff/kit_trial_rc``
    * - both
      - -10.94 ps, TNS -26.46 ps, 5 endpoints
      - +2,256.3 ps
      - +1.99 ps
-     - ``build/signoff/helper_kit_both``
+     - ``build/signoff/kit_trial_both``
    * - both, 6 swaps to SLVT
      - +0.03 ps
      - +2,256.3 ps
      - +1.99 ps
-     - ``build/signoff/helper_kit_repaired``
+     - ``build/signoff/kit_trial_repaired``
    * - both, 6 swaps, leaf buffer in SLVT
      - +0.03 ps
      - +2,256.9 ps
      - +1.99 ps
-     - ``build/signoff/helper_kit_clocked``
+     - ``build/signoff/kit_trial_clocked``
 
 The worst setup slack at SS falls by 5.9 ps with the cells, 3.8 ps with the
 wires and 17.2 ps with both, more than the sum. The worst paths after the
@@ -184,7 +184,7 @@ swaps and stopped at +2.37 ps, where the accumulate loop binds. Swaps of the
 allowed cells therefore close this layout, but with no slack left. The SLVT
 share falls from 24.84% to 23.44% of the 47,965 cells, 11,242 of them
 (``scripts/signoff/slvt_share.py`` on the closed layout and on
-``build/helper_kit/clocked.odb``).
+``build/kit_trial/clocked.odb``).
 
 Clock-pin slew
 --------------
@@ -195,7 +195,7 @@ against 60 ps (56.9 ps before). The cell swaps alone do not move it. The
 leaf's buffer, ``clkbuf_3_5__f_rotator/input_clock``, was then swapped from
 BUFx8 LVT to its SLVT twin, which read 59.41 ps in the trial's own TT
 session. Sign-off's timing checks all passed on that
-database (``build/signoff/helper_kit_clocked``: clock-pin slew 59.413 ps at
+database (``build/signoff/kit_trial_clocked``: clock-pin slew 59.413 ps at
 TT, setup +0.026 ps at SS, hold +1.988 ps at FF), so the leaf needs only
 that swap, with 0.6 ps to spare.
 
@@ -233,20 +233,20 @@ Not checked
 Commands
 --------
 
-A second run of ``trial.sh`` into ``build/helper_kit/rerun`` wrote the same
+A second run of ``trial.sh`` into ``build/kit_trial/rerun`` wrote the same
 databases (equal MD5 sums of ``trial.odb``, ``repaired.odb`` and
 ``clocked.odb``) and the same summary.
 
 From the project's root::
 
-    scripts/kit/checks.sh build/helper_kit/checks
-    scripts/kit/trial.sh build/helper_kit
-    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/helper_kit/trial.odb \
-      -D rules=$FLOW_HOME/platforms/asap7/rcx_patterns.rules --only timing -j 2 --out build/signoff/helper_kit_cells
+    scripts/kit/checks.sh build/kit_trial/checks
+    scripts/kit/trial.sh build/kit_trial
+    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/kit_trial/trial.odb \
+      -D rules=$FLOW_HOME/platforms/asap7/rcx_patterns.rules --only timing -j 2 --out build/signoff/kit_trial_cells
     signoff run scripts/kit/corr_slice_trial.toml -D odb=build/corr_slice/results/asap7/corr_slice/closed/6_final.odb \
-      --only timing -j 2 --out build/signoff/helper_kit_rc
-    signoff run scripts/kit/corr_slice_trial.toml --only timing -j 2 --out build/signoff/helper_kit_both
-    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/helper_kit/repaired.odb \
-      --only timing -j 2 --out build/signoff/helper_kit_repaired
-    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/helper_kit/clocked.odb \
-      --only timing -j 2 --out build/signoff/helper_kit_clocked
+      --only timing -j 2 --out build/signoff/kit_trial_rc
+    signoff run scripts/kit/corr_slice_trial.toml --only timing -j 2 --out build/signoff/kit_trial_both
+    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/kit_trial/repaired.odb \
+      --only timing -j 2 --out build/signoff/kit_trial_repaired
+    signoff run scripts/kit/corr_slice_trial.toml -D odb=build/kit_trial/clocked.odb \
+      --only timing -j 2 --out build/signoff/kit_trial_clocked

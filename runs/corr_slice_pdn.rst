@@ -113,7 +113,7 @@ and 1.17%.
      - 1.21%
      - 1.16%
    * - estimate, 0.408 um straps
-     - ``build/helper_pdn``, ``4_cts.odb``
+     - ``build/pdn_study``, ``4_cts.odb``
      - 0.77%, 5.39 mV, ``lanes[1]``
      - 0.54%, 3.80 mV, ``lanes[3]``
    * - estimate, 0.216 um straps rebuilt on it
@@ -121,15 +121,15 @@ and 1.17%.
      - 0.79%, 5.53 mV, ``lanes[1]``
      - 0.65%, 4.57 mV, ``lanes[3]``
    * - estimate, 0.216 um straps
-     - ``build/helper_pdn/grid216``, routed ``6_final.odb`` (base)
+     - ``build/pdn_study/grid216``, routed ``6_final.odb`` (base)
      - 0.79%, 5.53 mV, ``lanes[1]``
      - 0.65%, 4.57 mV, ``lanes[3]``
-   * - sign-off, 0.408 um straps (``build/signoff/helper_pdn_ir408``)
-     - ``build/helper_pdn``, closed ``6_final.odb``
+   * - sign-off, 0.408 um straps (``build/signoff/pdn_study_ir408``)
+     - ``build/pdn_study``, closed ``6_final.odb``
      - 0.78%, 5.46 mV, ``lanes[1]``
      - 0.55%, 3.83 mV, ``lanes[3]``
-   * - sign-off, 0.216 um straps (``build/signoff/helper_pdn_ir_routed``)
-     - ``build/helper_pdn/grid216``, routed ``6_final.odb`` (base)
+   * - sign-off, 0.216 um straps (``build/signoff/pdn_study_ir_routed``)
+     - ``build/pdn_study/grid216``, routed ``6_final.odb`` (base)
      - 0.80%, 5.60 mV, ``lanes[1]``
      - 0.66%, 4.61 mV, ``lanes[3]``
 

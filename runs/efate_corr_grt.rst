@@ -5,7 +5,7 @@ The global route of the top (``efate_corr-global-route``) on the
 clock-tree database of variant ``base`` in the top's build folder ended with
 996 overflows after 30 extra iterations. Every run below is the step of
 commit ead370c on a copy of that database, in a variant of its own in the
-work folder ``build/helper_grt``, with four threads, unless another input
+work folder ``build/grt_study``, with four threads, unless another input
 is named.
 
 Determinism
@@ -72,7 +72,7 @@ M6 track every 0.56 um over the partitions, about one a gcell row.
 
 The router counted far fewer. Its capacities were read from the gcell grid
 of empty routes (every signal net but one removed from the base database,
-sessions in ``build/helper_grt/probe``):
+sessions in ``build/grt_study/probe``):
 
 .. list-table::
    :header-rows: 1
