@@ -60,3 +60,77 @@ so nothing that loads the top (a sign-off run with four jobs, flat timing)
 may run beside them on this 47 GB machine. ``make -j3 signoff`` overlaps
 no such step with a top route except the partition's sign-off and ECO,
 which load the partition alone.
+
+Second run, with stamps (9317404)
+---------------------------------
+
+Since a session is shorter than ``make signoff``, and every target reran
+its steps whatever the files' dates, a stopped run could not go on. From
+9317404 each target of ``make signoff`` runs through ``scripts/stage.py``,
+which writes a stamp under ``build/stamps`` once the target has passed:
+the key hashes the committed build inputs, the tools' versions, the flow's
+Makefile and platform configuration and the stamps of the targets that it
+reads, and the stamp records the hashes of its outputs
+(``flow/stage_outputs.txt``). It was tried before the run: a second call
+skipped ``macro-views``, a changed output and a changed constraint file
+each made it run again, a changed README did not change the key, and a
+stamp that a target follows but that is missing stopped it with an error.
+
+The run: ``make -j3 signoff`` in a fresh clone of 9317404 with ``build/``
+linked to an empty folder, started at 12:48:45 with an empty HOME, the
+flow's pinned thread counts and nothing else running. Stamps' times and
+results, against the persistent build folder of the README's tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - done at
+     - result against the persistent build
+   * - partition: synthesis to detailed route
+     - 13:13:45
+     - ``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and
+       ``6_final.odb`` byte-identical
+   * - partition: closed layout (``corr_slice-eco``) and views
+     - 13:18:29
+     - ``closed/6_final.odb`` and ``6_final.v`` byte-identical; GDS equal
+       but for the dates of 235 structure and library records
+       (``runs/gds_compare.py``); LEF, netlist and the Liberty at SS, TT
+       and FF byte-identical
+   * - partition: sign-off (closure)
+     - 13:39:54
+     - SIGNOFF PASS, 28 passed; every figure of report.json equal to the
+       persistent run's (setup +1.434 ps at SS, hold +2.46 ps at FF, IR
+       0.786%) but the simulation's run time
+   * - partition: kit-update ECO and its views
+     - 14:25:58
+     - ``kit/6_final.v`` and ``kit/6_final.def`` byte-identical, the odb
+       not; GDS equal but for 226 date records; the ECO views' Liberty at
+       SS, TT and FF, LEF and netlist byte-identical
+   * - partition: sign-off (ECO)
+     - 14:46:29
+     - SIGNOFF PASS, 29 passed; every figure equal to the persistent run's
+       (setup +5.167 ps at SS, hold +3.256 ps at FF) but the simulation's
+       run time
+   * - top: synthesis to detailed route
+     - 14:25:21
+     - ``5_2_route.odb`` and ``5_3_fillcell.odb`` byte-identical
+   * - top: post-route stage, finish, picture, views
+     - 16:29:45
+     - ``6_final.v`` and ``6_final.def`` byte-identical, the odb files of
+       the post-route stage not; GDS equal but for 269 date records; the
+       routed picture byte-identical to runs/efate_corr_routed.png; the
+       top's views (Liberty at SS and FF, LEF, netlist) byte-identical to
+       the hand-off's closure views
+   * - feed points (``sources-check``)
+     - 16:29:47
+     - passed
+
+``runs/gds_compare.py`` was seen to fail on a copy of the partition's ECO
+GDS with one bit flipped mid-file ("difference outside a date field").
+
+The top's closure took 3 h 11 min from the partition's views, with the
+partition's sign-off, ECO and ECO sign-off beside it (done 1 h 43 min
+before the top's closure). The partition's ECO route (14 to 15 GB) ran
+beside the top's detailed route (22.8 GB); the least free memory seen in
+one-minute samples was 10.9 GB.
