@@ -125,6 +125,14 @@ results, against the persistent build folder of the README's tables:
    * - feed points (``sources-check``)
      - 16:29:47
      - passed
+   * - top: kit-update ECO (``efate_corr-kit-eco``)
+     - 17:31:15
+     - ``kit/6_final.v`` and ``kit/6_final.def`` byte-identical; GDS equal
+       but for 260 date records. Every session of this run read the
+       partition's final ECO views, where the persistent build's
+       replacement, repair, clock and route sessions had read those of
+       55db25f: the repair log is the same line for line but for paths,
+       and the result is the same layout
 
 ``runs/gds_compare.py`` was seen to fail on a copy of the partition's ECO
 GDS with one bit flipped mid-file ("difference outside a date field").

@@ -114,16 +114,20 @@ not checked):
 
 - top IR drop in sign-off (tool limitation, above), in both builds; top_ir
   and ir_sum stand in;
-- `make signoff` from an empty build folder has not run to the end: the one
-  run was stopped for memory in the top's post-route route; with the top's
-  remaining closure targets run after it, both closed layouts came out
-  identical to the persistent build's, but its sign-off runs, ECO builds,
-  hand-off and own checks did not run (runs/make_signoff_fresh.rst);
+- `make signoff` from an empty build folder has not run to the end in one
+  piece. The first run (c44e881) was stopped for memory in the top's
+  post-route route. The second (9317404, with the stamps described under
+  Tools and commands, runs/make_signoff_fresh.rst) rebuilt both levels'
+  closed layouts and the partition's ECO identical to the persistent
+  build's and gave SIGNOFF PASS at both partition configurations with the
+  same figures; its top sign-offs, hand-off and own checks are recorded
+  there as far as they ran in this session, and the rest goes on from its
+  stamps;
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
-  the ECO, whose top sessions load one corner, and its replacement, repair,
-  clock and route sessions read the partition's ECO views of 55db25f, from
-  before the partition's input route and hold buffer of a4a596f; its swap
-  step, its GDS and its sign-off read the final views;
+  the ECO, whose top sessions load one corner. Its earlier sessions in the
+  persistent build read the partition's ECO views of 55db25f; the second
+  `make signoff` from an empty folder ran every session with the final
+  views and wrote the same netlist and DEF (runs/make_signoff_fresh.rst);
 - the partition closes with 1.4 ps of setup and 2.5 ps of hold; its ECO
   reached +5.2 ps only by useful skew on the register files' clock leaves,
   and its hold at FF is +3.3 ps at the new buffer;
