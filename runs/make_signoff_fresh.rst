@@ -133,6 +133,12 @@ results, against the persistent build folder of the README's tables:
        replacement, repair, clock and route sessions had read those of
        55db25f: the repair log is the same line for line but for paths,
        and the result is the same layout
+   * - top: sign-off (closure)
+     - 18:15:24
+     - SIGNOFF OPEN, 28 passed, open only ir (6.496% on VDD, 4.281% on VSS,
+       the 'tool:' row), levels passing on this run's partition sign-off;
+       every figure of report.json equal to the persistent run's but the
+       simulation's run time (runs/signoff/efate_corr_fresh.txt)
 
 ``runs/gds_compare.py`` was seen to fail on a copy of the partition's ECO
 GDS with one bit flipped mid-file ("difference outside a date field").
@@ -142,3 +148,13 @@ partition's sign-off, ECO and ECO sign-off beside it (done 1 h 43 min
 before the top's closure). The partition's ECO route (14 to 15 GB) ran
 beside the top's detailed route (22.8 GB); the least free memory seen in
 one-minute samples was 10.9 GB.
+
+The excerpts runs/signoff/corr_slice_fresh.txt, corr_slice_eco_fresh.txt
+and efate_corr_fresh.txt are the sign-off lines of this run's log. In the
+fresh clone no lock folder stands beside the checkout, so each of these
+runs gives lock as not applicable, since it finds no lock to compare
+with (the excerpts shorten that line); the persistent runs of the README's tables compared the
+committed limits with the lock and passed it.
+
+At 18:15 the top's ECO sign-off and the hand-off (``make handoff``) were
+running side by side; the project's own checks follow both.
