@@ -47,6 +47,14 @@ hold buffer after the route keeps that faster input's hold
 (runs/corr_slice_kit_eco.rst); the top's ECO, timed with those views,
 passes levels (runs/efate_corr_kit_eco.rst).
 
+A second `make signoff` from an empty build folder, at 9317404, rebuilt
+both levels' closed layouts and both ECO layouts with netlists and DEF
+identical to the persistent build's, and its sign-off runs so far gave the
+same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS and
+`efate_corr` OPEN on ir alone (runs/make_signoff_fresh.rst,
+runs/signoff/*_fresh.txt). Its top ECO sign-off, hand-off and own checks
+are recorded there as they finish.
+
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps at SS, hold +2.5 ps at FF (corr_slice_fourth, c329784) | setup +5.2 ps at SS, hold +3.3 ps at FF (corr_slice_eco_third, a4a596f) |
@@ -287,8 +295,11 @@ the hashes of its outputs (`flow/stage_outputs.txt`). A target whose key
 and outputs are unchanged is not run again, so a `make signoff` that was
 stopped goes on where it stopped, and a checkout with other file dates
 changes nothing; a change to any committed build input runs every target
-again, and a target's new outputs run again the targets that read them. From an empty folder the whole takes about nine hours in
-order and about seven with -j3 (estimated from the stages' own times).
+again, and a target's new outputs run again the targets that read them.
+With -j3 from an empty folder (runs/make_signoff_fresh.rst), the
+partition's closure took 30 minutes, the top's closure 3 h 11 min after it,
+the top's ECO 1 h 1 min and the top's closure sign-off 44 minutes; the
+partition's sign-offs and ECO ran beside the top's closure.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
