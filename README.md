@@ -53,7 +53,8 @@ identical to the persistent build's, and its sign-off runs so far gave the
 same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS and
 `efate_corr` OPEN on ir alone (runs/make_signoff_fresh.rst,
 runs/signoff/*_fresh.txt). Its top ECO sign-off, hand-off and own checks
-are recorded there as they finish.
+are recorded there as they finish. CI (`make test` through `.ci/run`,
+empty HOME, fresh clone) passed 11 steps on 9565098.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
