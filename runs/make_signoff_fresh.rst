@@ -139,6 +139,16 @@ results, against the persistent build folder of the README's tables:
        the 'tool:' row), levels passing on this run's partition sign-off;
        every figure of report.json equal to the persistent run's but the
        simulation's run time (runs/signoff/efate_corr_fresh.txt)
+   * - hand-off (``make handoff``), beside the top's sign-offs
+     - 17:43:18
+     - both levels and builds written; ``check_handoff.py`` passed on all
+       four folders (PASS handoff)
+   * - top: sign-off (ECO)
+     - 18:57:48
+     - SIGNOFF OPEN, 29 passed, open only ir (6.523% on VDD, the 'tool:'
+       row); setup +6.571 ps at SS, hold +3.328 ps at FF; every figure of
+       report.json equal to the persistent run's but the simulation's run
+       time (runs/signoff/efate_corr_eco_fresh.txt)
 
 ``runs/gds_compare.py`` was seen to fail on a copy of the partition's ECO
 GDS with one bit flipped mid-file ("difference outside a date field").
@@ -156,5 +166,9 @@ runs gives lock as not applicable, since it finds no lock to compare
 with (the excerpts shorten that line); the persistent runs of the README's tables compared the
 committed limits with the lock and passed it.
 
-At 18:15 the top's ECO sign-off and the hand-off (``make handoff``) were
-running side by side; the project's own checks follow both.
+Against the persistent runs, the counts of passed checks differ only by
+lock (not applicable here, passed there) and record (passed here; not
+applicable in the persistent closure runs, which were written by runs
+without it): the checks' verdicts are otherwise the same. The project's
+own checks (``scripts/signoff_checks.sh``) started at 18:58 as the last
+step of the run.

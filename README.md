@@ -50,10 +50,10 @@ passes levels (runs/efate_corr_kit_eco.rst).
 A second `make signoff` from an empty build folder, at 9317404, rebuilt
 both levels' closed layouts and both ECO layouts with netlists and DEF
 identical to the persistent build's, and its sign-off runs so far gave the
-same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS and
-`efate_corr` OPEN on ir alone (runs/make_signoff_fresh.rst,
-runs/signoff/*_fresh.txt). Its top ECO sign-off, hand-off and own checks
-are recorded there as they finish. CI (`make test` through `.ci/run`,
+same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS,
+`efate_corr` OPEN and `efate_corr_eco` OPEN, each top on ir alone
+(runs/make_signoff_fresh.rst, runs/signoff/*_fresh.txt); its hand-off
+passed `check_handoff.py`, and its own checks are recorded there. CI (`make test` through `.ci/run`,
 empty HOME, fresh clone) passed 11 steps on 9565098.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
@@ -129,9 +129,8 @@ not checked):
   Tools and commands, runs/make_signoff_fresh.rst) rebuilt both levels'
   closed layouts and the partition's ECO identical to the persistent
   build's and gave SIGNOFF PASS at both partition configurations with the
-  same figures; its top sign-offs, hand-off and own checks are recorded
-  there as far as they ran in this session, and the rest goes on from its
-  stamps;
+  same figures, both tops OPEN on the ir row alone, and wrote the hand-off
+  folders; its own checks are recorded there;
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
   the ECO, whose top sessions load one corner. Its earlier sessions in the
   persistent build read the partition's ECO views of 55db25f; the second
