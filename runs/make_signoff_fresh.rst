@@ -170,5 +170,17 @@ Against the persistent runs, the counts of passed checks differ only by
 lock (not applicable here, passed there) and record (passed here; not
 applicable in the persistent closure runs, which were written by runs
 without it): the checks' verdicts are otherwise the same. The project's
-own checks (``scripts/signoff_checks.sh``) started at 18:58 as the last
-step of the run.
+own checks (``scripts/signoff_checks.sh``) ran as the last step: 35
+passed, 0 open, 0 failed, among them scan shift through every chain of the
+final top (2,598 s), flat timing of both builds, top_ir 1.52% and
+top_ir_kit, ir_sum and ir_sum_kit, the SLVT shares and the kit checks
+(runs/signoff/own_checks_fresh.txt).
+
+``make -j3 signoff`` ended with exit status 0 at 19:54:11, after 7 h 5 min
+of wall-clock time, in one piece: no target was resumed, and the stamps
+served only to record what had passed. Its largest process held 24.7 GB.
+So one ``make signoff`` from an empty build folder rebuilt both levels and
+both builds to GDS, gave SIGNOFF PASS at ``corr_slice`` and
+``corr_slice_eco`` and SIGNOFF OPEN at ``efate_corr`` and
+``efate_corr_eco`` on the ir row alone, wrote and checked the hand-off and
+passed every own check.

@@ -53,7 +53,9 @@ identical to the persistent build's, and its sign-off runs so far gave the
 same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS,
 `efate_corr` OPEN and `efate_corr_eco` OPEN, each top on ir alone
 (runs/make_signoff_fresh.rst, runs/signoff/*_fresh.txt); its hand-off
-passed `check_handoff.py`, and its own checks are recorded there. CI (`make test` through `.ci/run`,
+passed `check_handoff.py`, and its 35 own checks passed
+(runs/signoff/own_checks_fresh.txt); the run took 7 h 5 min and ended with
+exit status 0. CI (`make test` through `.ci/run`,
 empty HOME, fresh clone) passed 11 steps on 9565098.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
@@ -123,14 +125,13 @@ not checked):
 
 - top IR drop in sign-off (tool limitation, above), in both builds; top_ir
   and ir_sum stand in;
-- `make signoff` from an empty build folder has not run to the end in one
-  piece. The first run (c44e881) was stopped for memory in the top's
-  post-route route. The second (9317404, with the stamps described under
-  Tools and commands, runs/make_signoff_fresh.rst) rebuilt both levels'
-  closed layouts and the partition's ECO identical to the persistent
-  build's and gave SIGNOFF PASS at both partition configurations with the
-  same figures, both tops OPEN on the ir row alone, and wrote the hand-off
-  folders; its own checks are recorded there;
+- `make signoff` from an empty build folder ran to the end once, at
+  9317404 (7 h 5 min with -j3, exit status 0, runs/make_signoff_fresh.rst):
+  both closed layouts and both ECO layouts came out with the persistent
+  build's netlists and DEF, `corr_slice` and `corr_slice_eco` PASS,
+  `efate_corr` and `efate_corr_eco` OPEN on the ir row alone, the hand-off
+  check passed and all 35 own checks passed. Since the top's ir stays
+  open, it does not give SIGNOFF PASS at the top;
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
   the ECO, whose top sessions load one corner. Its earlier sessions in the
   persistent build read the partition's ECO views of 55db25f; the second
