@@ -70,6 +70,17 @@ check reset_x python3 scripts/signoff/reset_x.py
 bad_case reset_x_bad python3 scripts/signoff/reset_x.py --extra tests/cases/signoff_reset_lost.sv \
   --work build/checks/reset_x_bad
 
+# the partition's abstracts have their supply pins at the top's landings
+landings=signoff/corr_slice.sources.toml
+check landing_pins tclsh flow/scripts/landing_pins.tcl check build/corr_slice/views/corr_slice.lef "$landings"
+check landing_pins_kit tclsh flow/scripts/landing_pins.tcl check build/corr_slice/views_kit/corr_slice.lef "$landings"
+check landing_pins_handoff_closure tclsh flow/scripts/landing_pins.tcl check build/handoff/corr_slice/closure/corr_slice.lef \
+  "$landings"
+check landing_pins_handoff_eco tclsh flow/scripts/landing_pins.tcl check build/handoff/corr_slice/eco/corr_slice.lef \
+  "$landings"
+bad_case landing_pins_moved tclsh flow/scripts/landing_pins.tcl check build/corr_slice/views/corr_slice.lef \
+  tests/cases/landing_pins_moved.toml
+
 check top_ir python3 scripts/signoff/top_ir.py --work build/checks/top_ir
 bad_case top_ir_one_bump python3 scripts/signoff/top_ir.py --sources tests/cases/signoff_top_ir_one_bump.toml \
   --work build/checks/top_ir_one_bump

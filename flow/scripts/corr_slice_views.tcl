@@ -38,6 +38,11 @@ source [file join [file dirname [info script]] view_checks.tcl]
 view_derated_checks $views/corr_slice_$corner.lib [delete_from_list [all_inputs] [get_ports core_clk]] 1
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/corr_slice.lef
+  # supply pins at the top's landing points, as wide as its M6 landing straps
+  set here [file dirname [info script]]
+  source $here/landing_pins.tcl
+  landing_pins_rewrite $views/corr_slice.lef [file normalize $here/../../signoff/corr_slice.sources.toml] \
+    [landing_pins_half]
   write_verilog $views/corr_slice.v
   write_sdc -no_timestamp $views/corr_slice.sdc
 }

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
-work=${1:-build/helper_kit}
+work=${1:-build/kit_trial}
 threads=2
 kit=$root/scripts/kit
 mkdir -p "$work/logs" "$work/spef"
