@@ -61,8 +61,12 @@ the top).
      - the M9 straps of the supply mesh, on which the bumps land
 
 The block occupies M1 to M9 over its whole outline. The partitions route their
-signals on M2 to M5 and end their grid in M5 straps, which are their supply
-pins, and a partition's abstract blocks M1 to M5. The top routes its signals
+signals on M2 to M5 and end their grid in M5 straps, and a partition's
+abstract blocks M1 to M5. The abstract's supply pins are those straps only
+where the top's M6 landing straps cross them: one box 0.288 um tall at each
+landing point (460 on VDD, 437 on VSS), so that the top lands on the
+partition where the partition's own drop analysis is fed, and a level above
+sees the partition's current enter there. The top routes its signals
 on M2 to M7, and over the partitions on M6 and M7 alone (the bus on M6, with
 M7 for jogs). The top's rows have rails on M1 and M2 and supply straps on M5.
 M6 and M7 carry supply straps as well as signals, and M8 and M9 carry only the
@@ -471,8 +475,9 @@ take the slow corner's clock-to-output and hide hold misses at the top.
      - timing models, each from its own session, with each input's setup and
        hold taken again from the derated paths
    * - ``corr_slice.lef``, ``corr_slice.v``, ``corr_slice.spef``
-     - abstract with the pins on M5 at the north edge, netlist with the
-       scan chains, and parasitics
+     - abstract with the signal pins on M5 at the north edge and the
+       supply pins at the landing points, netlist with the scan chains, and
+       parasitics
    * - ``corr_slice.sdc``
      - the views' constraints, with ``scan_en`` free and the clock port
        undriven, since the timing model would count a driver into every arc

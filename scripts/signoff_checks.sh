@@ -89,6 +89,9 @@ bad_case top_ir_no_power python3 scripts/signoff/top_ir.py --partition-run tests
 
 check ir_sum python3 scripts/signoff/ir_sum.py build/signoff/corr_slice build/checks/top_ir
 bad_case ir_sum_bad python3 scripts/signoff/ir_sum.py tests/cases/signoff_ir_rail_missing build/checks/top_ir
+check ir_sum_signoff python3 scripts/signoff/ir_sum.py build/signoff/corr_slice build/signoff/efate_corr --top-signoff
+bad_case ir_sum_signoff_bad python3 scripts/signoff/ir_sum.py build/signoff/corr_slice tests/cases/signoff_ir_rail_missing \
+  --top-signoff
 
 check flat_timing python3 scripts/signoff/flat_timing.py
 bad_case flat_timing_bad python3 scripts/signoff/flat_timing.py --extra-sdc tests/cases/signoff_flat_uncertainty.sdc \
@@ -139,6 +142,7 @@ check top_ir_kit python3 scripts/signoff/top_ir.py --layout "$kit_signoff_top/la
   --top-run "$kit_signoff_top" --partition-run "$kit_signoff_partition" \
   --limits signoff/efate_corr_eco.limits.toml --work build/checks/top_ir_kit
 check ir_sum_kit python3 scripts/signoff/ir_sum.py "$kit_signoff_partition" build/checks/top_ir_kit
+check ir_sum_signoff_kit python3 scripts/signoff/ir_sum.py "$kit_signoff_partition" "$kit_signoff_top" --top-signoff
 check flat_timing_kit python3 scripts/signoff/flat_timing.py --top-run "$kit_signoff_top" \
   --slice-run "$kit_signoff_partition" --work build/checks/flat_timing_kit
 

@@ -10,7 +10,10 @@ RAILS = ["VDD", "VSS"]
 
 parser = argparse.ArgumentParser(description="static drop of each rail summed over the partition and the top")
 parser.add_argument("partition", help="the partition's sign-off folder, e.g. build/signoff/corr_slice")
-parser.add_argument("top", help="the output folder of the top's own drop check (top_ir.py), e.g. build/checks/top_ir")
+parser.add_argument("top", help="the output folder of the top's own drop check (top_ir.py), e.g. build/checks/top_ir, "
+                    "or with --top-signoff the top's sign-off folder, e.g. build/signoff/efate_corr")
+parser.add_argument("--top-signoff", action="store_true",
+                    help="take the top's share from its sign-off run's ir check instead of its own drop check")
 args = parser.parse_args()
 check = Check("ir_sum")
 
@@ -37,8 +40,8 @@ def signoff_drops(folder):
     return found
 
 
-# sign-off loads each partition of the top as one instance, so the top's
-# share comes from its own check, which feeds the partitions at their landings
+# the top's own check feeds each partition's current in at its landing vias,
+# as sign-off does at the abstract's supply pins, which are those landings
 def top_drops(folder):
     result = json.load(open(need_file(os.path.join(folder, "top_ir.json"), "top drop result")))
     rails = result.get("rails", {})
@@ -57,9 +60,11 @@ def top_drops(folder):
 
 
 def body():
-    check.note(f"partition from its sign-off run {args.partition}, top from its own drop check {args.top}")
+    source = "its sign-off run" if args.top_signoff else "its own drop check"
+    check.note(f"partition from its sign-off run {args.partition}, top from {source} {args.top}")
     levels = [("partition", args.partition), ("top", args.top)]
-    figures = {"partition": signoff_drops(args.partition), "top": top_drops(args.top)}
+    top = signoff_drops(args.top) if args.top_signoff else top_drops(args.top)
+    figures = {"partition": signoff_drops(args.partition), "top": top}
     for rail in RAILS:
         parts = []
         for name, _ in levels:
