@@ -148,6 +148,72 @@ figure is void. The full run with the partition's 50.1 mW
 VSS at ``partition[1]`` and ``partition[2]``, as before, so the row stays
 open with its 'tool:' reason.
 
+Supply pins at the landings
+---------------------------
+
+Sign-off's ir script (``build/signoff/efate_corr/ir/VDD.tcl`` of signoff
+1.6d) reads the top's final database, in which each partition is an
+instance of the abstract that the top's floorplan read. The solver loads an
+instance at its supply pins' shapes, and the abstract that
+``write_abstract_lef`` gave had each M5 strap as one pin shape over the
+partition's full height, so every strap took its share of the partition's
+current at its middle. The partition's own analysis is fed at the landing
+points, and the abstract did not say so.
+
+``flow/scripts/landing_pins.tcl`` now rewrites the abstract in each views
+session: each strap is a pin only where a top M6 landing strap crosses it,
+one box of the strap's width and the M6 strap's 0.288 um at each landing of
+``signoff/corr_slice.sources.toml`` (460 on VDD, 437 on VSS), and the rest
+of the strap stays under the abstract's M5 obstruction, which covers the
+whole partition. The rewrite stops on a landing off a strap, a strap with no
+landing or an unread line; the own check ``landing_pins`` compares every
+built abstract with the landings, and fails on ``tests/cases/landing_pins_moved.toml``.
+
+Scratch runs in ``/var/cache`` on the sign-off database of 9317404 (the
+second run from an empty folder), built again from its DEF with the kit's
+LEF and one of the two abstracts, with sign-off's own ir script and inputs
+(the partition at its sign-off power, the 80 um bumps, sign-off's layer
+resistances):
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - VDD
+     - VSS
+     - worst node
+   * - full-height straps (control)
+     - 6.50% (45.5 mV)
+     - 4.28% (30.0 mV)
+     - partitions 1 and 2, on the strap rows through their centres
+   * - pins at the landings
+     - 1.00% (7.03 mV)
+     - 1.16% (8.14 mV)
+     - the top's own cells at the spine's midpoint stage, (280.6, 200.6) on
+       VDD and (208.8, 199.8) on VSS
+
+The control reads sign-off's figures exactly, so the scratch runs model
+what sign-off does.
+
+The top was then built again in the persistent build folder, from its
+floorplan through its views, with the partition's views written again by
+the new script (their timing models byte-identical to the old ones). The
+floorplan, the clock tree, the global and the detailed route wrote DEF
+identical to those of 9317404, and so did the final step: the final DEF,
+netlist and SDC are byte-identical, the GDS differs only in its record
+dates, and the top's views are identical but for the SPEF's date. Only the
+partition's abstract inside the database changed. Sign-off of that top
+(``make closure-signoff-top``, runs/signoff/efate_corr_eighth.txt) passed
+its ir check at the scratch runs' figures, and the whole run is SIGNOFF
+PASS with 30 checks passed::
+
+    drop/VDD pass 1.0043 % (at most 2), 7.03 mV at clkbuf_leaf_20_clock_root_midpoint (280.638, 200.61)
+    drop/VSS pass 1.163 % (at most 2), 8.14 mV at broadcast_pipeline/_1044_ (208.845, 199.8)
+
+The 'tool:' rows of signoff/pending are removed. Their reason was wrong:
+the solver loaded each partition where its abstract put the supply pins,
+and the abstract, not the tool, misstated where the current enters.
+
 Not tried
 ---------
 
