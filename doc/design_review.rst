@@ -268,8 +268,11 @@ the run that covers it; a row whose coverage is open says so.
        centre, so the partition's own strap drop reads as the top's (11.52%).
      - moderate
      - The top's sources are the SoC's bumps (80 um array, 40 um pads), the
-       M8 and M9 mesh is 2.0 um at 6.0 um, and the project's own check
-       ``top_ir`` spreads each partition's current over its landing vias.
-       Sign-off's item is open as a tool limitation.
-     - Run record Top static IR drop, and ``top_ir`` on the routed top of
-       this pass.
+       M8 and M9 mesh is 2.0 um at 6.0 um, and the partition's abstract has
+       its supply pins at the landing points alone, so that sign-off loads
+       each partition where its current enters the top's grid. The
+       project's own check ``top_ir`` feeds the same landings as a second
+       analysis.
+     - Run record Top supply mesh and bumps (Supply pins at the landings):
+       sign-off's ir passes at 1.00% and 1.16% on the top built again with
+       that abstract; ``landing_pins`` checks every built abstract.

@@ -608,17 +608,15 @@ What stays and what changes:
 Known open items
 ----------------
 
-These hold for release 1.1 and are listed in the project's README with the
+These hold for release 1.2 and are listed in the project's README with the
 runs that measured them.
 
-- The top's static IR drop is not signed off. Sign-off loads each partition
-  as one instance and puts its whole current into one row of the
-  partition's M5 straps, and reads 6.50% on VDD and 4.28% on VSS against the
-  top's 2.0%. The project's own analysis, with each partition's current
-  spread over its landing vias and the bumps of the Supply and bump plan,
-  reads 1.52% and 1.28%, and 2.32% and 1.94% summed over the levels, against
-  3%. The figures rest on the memories' typical-only views and on the 80 um
-  bump array, which the package has to provide.
+- The top's static drop is signed off at 1.00% on VDD and 1.16% on VSS
+  (1.01% and 1.19% in the ECO), 1.79% and 1.82% summed with the partition's
+  share, against 3%. It rests on the memories' typical-only views, on the
+  80 um bump array of the Package requirement, which the package has to
+  provide, and on the top landing on the partition exactly at the
+  abstract's supply pins.
 - Hold at FF of the top's ECO is judged only by sign-off (+3.3 ps); the
   ECO's own sessions load the slow corner alone, since with both corners
   loaded the divided register clock mixes their latencies.

@@ -361,3 +361,37 @@ give the tool's lines, the diagnosis and the fix.
        repair sessions byte-identical to the persistent build; the top's
        remaining closure targets, resumed, gave a byte-identical DEF
      - make_signoff_fresh.rst
+   * - make signoff from an empty build folder, second run (9317404)
+     - both
+     - GDS at both levels and builds; sign-off PASS at the partition in
+       both builds, OPEN at the top on ir alone in both
+     - top +12.3 ps, ECO +6.6 ps (signoff)
+     - 0
+     - top +5.9 ps, ECO +3.3 ps (FF)
+     - 0
+     - drc pass, lvs pass at every configuration
+     - netlists and DEF byte-identical to the persistent build; 35 own
+       checks passed
+     - make_signoff_fresh.rst, signoff/*_fresh.txt
+   * - top again from its floorplan with the supply pins of the partition's
+       abstract at the landings (9318e80), sign-off at 4eb6ed8
+     - efate_corr
+     - GDS, sign-off PASS (30), --release PASS
+     - +12.3 ps (signoff)
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - drc pass, lvs pass; ir 1.00% / 1.16% (was 6.50% / 4.28%)
+     - final DEF, netlist and SDC byte-identical to 9317404's
+     - efate_corr_ir.rst, signoff/efate_corr_eighth.txt,
+       signoff/efate_corr_release_second.txt
+   * - kit-update ECO on the top again, from that closed top (3a4bef8)
+     - efate_corr
+     - GDS, sign-off PASS (31)
+     - +6.6 ps (signoff)
+     - 0
+     - +3.3 ps (FF)
+     - 0 markers
+     - drc pass, lvs pass; ir 1.01% / 1.19%
+     - final DEF and netlist byte-identical to 9317404's
+     - efate_corr_ir.rst, signoff/efate_corr_eco_fourth.txt

@@ -29,42 +29,44 @@ configuration:
 
 | configuration | verdict | open | run |
 |---|---|---|---|
-| `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt, corr_slice_release.txt (c329784) |
-| `efate_corr` (closure) | SIGNOFF OPEN, 28 passed; `--release` FAIL on ir | ir (tool limitation) | runs/signoff/efate_corr_seventh.txt, efate_corr_release.txt (fbf8a38 with the partition of c329784) |
-| `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt, corr_slice_eco_release_second.txt (a4a596f) |
-| `efate_corr_eco` (kit update) | SIGNOFF OPEN, 30 passed; `--release` FAIL on ir alone, 30 passed | ir (tool limitation) | runs/signoff/efate_corr_eco_third.txt, efate_corr_eco_release_second.txt (a4a596f, swap step and GDS of the top again with the partition's ECO of a4a596f) |
+| `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt (c329784), corr_slice_release_second.txt (9318e80, same layout) |
+| `efate_corr` (closure) | SIGNOFF PASS, 30 passed; `--release` PASS, 30 passed | none | runs/signoff/efate_corr_eighth.txt (4eb6ed8), efate_corr_release_second.txt (3a4bef8) |
+| `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt (a4a596f), corr_slice_eco_release_third.txt (9318e80, same layout) |
+| `efate_corr_eco` (kit update) | SIGNOFF PASS, 31 passed; `--release` see Release 1.2 | none | runs/signoff/efate_corr_eco_fourth.txt (3a4bef8) |
 
-So the design is not signed off as a whole. The partition is, in both
-builds, and the top's only open check in both builds is its IR drop, which
-sign-off reads with each partition's whole current at one row of its
-straps (6.50% and 4.28% against 2.0% in the closure, 6.52% and 4.30% in the
-ECO); the project's own check top_ir, which spreads that current over the
-landing vias, reads 1.52% and 1.28%, and the drop summed over the levels is
-2.32% and 1.94% against 3% (ir_sum). This limitation was tried again with
-signoff 1.6d and stands (runs/efate_corr_ir.rst). The partition's ECO now
-routes the `code_block[7]` input on M5, which cleared its slew miss, and a
-hold buffer after the route keeps that faster input's hold
-(runs/corr_slice_kit_eco.rst); the top's ECO, timed with those views,
-passes levels (runs/efate_corr_kit_eco.rst).
+Every configuration signs off in the persistent build folder, and
+signoff/pending is empty. The top's static IR drop, its last open check,
+was mended at the partition's abstract: `write_abstract_lef` gave each M5
+supply strap as one pin over the partition's full height, and sign-off's
+solver loads an instance at its pin shapes' centres, so it put each strap's
+share of the partition's current at its middle, 4 to 5 um of 0.12 um M5
+from the nearest landing. The abstract's supply pins are now the straps at
+the top's landing points alone (`flow/scripts/landing_pins.tcl`, own check
+`landing_pins`), where the partition's own analysis is fed, and sign-off
+reads 1.00% on VDD and 1.16% on VSS at the closed top (was 6.50% and
+4.28%) and 1.01% and 1.19% at the ECO, each worst at the top's own cells at
+the spine's midpoint stage; summed with the partition's 0.79% and 0.66%
+that is 1.79% and 1.82% against 3% (runs/efate_corr_ir.rst, Supply pins at
+the landings). The earlier 'tool:' reason for this row was wrong: the tool
+loaded what the abstract said.
 
-A second `make signoff` from an empty build folder, at 9317404, rebuilt
-both levels' closed layouts and both ECO layouts with netlists and DEF
-identical to the persistent build's, and its sign-off runs so far gave the
-same verdicts and figures: `corr_slice` PASS, `corr_slice_eco` PASS,
-`efate_corr` OPEN and `efate_corr_eco` OPEN, each top on ir alone
-(runs/make_signoff_fresh.rst, runs/signoff/*_fresh.txt); its hand-off
-passed `check_handoff.py`, and its 35 own checks passed
-(runs/signoff/own_checks_fresh.txt); the run took 7 h 5 min and ended with
-exit status 0. CI (`make test` through `.ci/run`,
-empty HOME, fresh clone) passed 11 steps on 9565098.
+The top was built again from its floorplan with the new abstract, and its
+ECO again from that closed top, stage by stage with `make` in the
+persistent folder: every stage wrote the same DEF as before, and the final
+DEF and netlists of both builds are byte-identical to those of 9317404,
+whose `make signoff` ran from an empty folder (runs/make_signoff_fresh.rst).
+`make signoff` from an empty folder has not run since the abstract
+changed, so no single run has yet given SIGNOFF PASS at both levels (open
+below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
+11 steps on 9565098; see the CI line under Release 1.2 for the latest.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, hold at FF, both modes | setup +1.4 ps at SS, hold +2.5 ps at FF (corr_slice_fourth, c329784) | setup +5.2 ps at SS, hold +3.3 ps at FF (corr_slice_eco_third, a4a596f) |
-| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF; met in both modes at every corner (efate_corr_seventh, fbf8a38) | setup +6.6 ps at SS, hold +3.3 ps at FF; met in both modes at every corner (efate_corr_eco_third, a4a596f) |
+| core clock, top | 909 ps | setup +12.3 ps at SS, hold +5.9 ps at FF; met in both modes at every corner (efate_corr_eighth, 4eb6ed8) | setup +6.6 ps at SS, hold +3.3 ps at FF; met in both modes at every corner (efate_corr_eco_fourth, 3a4bef8) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC; sign-off's sdc check passes (both levels) | same SDC (both levels) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes | same SDC |
-| bus port skew | 50 ps | 38.1 ps (efate_corr_seventh) | 35.0 ps (efate_corr_eco_third) |
+| bus port skew | 50 ps | 38.1 ps (efate_corr_eighth) | 35.0 ps (efate_corr_eco_fourth) |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`, a8861ec) | same RTL |
 | SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_sixth) | partition 23.2% of 47,775; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_sixth) |
 | banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*, own_checks_sixth) |
@@ -72,9 +74,9 @@ empty HOME, fresh clone) passed 11 steps on 9565098.
 | partition utilization | 53% on the final placement | 53.7% (floorplan_targets, 88e698b) | unchanged |
 | partition outline | 2:1 | core 2.001, die 1.979 | unchanged (frozen) |
 | channels between partitions | 10 um or less | 9.936 um, spine 9.99 um (floorplan_targets, fbf8a38) | unchanged (frozen) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.52% / 1.28% (top_ir), summed 2.32% / 1.94% (ir_sum); sign-off's top figure 6.50% / 4.28% (tool limitation) | partition 0.79% / 0.66% (corr_slice_eco_third); top 1.53% / 1.30% (top_ir_kit), summed 2.32% / 1.96% (ir_sum_kit); sign-off's top figure 6.52% / 4.30% (tool limitation) |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.00% / 1.16% (efate_corr_eighth), summed 1.79% / 1.82% (ir_sum_signoff); own top_ir 1.52% / 1.28% | partition 0.79% / 0.66% (corr_slice_eco_third); top 1.01% / 1.19% (efate_corr_eco_fourth), summed 1.80% / 1.85% (ir_sum_signoff_kit); own top_ir_kit 1.53% / 1.30% |
 | power | (workload) | partition 50.1 mW, top 409.8 mW at TT (estimates) | partition 50.3 mW; top 411.6 mW (estimates) |
-| slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns | partition met, worst 0.2986 ns (corr_slice_eco_third); top met, worst 0.3125 ns (efate_corr_eco_third) |
+| slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns (efate_corr_eighth) | partition met, worst 0.2986 ns (corr_slice_eco_third); top met, worst 0.3125 ns (efate_corr_eco_fourth) |
 | clock-pin slew | 60 ps at TT | partition 41.7 ps; top 40.0 ps | met at both levels |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 (`test=bus`); one cycle, RF return assertion in every bench run (a8861ec) | same RTL; bench and gate simulation pass in the ECO runs |
 | cells | partition 48,000, top 26,000 (locked ceilings) | partition 43,763 at synthesis; top 31,215 at synthesis, 39,130 placed (size check passes) | partition 47,775 standard cells, top 39,127 (slvt_share_*_kit); size check 41,083 and 27,600 cells, buffers and ties aside (corr_slice_eco_third, efate_corr_eco_third) |
@@ -98,7 +100,9 @@ Closed:
   with the partition's new landings; 28 sign-off checks pass and flat timing
   passes (runs/efate_corr_third_pass.rst, runs/flat_timing.rst);
 - top supply: the SoC's bumps (80 um array, 40 um pads) as sign-off's
-  sources, M8 and M9 at 2.0 um on 6.0 um (doc/integration.rst);
+  sources, M8 and M9 at 2.0 um on 6.0 um, and the partition's abstract with
+  its supply pins at the landing points; sign-off's ir passes at both
+  levels in both builds (doc/integration.rst, runs/efate_corr_ir.rst);
 - kit update: the banned list derived from the Liberty and checked against
   the specification, the scaled extraction rules and layer RC, the ECO of
   both levels by script on the closed databases (`make corr_slice-kit-eco`,
@@ -108,8 +112,8 @@ Closed:
   marker rounds, the partition's `code_block[7]` input routed again on M5
   by guides of its own, a hold step with its own route after the route,
   and threshold-voltage swaps and useful skew on the routed ECO's own
-  extraction; the partition's ECO signs off, and the top's ECO has only the
-  tool's ir row open (runs/corr_slice_kit_eco.rst, runs/efate_corr_kit_eco.rst);
+  extraction; both ECOs sign off (runs/corr_slice_kit_eco.rst,
+  runs/efate_corr_kit_eco.rst);
 - hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC by mode and the pin order of both levels for both
   builds, with a manifest, and `make handoff-check` reads them back
@@ -120,18 +124,19 @@ Closed:
   timing, and the kit checks (banned instances, changed share, frozen
   macros, pins, outline and special wires).
 
-Open (signoff/pending lists the first; the rest are weaknesses and items
-not checked):
+Open (signoff/pending is empty; these are weaknesses and items not
+checked):
 
-- top IR drop in sign-off (tool limitation, above), in both builds; top_ir
-  and ir_sum stand in;
-- `make signoff` from an empty build folder ran to the end once, at
-  9317404 (7 h 5 min with -j3, exit status 0, runs/make_signoff_fresh.rst):
-  both closed layouts and both ECO layouts came out with the persistent
-  build's netlists and DEF, `corr_slice` and `corr_slice_eco` PASS,
-  `efate_corr` and `efate_corr_eco` OPEN on the ir row alone, the hand-off
-  check passed and all 35 own checks passed. Since the top's ir stays
-  open, it does not give SIGNOFF PASS at the top;
+- `make signoff` from an empty build folder has not run since the
+  partition's abstract changed. Its last run, at 9317404 (7 h 5 min with
+  -j3, exit status 0, runs/make_signoff_fresh.rst), gave `corr_slice` and
+  `corr_slice_eco` PASS and both tops OPEN on ir alone, with the old
+  abstract; the layouts of this pass have the same final DEF and netlists,
+  but one run from an empty folder giving SIGNOFF PASS at both levels is
+  still to be made;
+- the stamps in build/stamps of the persistent folder are older than the
+  abstract's change, since the top's targets of this pass ran by hand, so
+  the next `make signoff` there runs every target again;
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
   the ECO, whose top sessions load one corner. Its earlier sessions in the
   persistent build read the partition's ECO views of 55db25f; the second
