@@ -119,11 +119,10 @@ pillars on an organic substrate, no mesh that the rules allow meets 2.0%.
 Open and unchecked
 ------------------
 
-- Sign-off of the top must wait for the next full top run, since no routed
-  database has this grid. As it stands, sign-off loads each partition as one
-  instance and will read about 8.3% on VDD with these bumps (run
-  ``plan_b80_instance``), so its ir check cannot show the top's share. The
-  figures above are the top's own estimate, not a sign-off result.
+- When this section was written, no routed database had this grid, and the
+  figures above were the top's own estimate, not a sign-off result. The
+  routed tops since carry it; their sign-off figures are under Supply pins
+  at the landings.
 - DRC of the new mesh needs the routed top. No 2.0 um strap on M8 or M9 has
   been through the deck yet, and the V7 and V8 arrays on them are the same
   kind as on the 1.6 um straps that passed.
@@ -229,4 +228,5 @@ so that its current would reach the top's grid through one via instead of
 partition's real current enters at every landing and is already judged by
 the partition's own analysis from those landings, and it would take two M6
 tracks of each net from the bus over every partition row and a top built
-again from its floorplan. It was not done.
+again from its floorplan. It was not done, and the abstract's pins at the landings (above) made it
+needless.
