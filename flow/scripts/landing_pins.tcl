@@ -44,6 +44,13 @@ proc landing_pins_read {toml} {
   return $landings
 }
 
+proc landing_pins_lines {lef} {
+  set stream [open $lef]
+  set lines [split [read $stream] \n]
+  close $stream
+  return $lines
+}
+
 # the line numbers of a block that starts with $first and ends with $last
 proc landing_pins_block {lines first last} {
   set start [lsearch -exact $lines $first]
@@ -54,9 +61,7 @@ proc landing_pins_block {lines first last} {
 
 proc landing_pins_rewrite {lef toml half} {
   set landings [landing_pins_read $toml]
-  set stream [open $lef]
-  set lines [split [read $stream] \n]
-  close $stream
+  set lines [landing_pins_lines $lef]
   set eps 1e-6
 
   # the M5 obstruction boxes
@@ -140,9 +145,7 @@ proc landing_pins_rewrite {lef toml half} {
 # landing, as wide as the strap under it and 2 * HALF tall, and none else
 proc landing_pins_check {lef toml half} {
   set landings [landing_pins_read $toml]
-  set stream [open $lef]
-  set lines [split [read $stream] \n]
-  close $stream
+  set lines [landing_pins_lines $lef]
   set eps 1e-6
   foreach net {VDD VSS} {
     lassign [landing_pins_block $lines "  PIN $net" "  END $net"] start end

@@ -32,7 +32,7 @@ configuration:
 | `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt (c329784), corr_slice_release_second.txt (9318e80, same layout) |
 | `efate_corr` (closure) | SIGNOFF PASS, 30 passed; `--release` PASS, 30 passed | none | runs/signoff/efate_corr_eighth.txt (4eb6ed8), efate_corr_release_second.txt (3a4bef8) |
 | `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt (a4a596f), corr_slice_eco_release_third.txt (9318e80, same layout) |
-| `efate_corr_eco` (kit update) | SIGNOFF PASS, 31 passed; `--release` see Release 1.2 | none | runs/signoff/efate_corr_eco_fourth.txt (3a4bef8) |
+| `efate_corr_eco` (kit update) | SIGNOFF PASS, 31 passed; `--release` PASS, 31 passed | none | runs/signoff/efate_corr_eco_fourth.txt, efate_corr_eco_release_third.txt (3a4bef8) |
 
 Every configuration signs off in the persistent build folder, and
 signoff/pending is empty. The top's static IR drop, its last open check,
@@ -58,7 +58,7 @@ whose `make signoff` ran from an empty folder (runs/make_signoff_fresh.rst).
 `make signoff` from an empty folder has not run since the abstract
 changed, so no single run has yet given SIGNOFF PASS at both levels (open
 below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
-11 steps on 9565098; see the CI line under Release 1.2 for the latest.
+11 steps on 94d7dfa.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
@@ -152,40 +152,37 @@ checked):
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `release-1.1`, which carries this
-section. It is made from the best routed databases. The design is not
-signed off as a whole, since the top's IR drop stays open in both builds
-as a tool limitation; every other check of the four configurations
-passes. Each configuration was run with `signoff run --release`:
+Release 1.2 is the commit tagged `release-1.2`, which carries this
+section. Every configuration signs off: each was run with
+`signoff run --release`, and nothing is open.
 
-| configuration | `--release` verdict | what fails | run |
-|---|---|---|---|
-| `corr_slice` | SIGNOFF PASS, 29 passed | nothing | runs/signoff/corr_slice_release.txt (c329784; layout unchanged since) |
-| `efate_corr` | SIGNOFF FAIL, 29 passed | ir (tool limitation) | runs/signoff/efate_corr_release.txt (fbf8a38; layout unchanged since) |
-| `corr_slice_eco` | SIGNOFF PASS, 30 passed | nothing | runs/signoff/corr_slice_eco_release_second.txt (a4a596f) |
-| `efate_corr_eco` | SIGNOFF FAIL, 30 passed | ir (tool limitation) | runs/signoff/efate_corr_eco_release_second.txt (a4a596f) |
+| configuration | `--release` verdict | run |
+|---|---|---|
+| `corr_slice` | SIGNOFF PASS, 29 passed | runs/signoff/corr_slice_release_second.txt (9318e80; layout of c329784) |
+| `efate_corr` | SIGNOFF PASS, 30 passed | runs/signoff/efate_corr_release_second.txt (3a4bef8) |
+| `corr_slice_eco` | SIGNOFF PASS, 30 passed | runs/signoff/corr_slice_eco_release_third.txt (9318e80; layout of a4a596f) |
+| `efate_corr_eco` | SIGNOFF PASS, 31 passed | runs/signoff/efate_corr_eco_release_third.txt (3a4bef8) |
 
-The release rests on the layouts and sign-off runs named in the tables
-above: the partition's closed layout of c329784, the top's final layout of
-fbf8a38 merged with that partition's GDS, the partition's ECO layout
-written by the ECO flow of a4a596f (its replacement and repair sessions
-ran with scripts unchanged since 1ee7964, and its clock session, run again
-at a4a596f, wrote a database identical to the one that the route step
-read), and the top's ECO layout of 55db25f's
-flow with its swap step and GDS again at a4a596f. Each was built stage by
-stage with `make` in a persistent build folder. `make signoff` ran once from an empty build
-folder, at c44e881, and was stopped by the kernel's OOM killer in the top's
-post-route detailed route; up to there it rebuilt the partition's closed
-layout and hand-off views and the top's layout through its post-route
-repair sessions byte for byte, and the top's remaining closure targets,
-run after it in the same folder, gave a final layout whose DEF is
-byte-identical to the persistent build's (runs/make_signoff_fresh.rst). The hand-off
-folders of both levels and builds were written by `make handoff` at
-a4a596f, and `make handoff-check` passed on all four. CI (`make test` through `.ci/run`, empty HOME, fresh
-clone) passed 11 steps on a4a596f and on 5aa04a8; the commits from
-5aa04a8 to the release change only this README and the run records.
+The release rests on the persistent build folder: the partition's closed
+layout of c329784 and its ECO layout of a4a596f, both unchanged since, with
+their views written again at 9318e80 (timing models byte-identical, the
+abstract's supply pins at the landings); the top built again from its
+floorplan at 9318e80 and its ECO from that closed top, whose final DEF and
+netlists are byte-identical to those of the `make signoff` from an empty
+folder at 9317404 (runs/make_signoff_fresh.rst). `make handoff` wrote the
+hand-off folders of both levels and builds again, and its check passed;
+the `landing_pins` check passes on all four partition abstracts. CI
+(`make test` through `.ci/run`, empty HOME, fresh clone) passed 11 steps
+on 94d7dfa; later commits change only this README and the run records.
+No `make signoff` from an empty folder has run since the abstract changed
+(open above).
+
+Release 1.1 (tag `release-1.1`, cdb3dae) had the same layouts with the
+old abstract: its `--release` runs gave `corr_slice` and `corr_slice_eco`
+PASS and both tops FAIL on ir alone, under a 'tool:' reason now withdrawn
+(runs/signoff/efate_corr_release.txt, efate_corr_eco_release_second.txt).
 
 Release 1.0 (tag `release-1.0`, c44e881) came before the partition's ECO
 passed: its `--release` runs gave `corr_slice` PASS, `efate_corr` FAIL on
