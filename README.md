@@ -58,7 +58,7 @@ whose `make signoff` ran from an empty folder (runs/make_signoff_fresh.rst).
 `make signoff` from an empty folder has not run since the abstract
 changed, so no single run has yet given SIGNOFF PASS at both levels (open
 below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
-11 steps on 94d7dfa.
+11 steps on 9d441ce.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
@@ -175,7 +175,7 @@ folder at 9317404 (runs/make_signoff_fresh.rst). `make handoff` wrote the
 hand-off folders of both levels and builds again, and its check passed;
 the `landing_pins` check passes on all four partition abstracts. CI
 (`make test` through `.ci/run`, empty HOME, fresh clone) passed 11 steps
-on 94d7dfa; later commits change only this README and the run records.
+on 9d441ce; later commits change only this README and the run records.
 No `make signoff` from an empty folder has run since the abstract changed
 (open above).
 
