@@ -68,9 +68,9 @@ below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes | same SDC |
 | bus port skew | 50 ps | 38.1 ps (efate_corr_eighth) | 35.0 ps (efate_corr_eco_fourth) |
 | period processing time | 8,800 cycles | 8,342 cycles (`bench_period_cycles`, a8861ec) | same RTL |
-| SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_sixth) | partition 23.2% of 47,775; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_sixth) |
-| banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*, own_checks_sixth) |
-| changed instances besides the replacements | 5% per partition | | partition 80 swaps and 1 hold buffer, 0.17%; top 77 swaps, 4 clock delay stages removed, 1 buffer added, 0.21% (kit_share_*, own_checks_sixth) |
+| SLVT share | 28% of cells | partition 24.4% of 47,774; top 15.9% of 39,130 (slvt_share, own_checks_seventh) | partition 23.2% of 47,775; top 13.9% of 39,127 (slvt_share_*_kit, own_checks_seventh) |
+| banned cells | none after the kit update | 652 in the partition, 800 in the top (the ECO's starts) | none left: partition 652 replaced in place; top 796 in place, 4 delay stages removed (kit_banned_*, kit_share_*, own_checks_seventh) |
+| changed instances besides the replacements | 5% per partition | | partition 80 swaps and 1 hold buffer, 0.17%; top 77 swaps, 4 clock delay stages removed, 1 buffer added, 0.21% (kit_share_*, own_checks_seventh) |
 | partition utilization | 53% on the final placement | 53.7% (floorplan_targets, 88e698b) | unchanged |
 | partition outline | 2:1 | core 2.001, die 1.979 | unchanged (frozen) |
 | channels between partitions | 10 um or less | 9.936 um, spine 9.99 um (floorplan_targets, fbf8a38) | unchanged (frozen) |
@@ -84,7 +84,7 @@ below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
 
 Figures that rest on the memories' typical-only views (every path into or out
 of a memory, and the memories' power and IR drop) are estimates. The own
-checks' figures are from runs/signoff/own_checks_sixth.txt.
+checks' figures are from runs/signoff/own_checks_seventh.txt.
 
 Closed:
 
@@ -173,7 +173,8 @@ floorplan at 9318e80 and its ECO from that closed top, whose final DEF and
 netlists are byte-identical to those of the `make signoff` from an empty
 folder at 9317404 (runs/make_signoff_fresh.rst). `make handoff` wrote the
 hand-off folders of both levels and builds again, and its check passed;
-the `landing_pins` check passes on all four partition abstracts. CI
+all 43 own checks passed, `landing_pins` on all four partition abstracts
+among them (runs/signoff/own_checks_seventh.txt). CI
 (`make test` through `.ci/run`, empty HOME, fresh clone) passed 11 steps
 on 9d441ce; later commits change only this README and the run records.
 No `make signoff` from an empty folder has run since the abstract changed
