@@ -427,4 +427,62 @@ replacements in place, 80 swaps and one added cell, 0.17% of 47,774.
 The route step releases all signal and clock nets of a cell that DRT-1231
 names; here that took the clock leaf net ``clknet_2_2__leaf_collect/out_clock``
 (14 pins) through the route again. The sign-off above includes its effect;
-whether a release without the clock net would serve was not tried.
+whether a release without the clock net would serve was not tried then;
+it was tried since (next section).
+
+Signal nets alone at DRT-1231
+-----------------------------
+
+A scratch clone of 3ae8fa8 with one change in ``route_stuck.tcl`` (the
+nets of the named cell exclude those of type CLOCK, as well as the supply
+nets) ran the partition's ECO again from its clock step: ``make
+corr_slice-kit-run-kit_eco_route corr_slice-kit-hold corr_slice-kit-swap
+corr_slice-kit-views corr_slice-kit-signoff`` at 4 threads, on a copy of
+the partition's folder of the third ``make signoff`` from an empty build
+folder (runs/make_signoff_fresh.rst), whose ECO route released all five
+nets of the flop. The change was not committed.
+
+The route stopped as before with DRT-1231 on
+``collect/out_q[10]$_DFF_P_/SE``, released the flop's four signal nets
+(the log reads "4 nets of the cells named in its error routed again"),
+ran again and ended with the same 45 markers, none on a net that the ECO
+routed. The final netlist is byte-identical to that of the ECO in make.
+Compared as sets of DEF segments, 16 nets' wires differ between the two
+final layouts, four clock nets among them; the ECO in make has 139 nets
+whose wires differ from the closed layout's and the trial 136, and the
+three that the trial keeps as the closure drew them are
+``clknet_2_2__leaf_collect/out_clock`` and two signal nets near it. Sign-off
+(``runs/signoff/corr_slice_eco_trial_signal.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ECO in make (all five nets)
+     - trial (four signal nets)
+   * - verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup at SS, func
+     - +5.167 ps
+     - +5.034 ps
+   * - hold at FF
+     - +3.256 ps
+     - +3.250 ps
+   * - hold at SS
+     - +11.1 ps
+     - +8.1 ps
+   * - nets that sign-off counts as routed again
+     - 143
+     - 140
+   * - mean clock arrival at SS
+     - 317.147 ps
+     - 317.141 ps
+
+A release of the signal nets alone serves the route, and it leaves the
+flop's clock leaf net as the closure drew it, but every timing figure is
+equal within 0.2 ps at the corners that bound the margins and 3 ps less
+at hold at SS. The committed flow keeps releasing the clock net as well:
+adopting the change alters a build input, which the release's run from an
+empty folder would then not cover, and the trial shows no figure that it
+would improve.

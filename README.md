@@ -145,9 +145,13 @@ checked):
 - the partition closes with 1.4 ps of setup and 2.5 ps of hold; its ECO
   reached +5.2 ps only by useful skew on the register files' clock leaves,
   and its hold at FF is +3.3 ps at the new buffer;
-- the partition ECO's route step released the five nets of a flop that
-  DRT-1231 named, its clock leaf net among them; whether releasing the
-  signal nets alone would serve was not tried;
+- the partition ECO's route step releases the five nets of a flop that
+  DRT-1231 names, its clock leaf net among them. A scratch trial that
+  released the four signal nets alone routed cleanly and signed off
+  (SIGNOFF PASS, setup +5.03 ps at SS, hold +3.25 ps at FF, against +5.17
+  and +3.26 ps) and kept the clock leaf net as the closure drew it; it is
+  not adopted, since it changes a build input and improves no margin
+  (runs/corr_slice_kit_eco.rst, Signal nets alone at DRT-1231);
 - the top's cell count of about 31,000 at synthesis is over the locked plan
   of 26,000, within the 1.5 times that the size check allows;
 - LANES = 6 is specified and modelled but the RTL builds only the chosen 4.
