@@ -184,3 +184,89 @@ both builds to GDS, gave SIGNOFF PASS at ``corr_slice`` and
 ``corr_slice_eco`` and SIGNOFF OPEN at ``efate_corr`` and
 ``efate_corr_eco`` on the ir row alone, wrote and checked the hand-off and
 passed every own check.
+
+Third run, with the abstract's supply pins at the landings (3ae8fa8)
+--------------------------------------------------------------------
+
+The partition's abstract changed after the second run: its supply pins
+are now the M5 straps at the top's landing points alone
+(``flow/scripts/landing_pins.tcl``, runs/efate_corr_ir.rst), which
+changes the partition's views and every top session that reads them.
+``make -j3 signoff`` therefore ran again in a fresh clone of 3ae8fa8 with
+``build/`` linked to an empty folder, started at 03:04:35 with an empty
+HOME and the flow's pinned thread counts. From 05:35 to 06:51 a scratch
+trial of the partition's ECO route (4 threads, 14.9 GB at its peak; in
+its own clone and folder, runs/corr_slice_kit_eco.rst, Signal nets alone
+at DRT-1231) ran beside it; nothing else did. Stamps' times and results,
+against the persistent build folder of the README's tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - done at
+     - result against the persistent build
+   * - partition: synthesis to detailed route
+     - 03:26:42
+     - ``1_2_yosys.v``, ``3_place.odb``, ``5_route.odb`` and
+       ``6_final.odb`` byte-identical
+   * - partition: closed layout (``corr_slice-eco``) and views
+     - 03:31:20
+     - ``closed/6_final.odb`` and ``6_final.v`` byte-identical; GDS equal
+       but for 235 date records (``runs/gds_compare.py``); LEF, netlist
+       and the Liberty at SS, TT and FF byte-identical, the LEF with its
+       supply pins at the landings; the view SDC equal but for the order
+       of two derate lines, the SPEF but for its header's date
+   * - partition: sign-off (closure)
+     - 03:51:25
+     - SIGNOFF PASS, 28 passed; every figure of report.json equal to the
+       persistent run's (setup +1.434 ps at SS, hold +2.46 ps at FF, IR
+       0.786%) but the simulation's run time
+       (runs/signoff/corr_slice_fresh3.txt)
+   * - partition: kit-update ECO and its views
+     - 04:36:29
+     - ``kit/6_final.v`` and ``kit/6_final.def`` byte-identical, the odb
+       not; GDS equal but for 226 date records; LEF, SDC, netlist and
+       the Liberty at SS, TT and FF of the ECO views byte-identical
+   * - partition: sign-off (ECO)
+     - 04:57:00
+     - SIGNOFF PASS, 29 passed; every figure equal to the persistent
+       run's (setup +5.167 ps at SS, hold +3.256 ps at FF) but the
+       simulation's run time (runs/signoff/corr_slice_eco_fresh3.txt)
+   * - top: synthesis to detailed route
+     - 04:35:55
+     - ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``,
+       ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and
+       ``5_3_fillcell.odb`` byte-identical
+   * - top: post-route stage, finish, picture, views
+     - 06:34:22
+     - ``6_final.v`` and ``6_final.def`` byte-identical, the odb not; GDS
+       equal but for 269 date records; the top's views (LEF, SDC,
+       netlist, Liberty at SS, TT and FF) byte-identical, the SPEF not
+       compared past its header. The routed picture is byte-identical
+       to the persistent build's and differs from the one of 9317404 in
+       the partitions' pin shapes; runs/efate_corr_routed.png is now this
+       run's
+   * - feed points (``sources-check``)
+     - 06:34:23
+     - passed
+   * - top: kit-update ECO (``efate_corr-kit-eco``)
+     - 07:29:48
+     - ``kit/6_final.v`` and ``kit/6_final.def`` byte-identical, the odb
+       not; GDS equal but for 260 date records
+   * - hand-off (``make handoff``), beside the top's closure sign-off
+     - 07:41:24
+     - both levels and builds written; ``check_handoff.py`` passed on
+       each (PASS handoff)
+   * - top: sign-off (closure)
+     - 08:11:09
+     - SIGNOFF PASS, 29 passed, levels passing on this run's partition
+       sign-off; every figure of report.json equal to the persistent
+       run's (setup +12.3 ps at SS, hold +5.9 ps at FF, IR 1.163%) but
+       the simulation's run time (runs/signoff/efate_corr_fresh3.txt)
+   * - top: sign-off (ECO)
+     - 08:52:32
+     - SIGNOFF PASS, 30 passed; every figure of report.json equal to the
+       persistent run's (setup +6.571 ps at SS, hold +3.328 ps at FF, IR
+       1.194%) but the simulation's run time
+       (runs/signoff/efate_corr_eco_fresh3.txt)
