@@ -395,3 +395,28 @@ give the tool's lines, the diagnosis and the fix.
      - drc pass, lvs pass; ir 1.01% / 1.19%
      - final DEF and netlist byte-identical to 9317404's
      - efate_corr_ir.rst, signoff/efate_corr_eco_fourth.txt
+   * - partition ECO with the signal nets alone released at DRT-1231
+       (scratch trial on 3ae8fa8, not adopted)
+     - corr_slice
+     - GDS, sign-off PASS (29)
+     - +5.03 ps (signoff)
+     - 0
+     - +3.25 ps (FF)
+     - 45 markers left, none on a net that the ECO routed
+     - drc pass, lvs pass
+     - netlist byte-identical to the ECO in make; clock leaf net kept
+     - corr_slice_kit_eco.rst, signoff/corr_slice_eco_trial_signal.txt
+   * - make signoff from an empty build folder, third run (3ae8fa8)
+     - both
+     - GDS at both levels and builds; sign-off PASS at all four
+       configurations (28, 29, 29, 30 passed; lock not applicable)
+     - top +12.3 ps, ECO +6.6 ps (signoff)
+     - 0
+     - top +5.9 ps, ECO +3.3 ps (FF)
+     - 0
+     - drc pass, lvs pass at every configuration; ir 1.00% / 1.16% and
+       1.01% / 1.19%
+     - netlists and DEF byte-identical to the persistent build; 43 own
+       checks passed; 6 h 48 min
+     - make_signoff_fresh.rst, signoff/*_fresh3.txt,
+       signoff/own_checks_fresh3.txt

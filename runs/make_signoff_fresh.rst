@@ -270,3 +270,30 @@ against the persistent build folder of the README's tables:
        persistent run's (setup +6.571 ps at SS, hold +3.328 ps at FF, IR
        1.194%) but the simulation's run time
        (runs/signoff/efate_corr_eco_fresh3.txt)
+   * - own checks (``scripts/signoff_checks.sh``), the last step
+     - 09:52:27
+     - 43 passed, 0 open, 0 failed (runs/signoff/own_checks_fresh3.txt),
+       among them scan shift through every chain of the final top
+       (2,794 s), flat timing of both builds, ``landing_pins`` on the
+       four partition abstracts, top_ir (0.84% on VDD, 1.03% on VSS) and top_ir_kit (0.84%, 1.05%), ir_sum on
+       sign-off's figures (1.79% / 1.82% for the closure, 1.80% / 1.85%
+       for the ECO, against 3%), the SLVT shares and the kit checks
+       (81 and 82 instances changed besides the replacements, 0.17% and
+       0.21%)
+
+``make -j3 signoff`` ended with exit status 0 at 09:52:27, after 6 h
+48 min of wall-clock time, in one piece: no target was resumed and every
+target ran (no stamp was there to skip one). Its largest process, the
+top's post-route detailed route, held 24.1 GB; the least free memory in
+one-minute samples was 9.5 GB, at 06:16, with the scratch trial's route
+beside the top's. So one ``make signoff`` from an empty build folder at
+3ae8fa8 rebuilt both levels and both builds to GDS, gave SIGNOFF PASS at
+``corr_slice``, ``corr_slice_eco``, ``efate_corr`` and
+``efate_corr_eco``, wrote and checked the hand-off folders and passed
+every own check. As in the earlier runs, lock is not applicable in the
+fresh clone, since no lock folder stands beside it (the excerpts shorten
+that line). The tops therefore count one check fewer than their
+persistent runs, which compared the committed limits with the lock and
+passed it; the partitions' counts are equal, since their persistent runs
+passed lock but had record not applicable and these pass record. The
+checks' verdicts are otherwise the same.

@@ -29,13 +29,13 @@ configuration:
 
 | configuration | verdict | open | run |
 |---|---|---|---|
-| `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt (c329784), corr_slice_release_second.txt (9318e80, same layout) |
-| `efate_corr` (closure) | SIGNOFF PASS, 30 passed; `--release` PASS, 30 passed | none | runs/signoff/efate_corr_eighth.txt (4eb6ed8), efate_corr_release_second.txt (3a4bef8) |
-| `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt (a4a596f), corr_slice_eco_release_third.txt (9318e80, same layout) |
-| `efate_corr_eco` (kit update) | SIGNOFF PASS, 31 passed; `--release` PASS, 31 passed | none | runs/signoff/efate_corr_eco_fourth.txt, efate_corr_eco_release_third.txt (3a4bef8) |
+| `corr_slice` (closure) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed | none | runs/signoff/corr_slice_fourth.txt (c329784), corr_slice_release_second.txt (9318e80, same layout), corr_slice_fresh3.txt (3ae8fa8, empty folder) |
+| `efate_corr` (closure) | SIGNOFF PASS, 30 passed; `--release` PASS, 30 passed | none | runs/signoff/efate_corr_eighth.txt (4eb6ed8), efate_corr_release_second.txt (3a4bef8), efate_corr_fresh3.txt (3ae8fa8, empty folder, 29 passed without lock) |
+| `corr_slice_eco` (kit update) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | none | runs/signoff/corr_slice_eco_third.txt (a4a596f), corr_slice_eco_release_third.txt (9318e80, same layout), corr_slice_eco_fresh3.txt (3ae8fa8, empty folder) |
+| `efate_corr_eco` (kit update) | SIGNOFF PASS, 31 passed; `--release` PASS, 31 passed | none | runs/signoff/efate_corr_eco_fourth.txt, efate_corr_eco_release_third.txt (3a4bef8), efate_corr_eco_fresh3.txt (3ae8fa8, empty folder, 30 passed without lock) |
 
-Every configuration signs off in the persistent build folder, and
-signoff/pending is empty. The top's static IR drop, its last open check,
+Every configuration signs off, in the persistent build folder and in one
+`make signoff` from an empty folder, and signoff/pending is empty. The top's static IR drop, its last open check,
 was mended at the partition's abstract: `write_abstract_lef` gave each M5
 supply strap as one pin over the partition's full height, and sign-off's
 solver loads an instance at its pin shapes' centres, so it put each strap's
@@ -50,15 +50,20 @@ that is 1.79% and 1.82% against 3% (runs/efate_corr_ir.rst, Supply pins at
 the landings). The earlier 'tool:' reason for this row was wrong: the tool
 loaded what the abstract said.
 
-The top was built again from its floorplan with the new abstract, and its
-ECO again from that closed top, stage by stage with `make` in the
-persistent folder: every stage wrote the same DEF as before, and the final
-DEF and netlists of both builds are byte-identical to those of 9317404,
-whose `make signoff` ran from an empty folder (runs/make_signoff_fresh.rst).
-`make signoff` from an empty folder has not run since the abstract
-changed, so no single run has yet given SIGNOFF PASS at both levels (open
-below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
-11 steps on 9d441ce.
+One `make -j3 signoff` from an empty build folder, in a fresh clone of
+3ae8fa8 with an empty HOME, rebuilt both levels in both builds to GDS and
+gave SIGNOFF PASS at all four configurations (`corr_slice` 28 passed,
+`corr_slice_eco` 29, `efate_corr` 29, `efate_corr_eco` 30), wrote and
+checked the hand-off folders, and passed every own check (43 passed, 0 open, 0 failed);
+it ended with exit status 0 after 6 h 48 min. Lock is not applicable in
+a fresh clone, which has no lock beside it, so the tops count one check
+fewer than their persistent runs; the partitions' counts are equal, since
+their persistent runs passed lock but had no record to compare. Every layout's netlist and DEF and every
+sign-off figure but the simulators' run times equal those of the
+persistent build (runs/make_signoff_fresh.rst, Third run; excerpts
+runs/signoff/*_fresh3.txt and own_checks_fresh3.txt). CI (`make test`
+through `.ci/run`, empty HOME, fresh clone) passed 11 steps on 9d441ce,
+whose build inputs are those of 3ae8fa8.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
@@ -74,7 +79,7 @@ below). CI (`make test` through `.ci/run`, empty HOME, fresh clone) passed
 | partition utilization | 53% on the final placement | 53.7% (floorplan_targets, 88e698b) | unchanged |
 | partition outline | 2:1 | core 2.001, die 1.979 | unchanged (frozen) |
 | channels between partitions | 10 um or less | 9.936 um, spine 9.99 um (floorplan_targets, fbf8a38) | unchanged (frozen) |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.00% / 1.16% (efate_corr_eighth), summed 1.79% / 1.82% (ir_sum_signoff); own top_ir 1.52% / 1.28% | partition 0.79% / 0.66% (corr_slice_eco_third); top 1.01% / 1.19% (efate_corr_eco_fourth), summed 1.80% / 1.85% (ir_sum_signoff_kit); own top_ir_kit 1.53% / 1.30% |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.80% / 0.66% (corr_slice_fourth); top 1.00% / 1.16% (efate_corr_eighth), summed 1.79% / 1.82% (ir_sum_signoff); own top_ir 0.84% / 1.03% (own_checks_seventh and own_checks_fresh3; 1.52% / 1.28% with the old abstract, the mechanism not read) | partition 0.79% / 0.66% (corr_slice_eco_third); top 1.01% / 1.19% (efate_corr_eco_fourth), summed 1.80% / 1.85% (ir_sum_signoff_kit); own top_ir_kit 0.84% / 1.05% (same runs) |
 | power | (workload) | partition 50.1 mW, top 409.8 mW at TT (estimates) | partition 50.3 mW; top 411.6 mW (estimates) |
 | slew and load | Liberty's limits, 0.32 ns | met at both levels, top worst 0.315 ns (efate_corr_eighth) | partition met, worst 0.2986 ns (corr_slice_eco_third); top met, worst 0.3125 ns (efate_corr_eco_fourth) |
 | clock-pin slew | 60 ps at TT | partition 41.7 ps; top 40.0 ps | met at both levels |
@@ -127,21 +132,18 @@ Closed:
 Open (signoff/pending is empty; these are weaknesses and items not
 checked):
 
-- `make signoff` from an empty build folder has not run since the
-  partition's abstract changed. Its last run, at 9317404 (7 h 5 min with
-  -j3, exit status 0, runs/make_signoff_fresh.rst), gave `corr_slice` and
-  `corr_slice_eco` PASS and both tops OPEN on ir alone, with the old
-  abstract; the layouts of this pass have the same final DEF and netlists,
-  but one run from an empty folder giving SIGNOFF PASS at both levels is
-  still to be made;
 - the stamps in build/stamps of the persistent folder are older than the
-  abstract's change, since the top's targets of this pass ran by hand, so
-  the next `make signoff` there runs every target again;
+  abstract's change, since the top's targets of the previous pass ran by
+  hand, so the next `make signoff` there runs every target again;
+- the lock check was not applicable in the runs from an empty folder,
+  whose fresh clone has no lock beside it; the persistent runs compared
+  the committed limits with the lock and passed it;
 - the top's ECO: its hold at FF (+3.3 ps in sign-off) is not checked inside
   the ECO, whose top sessions load one corner. Its earlier sessions in the
   persistent build read the partition's ECO views of 55db25f; the second
-  `make signoff` from an empty folder ran every session with the final
-  views and wrote the same netlist and DEF (runs/make_signoff_fresh.rst);
+  and third `make signoff` from an empty folder ran every session with the
+  final views and wrote the same netlist and DEF
+  (runs/make_signoff_fresh.rst);
 - the partition closes with 1.4 ps of setup and 2.5 ps of hold; its ECO
   reached +5.2 ps only by useful skew on the register files' clock leaves,
   and its hold at FF is +3.3 ps at the new buffer;
@@ -181,8 +183,10 @@ all 43 own checks passed, `landing_pins` on all four partition abstracts
 among them (runs/signoff/own_checks_seventh.txt). CI
 (`make test` through `.ci/run`, empty HOME, fresh clone) passed 11 steps
 on 9d441ce; later commits change only this README and the run records.
-No `make signoff` from an empty folder has run since the abstract changed
-(open above).
+The release's build inputs are those of 3ae8fa8, on which one `make -j3
+signoff` from an empty build folder rebuilt every layout above with the
+same netlists and DEF, gave SIGNOFF PASS at all four configurations and
+passed every own check (43 passed, 0 open, 0 failed; runs/make_signoff_fresh.rst, Third run).
 
 Release 1.1 (tag `release-1.1`, cdb3dae) had the same layouts with the
 old abstract: its `--release` runs gave `corr_slice` and `corr_slice_eco`
@@ -304,10 +308,12 @@ and outputs are unchanged is not run again, so a `make signoff` that was
 stopped goes on where it stopped, and a checkout with other file dates
 changes nothing; a change to any committed build input runs every target
 again, and a target's new outputs run again the targets that read them.
-With -j3 from an empty folder (runs/make_signoff_fresh.rst), the
-partition's closure took 30 minutes, the top's closure 3 h 11 min after it,
-the top's ECO 1 h 1 min and the top's closure sign-off 44 minutes; the
-partition's sign-offs and ECO ran beside the top's closure.
+With -j3 from an empty folder (runs/make_signoff_fresh.rst, Third run),
+the partition's closure took 27 minutes, the top's closure 3 h 3 min after
+it, the top's ECO 55 minutes, the top's closure and ECO sign-offs 41
+minutes each and the own checks about an hour, of which the scan shift
+through the top's chains takes most; the partition's sign-offs and ECO ran
+beside the top's closure.
 
 Other targets: `make cases` regenerates the bench cases,
 `make corr_slice-place` and `make efate_corr-place` run the flow of each level
