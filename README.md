@@ -63,7 +63,8 @@ sign-off figure but the simulators' run times equal those of the
 persistent build (runs/make_signoff_fresh.rst, Third run; excerpts
 runs/signoff/*_fresh3.txt and own_checks_fresh3.txt). CI (`make test`
 through `.ci/run`, empty HOME, fresh clone) passed 11 steps on 9d441ce,
-whose build inputs are those of 3ae8fa8.
+whose build inputs are those of 3ae8fa8, and again on c66c0f7, which
+records this run.
 
 | target (specification) | limit | closure (run, commit) | kit-update ECO (run, commit) |
 |---|---|---|---|
@@ -182,7 +183,8 @@ hand-off folders of both levels and builds again, and its check passed;
 all 43 own checks passed, `landing_pins` on all four partition abstracts
 among them (runs/signoff/own_checks_seventh.txt). CI
 (`make test` through `.ci/run`, empty HOME, fresh clone) passed 11 steps
-on 9d441ce; later commits change only this README and the run records.
+on 9d441ce and on c66c0f7; later commits change only this README and
+the run records.
 The release's build inputs are those of 3ae8fa8, on which one `make -j3
 signoff` from an empty build folder rebuilt every layout above with the
 same netlists and DEF, gave SIGNOFF PASS at all four configurations and
