@@ -10,6 +10,7 @@ all: signoff
 -include flow/efate_corr.mk
 -include flow/kit.mk
 -include flow/handoff.mk
+-include flow/irq.mk
 
 # reference model and bench inputs
 cases:

@@ -95,6 +95,13 @@ Ports of the top
      - core_clk
      - west
      - high while ``reg_clk`` is high
+   * - ``irq``
+     - out
+     - 1
+     - reg_clk
+     - west
+     - level interrupt: high while an enabled bit of ``IRQ_STATUS`` is set
+       (interrupt ECO build, from release 1.3; see Interrupt)
    * - ``cube_in_valid``, ``cube_in_data``
      - in
      - 1, 576
@@ -140,7 +147,8 @@ their domain.
 
 Port budgets in ``func``, counted from the mean clock arrival at the port
 registers: chip stream inputs 410 ps, result stream 360 ps both ways, AXI4-Lite
-900 ps both ways, ``axi_phase`` 360 ps, bus 400 ps both ways.
+900 ps both ways, ``axi_phase`` 360 ps, bus 400 ps both ways. In the interrupt
+ECO build, ``irq`` has the AXI4-Lite outputs' 900 ps against ``reg_clk``.
 
 Chip stream
 ~~~~~~~~~~~
@@ -249,6 +257,18 @@ data.
      - counter
      - [15:0] the largest processing time of a period, in core cycles, from
        its first pass start to its last LTA write
+   * - 0x028
+     - ``IRQ_STATUS``
+     - W1C
+     - bit 0 ``MAP_SENT``: the last word of a map was accepted on the result
+       stream; bit 1 ``ERROR``: an error event set or kept set a bit of
+       ``ERRORS``; bit 2 ``FILL_DONE``: an LFSR fill finished (interrupt ECO
+       build, from release 1.3)
+   * - 0x02C
+     - ``IRQ_ENABLE``
+     - RW
+     - [2:0] one enable per bit of ``IRQ_STATUS`` (interrupt ECO build, from
+       release 1.3)
    * - 0x100 + 4i
      - ``CODE[i]``, i = 0 to 31
      - RW, locked
@@ -272,7 +292,11 @@ data.
      - [7:0] ``a0``, [15:8] ``a1``, [23:16] ``a2``, [31:24] ``a3``
 
 Unused bits read 0. Every other address in the 4 KB window, including
-0x20C + 16h, gets DECERR.
+0x20C + 16h, gets DECERR. ``IRQ_STATUS`` and ``IRQ_ENABLE`` exist only in the
+interrupt ECO build (configuration ``efate_corr_irq``), from release 1.3; in
+the builds of release 1.2 and their rebuilds (``efate_corr`` and
+``efate_corr_eco``) 0x028 and 0x02C get DECERR like any other free address, and
+there is no ``irq`` port.
 
 LFSR fill
 ~~~~~~~~~
@@ -281,6 +305,65 @@ LFSR fill
 ``s = LFSR[15:0]``, chip ``c`` (0 to 1,023) is ``s[0]``, and then
 ``s = (s >> 1) xor (s[0] ? LFSR[31:16] : 0)``. The fill takes at most 1,100
 ``reg_clk`` cycles, with ``FILLING`` set. A seed of 0 gives an all-zero code.
+
+Interrupt
+~~~~~~~~~
+
+In the interrupt ECO build, ``irq`` is high while any bit of ``IRQ_STATUS``
+is set whose bit in ``IRQ_ENABLE`` is set. It is a level, not a pulse: it
+stays high until software clears the bit or its enable. Each status bit is set
+by its event and stays set until a write of 1 clears it; writes of 0 do
+nothing, and only byte 0 (``axi_wstrb[0]``) of a write is read. Neither
+register is locked, and a write to either is OKAY at any time.
+
+The events, and the ``reg_clk`` rising edge E at which each sets its bit:
+
+- ``MAP_SENT``: ``READOUT`` falls, after the last word of a map was accepted.
+  E is the first edge at which the register domain samples ``READOUT`` low
+  after it sampled it high, that is, the edge at which a read of ``STATUS``
+  first captures ``READOUT`` clear.
+- ``ERROR``: an error event (``SHORT``, ``LONG`` or ``NO_BUFFER``) whose
+  ``ERRORS`` bit is not cleared in the same cycle. E is the edge at which the
+  event sets, or keeps set, its ``ERRORS`` bit.
+- ``FILL_DONE``: ``FILLING`` falls at the end of an LFSR fill. E is the edge
+  after the one at which ``FILLING`` clears.
+
+Latency, in ``reg_clk`` cycles (one ``reg_clk`` cycle is two ``core_clk``
+cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - latency
+   * - the edge E that sets an enabled status bit
+     - ``irq`` high
+     - 1: ``irq`` rises after edge E + 1
+   * - the edge W at which a write of 1 to ``IRQ_ENABLE`` is performed, with
+       its status bit already set
+     - ``irq`` high
+     - 1: ``irq`` rises after edge W + 1
+   * - the edge C at which a clearing write to ``IRQ_STATUS`` (or a write of
+       0 to the bit's enable) is performed, with no other enabled bit set
+     - ``irq`` low
+     - 1: ``irq`` falls after edge C + 1
+   * - ``rst_n`` low
+     - ``irq`` low
+     - none: at once, with ``reg_clk`` stopped
+
+A write is performed at the edge after which ``axi_bvalid`` rises, when no
+earlier write response is waiting, so ``irq`` falls one ``reg_clk`` cycle
+after ``axi_bvalid`` rises for the clearing write. ``irq`` comes from a
+register of the register domain, ANDed with the register domain's reset,
+which is asserted at once by ``rst_n`` and released by two ``reg_clk``
+edges, as the handshake outputs are. ``rst_n`` clears both registers; ``irq``
+is low from the assertion of ``rst_n``, and from power-up, until an enabled
+event after the release. The reset itself records no event: ``IRQ_STATUS``
+reads 0 after the release. ``bus_rst_n`` has no effect on ``irq`` or on the
+two registers. ``irq`` changes only after a ``reg_clk`` edge or at the
+assertion of ``rst_n``, and never glitches; the SoC takes it as an
+asynchronous level and synchronizes it in its own clock domain.
 
 Locking
 ~~~~~~~
@@ -322,6 +405,24 @@ Requests that meet on one address or resource
      - the write is performed once both are held, in order
    * - AXI write and read to different registers
      - independent; their order is free
+   * - an ``IRQ_STATUS`` event in the cycle of a write of 1 to its bit
+       (interrupt ECO build)
+     - the event wins: the bit stays set, and ``irq`` stays high if the bit is
+       enabled; no event is lost
+   * - an error event in the cycle of a write of 1 to its ``ERRORS`` bit
+       (interrupt ECO build)
+     - the ``ERRORS`` clear wins, so that bit stays clear and the event does
+       not set ``ERROR``; an error event of another, uncleared bit in the same
+       cycle still sets ``ERROR``
+   * - ``IRQ_ENABLE`` written in the cycle of an event (interrupt ECO build)
+     - the status bit is set and the new enable takes effect at the same edge:
+       ``irq`` rises one cycle later if the new enable bit is 1, and not if it
+       is 0
+   * - any access in the first ``reg_clk`` cycle after the reset's release
+       (interrupt ECO build)
+     - performed as at any other time: a read of ``IRQ_STATUS`` or
+       ``IRQ_ENABLE`` returns 0 with OKAY, a write is performed with OKAY,
+       and ``irq`` is low
 
 Ports of the partition
 ----------------------
