@@ -1,0 +1,4 @@
+# the interrupt ECO's func mode: the released constraints, then the
+# interrupt's budget
+source [file join [file dirname [info script]] .. constraints efate_corr_func.sdc]
+source [file join [file dirname [info script]] efate_corr_irq.sdc]
