@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and the plan was corrected. A second reading of the
-plan against the requirements added the cases in the second table. Each row
-gives the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. The coverage column names the bench run
-(``test=NAME``) or the flow step, and says where that coverage is still open.
+The plan was reviewed before design work with nothing but the requirements and
+the plan at hand, and the plan was corrected. A second reading of the plan
+against the requirements added the cases in the second table, the first routed
+top those in the third, and the interrupt ECO of release 1.3 those in the
+last. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. The coverage column names the bench
+run (``test=NAME``) or the flow step, and says where that coverage is still
+open.
 
 First review
 ------------
@@ -276,3 +278,59 @@ the run that covers it; a row whose coverage is open says so.
      - Run record Top supply mesh and bumps (Supply pins at the landings):
        sign-off's ir passes at 1.00% and 1.16% on the top built again with
        that abstract; ``landing_pins`` checks every built abstract.
+
+Interrupt ECO
+-------------
+
+The interrupt ECO of release 1.3 (configuration ``efate_corr_irq``) raised
+the cases below. Each row names the bench run or the check that covers it.
+Their verdicts are in the project's README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - ``irq`` held high through reset: its flop has no asynchronous reset,
+       so with ``rst_n`` low and ``reg_clk`` stopped it keeps 1, and at
+       power-up it is unknown.
+     - serious
+     - ``irq`` is its register ANDed with the register domain's
+       asynchronously asserted reset.
+     - ``test=interrupt`` (``rst_n`` asserted with ``irq`` high and the
+       clock stopped, ``irq`` low at once), and the four-state reset
+       simulation with the own check ``reset_x_irq`` (``irq`` known).
+   * - 27
+     - A patch of whole fan-in cones would rebuild the read multiplexer,
+       about 200 cells for bits 2:0 and the responses, and leave the placed
+       multiplexer dead or remove it against the frozen placement.
+     - serious
+     - The netlist patch keeps the placed read multiplexer and decode. The
+       new terms are ORed into or mask the register file's outputs
+       ``read_data[2:0]``, ``read_response`` and ``write_response``, which
+       feed only the D pins of the response and skid registers.
+     - Sign-off equiv of ``efate_corr_irq`` against the synthesis of the
+       patched RTL, the own check ``irq_share`` (changed share), and
+       sign-off's frozen check of the placement.
+   * - 28
+     - ``ERROR`` set while ``ERRORS`` reads 0, when a write of 1 to
+       ``SHORT`` meets a short event in the same cycle.
+     - minor
+     - ``ERROR`` is set only by an error event whose ``ERRORS`` bit is not
+       cleared in the same cycle. The case is a row of the table of requests
+       that meet (Efate-CORR interface, Requests that meet on one address or
+       resource).
+     - ``test=interrupt`` (an error event meeting an ``ERRORS`` clear,
+       ``IRQ_STATUS`` and ``ERRORS`` read back).
+   * - 29
+     - The released constraints leave ``irq`` unconstrained, since their
+       port budgets select the outputs by the prefix ``axi_``.
+     - minor
+     - ``eco/efate_corr_irq.sdc`` sets the AXI4-Lite output budget on
+       ``irq`` in both modes and is read after the released constraints.
+     - Sign-off constrained, clocks and sdc of ``efate_corr_irq``.

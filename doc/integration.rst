@@ -55,6 +55,11 @@ the top).
      - west
      - M4
      - y = 136.695 to 256.695 um
+   * - ``irq``, interrupt ECO build
+     - west
+     - M4
+     - among the AXI4-Lite pins, on a free track beside the ``axi_rdata``
+       pins, with their shape
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -387,7 +392,7 @@ before the reference edge, and an output does not change before it.
    * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``, ``axi_phase``
      - ``core_clk``
      - 360
-   * - the other ``axi_*`` ports
+   * - the other ``axi_*`` ports, and ``irq`` in the interrupt ECO build
      - ``reg_clk``, and ``core_clk`` in ``shift``
      - 900
    * - ``cube_in_valid``, ``cube_in_data``, ``cube_out_valid``,
@@ -604,6 +609,70 @@ What stays and what changes:
 - The views of the ECO build are written from the reworked layouts with the
   updated extraction rules (``make handoff-eco``), and the top's ECO is
   timed with the partition's ECO views.
+
+Interrupt
+---------
+
+From release 1.3 the interrupt ECO build (configuration ``efate_corr_irq``)
+has a level interrupt output, ``irq``, and the registers ``IRQ_STATUS`` and
+``IRQ_ENABLE`` (Efate-CORR interface, Interrupt). The port and the registers
+exist only in that build. The builds of release 1.2 have no ``irq`` port and
+answer DECERR at 0x028 and 0x02C.
+
+``irq`` is an output on the west edge, on M4 among the AXI4-Lite pins, and
+the final DEF of the ECO build gives its place. Its budget is the AXI4-Lite
+outputs' 900 ps against ``reg_clk`` in ``func`` and ``core_clk`` in
+``shift``, counted from the register domain's reference register as for the
+other ports.
+
+``irq`` is a register of the register domain ANDed with that domain's reset,
+which ``rst_n`` asserts at once, even with ``reg_clk`` stopped, and two
+``reg_clk`` edges release. It is low from power-up, with ``rst_n`` low, and
+from every assertion of ``rst_n`` until an enabled event after the release. It
+changes only after a ``reg_clk`` edge or when ``rst_n`` asserts, and never
+glitches. ``bus_rst_n`` does not affect it. The block has no ``reg_clk`` port,
+and the fall at the reset is timed to no clock, so the SoC must treat ``irq``
+as asynchronous and synchronize it with two flops in the clock domain that
+receives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - address
+     - use
+   * - ``IRQ_ENABLE``
+     - 0x02C
+     - one enable per event: bit 0 ``MAP_SENT``, bit 1 ``ERROR``, bit 2
+       ``FILL_DONE`` (0 after reset)
+   * - ``IRQ_STATUS``
+     - 0x028
+     - the events that occurred, W1C
+
+Software sets the enables of the events that it wants in ``IRQ_ENABLE``. The
+service routine reads ``IRQ_STATUS``, writes the value read back to it and
+then serves each event that was set. For ``ERROR`` it reads ``ERRORS`` and
+clears the bits read in the same way. A write clears only the bits written as
+1, so an event of another bit that arrives between the read and the write
+stays set and raises ``irq`` again, and an event in the cycle of the write
+wins over it. A repeated event of a bit that is being cleared is served with
+the first, since the routine serves the events after its write. Both registers
+take only byte 0 of a write, so the write must have ``axi_wstrb[0]`` set.
+``irq`` falls one ``reg_clk`` cycle after ``axi_bvalid`` rises for the
+clearing write, and the SoC's synchronizer adds its own delay, so the
+interrupt controller must not sample ``irq`` again until that time has passed
+after the routine's write is answered.
+
+Software of release 1.2 that polls ``STATUS`` works unchanged on the ECO
+build. ``IRQ_ENABLE`` is 0 after reset, so ``irq`` stays low, and every
+other register behaves as in release 1.2. A read of ``IRQ_ENABLE`` tells the
+builds apart: it answers OKAY in the ECO build and DECERR in those of
+release 1.2.
+
+The interrupt's new flops are scan flops of the register domain. The ECO
+build stitches them into one core chain, ahead of the register-file flop
+nearest to them, so that chain is longer by their number than the table in
+Test gives, and the ECO build's netlist gives their order.
 
 Known open items
 ----------------

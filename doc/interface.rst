@@ -101,7 +101,7 @@ Ports of the top
      - reg_clk
      - west
      - level interrupt: high while an enabled bit of ``IRQ_STATUS`` is set
-       (interrupt ECO build, from release 1.3; see Interrupt)
+       (interrupt ECO build from release 1.3, see Interrupt)
    * - ``cube_in_valid``, ``cube_in_data``
      - in
      - 1, 576
@@ -293,7 +293,7 @@ data.
 
 Unused bits read 0. Every other address in the 4 KB window, including
 0x20C + 16h, gets DECERR. ``IRQ_STATUS`` and ``IRQ_ENABLE`` exist only in the
-interrupt ECO build (configuration ``efate_corr_irq``), from release 1.3; in
+interrupt ECO build (configuration ``efate_corr_irq``), from release 1.3. In
 the builds of release 1.2 and their rebuilds (``efate_corr`` and
 ``efate_corr_eco``) 0x028 and 0x02C get DECERR like any other free address, and
 there is no ``irq`` port.
@@ -312,7 +312,7 @@ Interrupt
 In the interrupt ECO build, ``irq`` is high while any bit of ``IRQ_STATUS``
 is set whose bit in ``IRQ_ENABLE`` is set. It is a level, not a pulse: it
 stays high until software clears the bit or its enable. Each status bit is set
-by its event and stays set until a write of 1 clears it; writes of 0 do
+by its event and stays set until a write of 1 clears it. Writes of 0 do
 nothing, and only byte 0 (``axi_wstrb[0]``) of a write is read. Neither
 register is locked, and a write to either is OKAY at any time.
 
@@ -355,15 +355,15 @@ cycles):
 A write is performed at the edge after which ``axi_bvalid`` rises, when no
 earlier write response is waiting, so ``irq`` falls one ``reg_clk`` cycle
 after ``axi_bvalid`` rises for the clearing write. ``irq`` comes from a
-register of the register domain, ANDed with the register domain's reset,
-which is asserted at once by ``rst_n`` and released by two ``reg_clk``
-edges, as the handshake outputs are. ``rst_n`` clears both registers; ``irq``
-is low from the assertion of ``rst_n``, and from power-up, until an enabled
-event after the release. The reset itself records no event: ``IRQ_STATUS``
-reads 0 after the release. ``bus_rst_n`` has no effect on ``irq`` or on the
-two registers. ``irq`` changes only after a ``reg_clk`` edge or at the
-assertion of ``rst_n``, and never glitches; the SoC takes it as an
-asynchronous level and synchronizes it in its own clock domain.
+register of the register domain, ANDed with the register domain's reset, which
+is asserted at once by ``rst_n`` and released by two ``reg_clk`` edges, as the
+handshake outputs are. ``rst_n`` clears both registers, and ``irq`` is low
+from the assertion of ``rst_n``, and from power-up, until an enabled event
+after the release. The reset itself records no event: ``IRQ_STATUS`` reads 0
+after the release. ``bus_rst_n`` has no effect on ``irq`` or on the two
+registers. ``irq`` changes only after a ``reg_clk`` edge or at the assertion
+of ``rst_n``, and never glitches. The SoC takes it as an asynchronous level
+and synchronizes it in its own clock domain.
 
 Locking
 ~~~~~~~
@@ -408,11 +408,11 @@ Requests that meet on one address or resource
    * - an ``IRQ_STATUS`` event in the cycle of a write of 1 to its bit
        (interrupt ECO build)
      - the event wins: the bit stays set, and ``irq`` stays high if the bit is
-       enabled; no event is lost
+       enabled, so no event is lost
    * - an error event in the cycle of a write of 1 to its ``ERRORS`` bit
        (interrupt ECO build)
      - the ``ERRORS`` clear wins, so that bit stays clear and the event does
-       not set ``ERROR``; an error event of another, uncleared bit in the same
+       not set ``ERROR``. An error event of another, uncleared bit in the same
        cycle still sets ``ERROR``
    * - ``IRQ_ENABLE`` written in the cycle of an event (interrupt ECO build)
      - the status bit is set and the new enable takes effect at the same edge:

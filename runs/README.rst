@@ -420,3 +420,28 @@ give the tool's lines, the diagnosis and the fix.
        checks passed; 6 h 48 min
      - make_signoff_fresh.rst, signoff/*_fresh3.txt,
        signoff/own_checks_fresh3.txt
+
+Other records
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - releases.rst
+     - the releases, their ``--release`` runs, and what each closed and
+       left open
+   * - mutants.rst
+     - the surviving mutants and the arguments for setting them aside
+   * - efate_corr_placed_labelled.png
+     - the placed top of the third run from an empty folder, with the
+       partitions, strips, fences, bus stages and spine clock buffers
+       labelled (``flow/scripts/top_picture_labelled.tcl``)
+   * - signoff/NAME_paths.txt
+     - the worst setup path at SS and the worst hold path at FF of each
+       configuration's sign-off in that run, from its timing reports
+       (``scripts/signoff/path_excerpt.py``)
+   * - signoff/fresh3_items.txt, signoff/own_checks_fresh3_figures.txt
+     - the sign-off items and the own checks' lines of that run behind the
+       README's figures

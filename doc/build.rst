@@ -1,0 +1,143 @@
+Efate-CORR build
+================
+
+Both levels of Efate-CORR are built from a clean checkout to GDS by
+``make signoff``, with OpenROAD-flow-scripts (``$FLOW_HOME``) and the
+project's hooks in ``flow/``. The same target runs the sign-off command on
+every configuration, writes the hand-off folders and runs the project's own
+checks. A configuration is signed off only when ``signoff run`` gives
+SIGNOFF PASS.
+
+Steps
+-----
+
+The partition is built first: synthesis, floorplan, placement, clock tree,
+global and detailed route, finish, the ECO that closes it, and its hand-off
+views. The top follows with synthesis, floorplan, placement, the clock tree
+with its one-corner balance and its setup and hold sessions, global route
+and its repair sessions, detailed route, the post-route stage, finish, the
+routed picture and its hand-off views.
+
+``make signoff`` also checks that the committed feed points match the top's
+grid (``make sources-check``), writes the memory views for power, runs
+``signoff run`` on each configuration, builds the kit-update ECO of the
+partition (with its views) and of the top, each with its own sign-off run,
+writes the hand-off folders of both levels and builds (``make handoff``),
+and runs the project's own checks (``scripts/signoff_checks.sh``), each also
+on its bad input.
+
+The steps are grouped into make targets whose prerequisites give their
+order, so ``make -j`` runs groups that read different layouts beside each
+other, such as the partition's sign-off and its kit-update ECO beside the
+top's closure. Two limits hold for every schedule. The top's detailed
+routes take about 23 GB, and one was killed for memory with a top sign-off
+beside it, so nothing else that loads the top may run beside the top's
+builds. The sign-off runs go one at a time, since the top's run reads the
+partition's run folder and a run empties its own folder first.
+
+Stamps
+------
+
+Each group runs its targets in order through ``scripts/stage.py``. Every
+target gets a stamp in ``build/stamps`` with a key and the hashes of the
+target's outputs, which ``flow/stage_outputs.txt`` lists. The key is a hash
+of:
+
+- the committed files that the build reads, which are all tracked files but
+  ``README.md``, ``runs/``, ``.ci/`` and the documents other than the
+  specification;
+- the versions of OpenROAD, Yosys, ``signoff``, Verilator, Icarus Verilog
+  and KLayout;
+- the flow's Makefile and the ASAP7 platform configuration under
+  ``$FLOW_HOME``;
+- the target's name and the stamps of the targets that it reads (those
+  named after ``--after``).
+
+A target whose key and outputs are unchanged is not run again, so a
+``make signoff`` that was stopped goes on where it stopped, and a checkout
+with other file dates changes nothing. A change to any committed build
+input runs every target again, and a target's new outputs run again the
+targets that read them. A stamp is written only after its target has
+passed, and an output pattern that matches no file fails the target.
+
+Note that a new tracked file outside the excluded folders is a build input
+too, so committing a script or a test case that no target reads still runs
+every target again.
+
+Measured times
+--------------
+
+With ``make -j3 signoff`` from an empty build folder at 3ae8fa8
+(*make signoff from an empty build folder*, Third run), the partition's
+closure took 27 minutes, the top's closure 3 h 3 min after it, the top's
+ECO 55 minutes, the top's closure and ECO sign-offs 41 minutes each and the
+own checks about an hour, of which the scan shift through the top's chains
+takes most. The partition's sign-offs and ECO ran beside the top's closure.
+The whole run took 6 h 48 min, and its largest process, the top's
+post-route detailed route, held 24.1 GB.
+
+Other targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - builds
+   * - ``make test``
+     - the checks that CI runs, ending with a line of passed and failed
+       steps
+   * - ``make cases``
+     - the bench cases, from the reference model
+   * - ``make corr_slice-place``, ``make efate_corr-place``
+     - the flow of each level through placement
+   * - ``make corr_slice-views``
+     - the partition's abstract and timing views
+   * - ``make handoff``, ``make handoff-check``
+     - the hand-off folders, and their check
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - doc/
+     - specification, interface manual, integration notes, design review
+       and this build manual
+   * - rtl/
+     - SystemVerilog of the partition (slice/), the top (top/) and the
+       shared wrappers (common/)
+   * - models/
+     - behavioral models of the two kit memories
+   * - model/
+     - Python reference model and the generator of the bench cases
+   * - tb/
+     - self-checking top-level testbench
+   * - tests/cases/
+     - generated bench inputs and expected results, and the flow checks'
+       bad inputs
+   * - constraints/
+     - SDC per level and mode
+   * - flow/
+     - ORFS configurations, make rules and hook scripts per level
+   * - signoff/
+     - sign-off configurations, the specification's locked limits, the
+       feed points of both levels (generated) and, while any is open, the
+       sign-off's open items (pending)
+   * - scripts/
+     - CI checks, and the project's own sign-off checks (signoff/) with
+       their open items (signoff/pending)
+   * - runs/
+     - run table, run records, sign-off excerpts, recorded figures and
+       pictures
+
+Known open items
+----------------
+
+The stamps in ``build/stamps`` of the persistent build folder are older
+than the change to the partition's abstract, since the top's targets of
+that pass ran by hand, so the next ``make signoff`` there runs every target
+again.
