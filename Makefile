@@ -29,28 +29,36 @@ bench:
 
 test: ci
 
-# every level from a clean checkout to GDS, the sign-off command on both,
-# then the project's own checks. The parts below depend on each other as
-# their prerequisites say, so that `make -j3 signoff` runs the partition's
-# sign-off and its kit-update ECO beside the top's closure. The top's
-# detailed routes take about 23 GB, and one of them was killed for memory
-# with the top's sign-off beside it, so nothing else that loads the top runs
-# beside the top's build or its ECO: the top's sign-off runs follow both.
-# The sign-off runs go one at a time, since a top's run reads the
-# partition's run folder, which a run empties first. Each part runs its
-# targets in order through scripts/stage.py, which skips a target whose
-# inputs (the committed files, the tools, and the stamps of the targets
-# named after --after) and outputs are unchanged since it last passed, so
-# that a make signoff stopped part way goes on where it stopped. The names
-# after --after are what each target reads; the prerequisites only order
-# the parts
+# every level from a clean checkout to GDS, the sign-off command on each
+# configuration, then the project's own checks. The parts below depend on
+# each other as their prerequisites say, so that `make -j4 signoff` runs
+# the partition's sign-off and its kit-update ECO beside the top's closure,
+# the top's closure sign-off and checks beside its kit-update ECO, and the
+# kit-update sign-off, hand-off and checks beside the interrupt ECO. The
+# top's detailed routes and ECO routes take about 23 GB and a top's sign-off
+# about 9 GB, so no two top builds run together, and each sign-off run and
+# group of checks waits for the free memory that it needs. A top's sign-off
+# reads its partition's run folder, which a run empties first, so each top
+# run follows the partition run that it reads. Each part runs its targets
+# in order through scripts/stage.py, which skips a target whose inputs (the
+# committed files, the tools, and the stamps of the targets named after
+# --after) and outputs are unchanged since it last passed, so that a make
+# signoff stopped part way goes on where it stopped. The names after
+# --after are what each target reads; the prerequisites only order the
+# parts
 SIGNOFF_PARTS = signoff-views signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
-  signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-handoff
+  signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-irq-sources signoff-irq \
+  signoff-run-irq signoff-handoff signoff-checks-closure signoff-checks-kit signoff-checks-irq
 .PHONY: $(SIGNOFF_PARTS) closure-signoff-slice closure-signoff-top
 STAGE = STAGE_MAKE="$(MAKE)" $(PYTHON) scripts/stage.py run
 
+# a sign-off run or a group of checks starts once this many GB are free
+define WAIT_MEMORY
+while [ $$(free -g | awk '/^Mem:/ {print $$7}') -lt $(1) ]; do echo "waiting for $(1) GB of free memory"; sleep 60; done
+endef
+
 signoff: $(SIGNOFF_PARTS)
-	bash scripts/signoff_checks.sh
+	bash scripts/signoff_checks.sh --summary build/checks
 
 signoff-views:
 	$(STAGE) -- macro-views
@@ -76,17 +84,43 @@ signoff-slice-kit: signoff-run-slice
 signoff-run-slice-kit: signoff-slice-kit signoff-run-slice
 	$(STAGE) --after corr_slice-kit-views macro-views closure-signoff-slice -- corr_slice-kit-signoff
 
-signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit signoff-top-kit
+signoff-run-top: signoff-inputs signoff-run-slice signoff-run-slice-kit
+	$(call WAIT_MEMORY,12)
 	$(STAGE) --after efate_corr-views sources-check macro-views closure-signoff-slice -- closure-signoff-top
 
 signoff-top-kit: signoff-top signoff-slice-kit
 	$(STAGE) --after efate_corr-views corr_slice-kit-views -- efate_corr-kit-eco
 
 signoff-run-top-kit: signoff-top-kit signoff-run-slice-kit signoff-run-top
+	$(call WAIT_MEMORY,12)
 	$(STAGE) --after efate_corr-kit-eco sources-check macro-views corr_slice-kit-signoff -- efate_corr-kit-signoff
 
-signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top
-	$(STAGE) --after efate_corr-kit-eco efate_corr-views -- handoff
+signoff-irq-sources:
+	$(STAGE) -- irq-sources irq-rules irq-synth
+
+signoff-irq: signoff-top-kit signoff-irq-sources
+	$(STAGE) --after efate_corr-kit-eco corr_slice-kit-views irq-rules -- irq-eco
+
+signoff-run-irq: signoff-irq signoff-run-slice-kit signoff-irq-sources
+	$(call WAIT_MEMORY,12)
+	$(STAGE) --after irq-eco irq-sources irq-synth sources-check macro-views corr_slice-kit-signoff -- irq-signoff
+
+signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top signoff-irq
+	$(STAGE) --after efate_corr-kit-eco efate_corr-views irq-eco -- handoff
+
+# the own checks in three groups, each as soon as its layouts and sign-off
+# runs exist
+signoff-checks-closure: signoff-run-top signoff-run-slice
+	$(call WAIT_MEMORY,12)
+	bash scripts/signoff_checks.sh --group closure --out build/checks
+
+signoff-checks-kit: signoff-run-top-kit signoff-handoff
+	$(call WAIT_MEMORY,12)
+	bash scripts/signoff_checks.sh --group kit --out build/checks
+
+signoff-checks-irq: signoff-run-irq signoff-irq
+	$(call WAIT_MEMORY,12)
+	bash scripts/signoff_checks.sh --group irq --out build/checks
 
 closure-signoff-slice:
 	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice

@@ -19,6 +19,10 @@ parser.add_argument("start", help="the closed database")
 parser.add_argument("final", help="the database after the ECO")
 parser.add_argument("--banned", default="", help="banned cells, one a line (default: derived from the Liberty)")
 parser.add_argument("--edit", default="", help="Tcl sourced after the final database is read")
+parser.add_argument("--new-cells", default="",
+                    help="instances of a functional ECO's new logic and its buffers, one a line, left out of the share")
+parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT, help="share of the start's standard cells")
+parser.add_argument("--new-ports", nargs="+", default=[], help="ports that the final database adds, with their pins")
 parser.add_argument("--work", default="")
 args = parser.parse_args()
 check = Check(f"kit_eco_{args.check}")
@@ -41,6 +45,29 @@ def dump(database, name, edit=""):
     return records
 
 
+# a dumped name with brackets or a dollar sign is braced as a Tcl list word
+def bare(word):
+    return word[1:-1] if word.startswith("{") and word.endswith("}") else word
+
+
+def new_cells(before, after):
+    if not args.new_cells:
+        return set()
+    names = set(open(need_file(args.new_cells, "list of new cells")).read().split())
+    found = {name for name in after if bare(name) in names}
+    released = sorted(name for name in before if bare(name) in names)
+    missing = sorted(names - {bare(name) for name in found})
+    check.item(not released, f"{args.new_cells}: {len(names)} names, "
+                             f"{len(released)} of them already in the start" +
+               (f", first {bare(released[0])}" if released else ""))
+    check.item(not missing, f"{args.new_cells}: {len(names) - len(missing)} names found in the final database" +
+               (f", {len(missing)} not, first {missing[0]}" if missing else ""))
+    masters = collections.Counter(after[name][2] for name in found)
+    check.note(f"new logic and its buffers, not counted: {len(found)} cells, " +
+               ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+    return found - set(before)
+
+
 def banned_cells():
     if args.banned:
         names = set(open(need_file(args.banned, "banned list")).read().split())
@@ -61,6 +88,7 @@ def share(start, final):
     banned = banned_cells()
     before = {words[1]: words for words in start["inst"] if words[0] == "cell"}
     after = {words[1]: words for words in final["inst"] if words[0] == "cell"}
+    listed = new_cells(before, after)
     replaced, grouped = set(), set()
     for name, words in before.items():
         if words[2] in banned:
@@ -86,10 +114,12 @@ def share(start, final):
         if new[3:6] != words[3:6]:
             counts["moved"] += 1
             changed.add(name)
+    added = []
     for name in after:
-        if name not in before and name not in grouped:
+        if name not in before and name not in grouped and name not in listed:
             counts["added"] += 1
             changed.add(name)
+            added.append(bare(name))
     kept = sum(1 for name in replaced if name in after)
     grouped_from = {GROUP.match(name).group(1) for name in grouped}
     for name in replaced:
@@ -102,9 +132,12 @@ def share(start, final):
                f"{len(replaced) - kept - gone} by a group of {len(grouped)} cells, {gone} removed")
     check.note("other changes: " + ", ".join(f"{counts[kind]} {kind}" for kind in
                                               ("swapped", "resized", "moved", "removed", "added")))
+    if args.new_cells and added:
+        check.note(f"added cells outside the list: {', '.join(added[:5])}" + (", ..." if len(added) > 5 else ""))
     percent = 100.0 * len(changed) / len(before)
-    check.item(percent <= LIMIT_PCT, f"{len(changed)} instances changed apart from the banned replacements, "
-                                     f"{percent:.2f}% of {len(before)} (at most {LIMIT_PCT:.0f}%)")
+    apart = "the banned replacements and the new logic" if args.new_cells else "the banned replacements"
+    check.item(percent <= args.limit_pct, f"{len(changed)} instances changed apart from {apart}, "
+                                          f"{percent:.2f}% of {len(before)} (at most {args.limit_pct:g}%)")
 
 
 def compare(what, start, final, key):
@@ -127,8 +160,20 @@ def frozen(start, final):
     compare("macros (name, master, place, orientation, status)",
             [words for words in start["inst"] if words[0] == "macro"],
             [words for words in final["inst"] if words[0] == "macro"], tuple)
-    compare("ports (name, net, direction)", start["port"], final["port"], tuple)
-    compare("pin shapes", start["pin"], final["pin"], tuple)
+    ports = [words for words in final["port"] if bare(words[0]) not in args.new_ports]
+    pins = [words for words in final["pin"] if bare(words[0]) not in args.new_ports]
+    for port in args.new_ports:
+        before = [words for words in start["port"] if bare(words[0]) == port]
+        after = [words for words in final["port"] if bare(words[0]) == port]
+        shapes = [" ".join(words[1:]) for words in final["pin"] if bare(words[0]) == port]
+        check.item(not before and len(after) == 1 and shapes,
+                   f"new port {port}: {len(before)} in the start, {len(after)} in the final database" +
+                   (f" ({after[0][2]}, net {bare(after[0][1])}), {len(shapes)} pin shapes, first {shapes[0]}"
+                    if after and shapes else ", no pin shape"))
+    compare("ports (name, net, direction)" + (f", {' '.join(args.new_ports)} apart" if args.new_ports else ""),
+            start["port"], ports, tuple)
+    compare("pin shapes" + (f", {' '.join(args.new_ports)} apart" if args.new_ports else ""),
+            start["pin"], pins, tuple)
     compare("special nets' wires and vias", start["special"], final["special"], tuple)
 
 

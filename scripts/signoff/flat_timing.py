@@ -3,6 +3,7 @@ import concurrent.futures
 import json
 import os
 import re
+import tomllib
 
 from judge import Check, Failure, need_file, records, run, tool
 
@@ -23,6 +24,10 @@ parser.add_argument("--placed", action="store_true",
                     help="netlists before the clock tree: no parasitics, ideal clocks")
 parser.add_argument("--constraints", help="folder of efate_corr_MODE.sdc; default: the constraints as the top run's "
                                           "timing session applied them")
+parser.add_argument("--config", default="",
+                    help="a sign-off configuration whose modes list their SDC files: the top run must have applied "
+                         "them, and with --constraints the files after the first are read after the folder's")
+parser.add_argument("--ports", nargs="+", default=[], help="ports that must be timed for setup and hold in every session")
 parser.add_argument("--extra-sdc", default="", help="read after each mode's constraints")
 parser.add_argument("--jobs", type=int, default=2)
 parser.add_argument("--work", default="build/checks/flat_timing")
@@ -43,17 +48,47 @@ def libraries(run_folder, mode, corner):
     return [need_file(path, "Liberty") for path in found]
 
 
+def configured(mode):
+    if not args.config:
+        return []
+    files = [args.config]
+    for path in files:
+        settings = tomllib.load(open(need_file(path, "configuration"), "rb"))
+        include = settings.get("include", [])
+        files.extend([include] if isinstance(include, str) else include)
+        for entry in settings.get("mode", []):
+            if entry.get("name") == mode:
+                return entry.get("sdc", [])
+    raise Failure(f"no mode {mode} in {args.config} or its includes")
+
+
+def applied(mode, corner):
+    # the SDC files that the top run's timing session sourced, from the
+    # project's root
+    script = need_file(os.path.join(args.top_run, "timing", mode, corner, "sta.tcl"), "timing session")
+    text = open(script).read()
+    files = re.search(r"^set ::so::sdc \[list (.*)\]$", text, re.M)
+    root = re.search(r'^set ::so::root "([^"]+)"$', text, re.M)
+    if not files or not root:
+        raise Failure(f"no SDC list or root in {script}")
+    return [os.path.relpath(path, root.group(1)) for path in re.findall(r'"([^"]+)"', files.group(1))]
+
+
 def constraints(mode, corner):
     # the top's SDC counts port budgets from the register nearest the mean
     # clock arrival, and read flat that mean takes in the partitions' registers
     # too, so by default the session reads the constraints with the reference
     # registers that the top's own timing chose (written in ns)
     if args.constraints:
-        return need_file(os.path.join(args.constraints, f"efate_corr_{mode}.sdc"), "constraints")
+        return [need_file(os.path.join(args.constraints, f"efate_corr_{mode}.sdc"), "constraints")] + \
+            [need_file(path, "constraints") for path in configured(mode)[1:]]
     path = need_file(os.path.join(args.top_run, "timing", mode, corner, "effective.sdc"), "applied constraints")
     if "-reference_pin" not in open(path).read():
         raise Failure(f"{path} names no reference register")
-    return path
+    if args.config and applied(mode, corner) != configured(mode):
+        raise Failure(f"{mode} {corner}: the top run applied {' '.join(applied(mode, corner))}, "
+                      f"not {' '.join(configured(mode))} as {args.config} gives")
+    return [path]
 
 
 def parasitics(level, run_folder, corner):
@@ -81,11 +116,13 @@ def parasitics(level, run_folder, corner):
 
 def session(mode, corner, top_netlist, slice_netlist, spefs):
     library_run = args.libraries_from or args.top_run
+    sdc = constraints(mode, corner)
     env = {"CHECK_LIBS": "\n".join(libraries(library_run, mode, corner)),
            "CHECK_TOP_NETLIST": top_netlist, "CHECK_SLICE_NETLIST": slice_netlist,
            "CHECK_TOP_SPEF": spefs["top"], "CHECK_SLICE_SPEF": spefs["slice"],
-           "CHECK_SDC": constraints(mode, corner), "CHECK_SDC_NS": "0" if args.constraints else "1",
-           "CHECK_EXTRA_SDC": need_file(args.extra_sdc, "constraints") if args.extra_sdc else "",
+           "CHECK_SDC": sdc[0], "CHECK_SDC_NS": "0" if args.constraints else "1",
+           "CHECK_EXTRA_SDC": "\n".join(sdc[1:] + ([need_file(args.extra_sdc, "constraints")] if args.extra_sdc else [])),
+           "CHECK_PORTS": "\n".join(args.ports),
            "CHECK_TREE": "0" if args.placed else "1"}
     log = os.path.join(args.work, f"{mode}_{corner}.log")
     text = tool(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(HERE, "flat_timing.tcl")],
@@ -116,7 +153,15 @@ def session(mode, corner, top_netlist, slice_netlist, spefs):
         worst[row[0]] = (float(row[1]), row[2], row[3])
     if set(worst) != {"max", "min"}:
         raise Failure(f"{mode} {corner}: the session gave no worst slack (log {log})")
+    for row in records(text, "port"):
+        worst[row[0], row[1]] = row[2:]
     return worst
+
+
+def port_path(row):
+    if len(row) == 3:
+        return f"{float(row[0]):.4f} ns, {row[1]} to {row[2]}"
+    return {"none": "not timed", "missing": "no such port"}[row[0]]
 
 
 def own(folder, name):
@@ -142,7 +187,15 @@ def body():
         futures = {key: pool.submit(session, *key, top_netlist, slice_netlist, spefs[key[1]]) for key in sessions}
         results = {key: future.result() for key, future in futures.items()}
 
+    if args.config:
+        check.note(f"constraints as {args.config} gives: " +
+                   "; ".join(f"{mode} {' '.join(configured(mode))}" for mode in MODES))
     for mode, corner in sessions:
+        for port in args.ports:
+            found = [(word, results[mode, corner].get((port, side), ["missing"]))
+                     for side, word in (("max", "setup"), ("min", "hold"))]
+            check.item(all(len(row) == 3 for _, row in found),
+                       f"port {port} {mode} {corner}: " + ", ".join(f"{word} {port_path(row)}" for word, row in found))
         for side, word in (("max", "setup"), ("min", "hold")):
             slack, start, end = results[mode, corner][side]
             name = f"{word}_slack_{mode}_{corner}_ns"

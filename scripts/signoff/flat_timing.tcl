@@ -61,8 +61,8 @@ if {$::env(CHECK_SDC_NS)} {
 } else {
   read_sdc $::env(CHECK_SDC)
 }
-if {$::env(CHECK_EXTRA_SDC) ne ""} {
-  read_sdc $::env(CHECK_EXTRA_SDC)
+foreach file [split $::env(CHECK_EXTRA_SDC) \n] {
+  read_sdc $file
 }
 if {$::env(CHECK_TREE)} {
   set_propagated_clock [all_clocks]
@@ -88,4 +88,30 @@ foreach side {max min} {
     puts "worst $side [join $worst]"
   }
   report_checks -path_delay $side -format full_clock_expanded -digits 4
+}
+
+# the worst path to or from each named port
+foreach name [split $::env(CHECK_PORTS) \n] {
+  set port [get_ports -quiet $name]
+  foreach side {max min} {
+    if {$port eq ""} {
+      puts "port $name $side missing"
+      continue
+    }
+    # a second search frees the path ends of the first, so an input is
+    # searched from and any other port to
+    set toward [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst {}
+    foreach end [find_timing_paths $toward $port -path_delay $side -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      puts "port $name $side none"
+    } else {
+      puts "port $name $side [join $worst]"
+    }
+  }
 }

@@ -10,10 +10,9 @@ RAILS = ["VDD", "VSS"]
 
 parser = argparse.ArgumentParser(description="static drop of each rail summed over the partition and the top")
 parser.add_argument("partition", help="the partition's sign-off folder, e.g. build/signoff/corr_slice")
-parser.add_argument("top", help="the output folder of the top's own drop check (top_ir.py), e.g. build/checks/top_ir, "
-                    "or with --top-signoff the top's sign-off folder, e.g. build/signoff/efate_corr")
-parser.add_argument("--top-signoff", action="store_true",
-                    help="take the top's share from its sign-off run's ir check instead of its own drop check")
+parser.add_argument("top", help="the top's sign-off folder, e.g. build/signoff/efate_corr")
+parser.add_argument("--top-signoff", action="store_true", required=True,
+                    help="take the top's share from its sign-off run's ir check")
 args = parser.parse_args()
 check = Check("ir_sum")
 
@@ -40,30 +39,10 @@ def signoff_drops(folder):
     return found
 
 
-# the top's own check feeds each partition's current in at its landing vias,
-# as sign-off does at the abstract's supply pins, which are those landings
-def top_drops(folder):
-    result = json.load(open(need_file(os.path.join(folder, "top_ir.json"), "top drop result")))
-    rails = result.get("rails", {})
-    missing = [rail for rail in RAILS if rail not in rails]
-    if missing:
-        raise Failure(f"{folder}/top_ir.json: no drop of rail {', '.join(missing)}")
-    found = {}
-    for rail in RAILS:
-        figure = rails[rail]
-        if figure["inputs_failed"]:
-            raise Failure(f"{folder}: the top's {rail} figure rests on a failed input: {figure['inputs_failed'][0]}")
-        need_file(os.path.join(folder, figure["voltage_file"]), "voltage file")
-        where = f"{figure['where']} ({figure['x']:.3f}, {figure['y']:.3f})"
-        found[rail] = (figure["drop_pct"], figure["limit_pct"], figure["drop_mv"], where, figure["status"])
-    return found
-
-
 def body():
-    source = "its sign-off run" if args.top_signoff else "its own drop check"
-    check.note(f"partition from its sign-off run {args.partition}, top from {source} {args.top}")
+    check.note(f"partition from its sign-off run {args.partition}, top from its sign-off run {args.top}")
     levels = [("partition", args.partition), ("top", args.top)]
-    top = signoff_drops(args.top) if args.top_signoff else top_drops(args.top)
+    top = signoff_drops(args.top)
     figures = {"partition": signoff_drops(args.partition), "top": top}
     for rail in RAILS:
         parts = []

@@ -14,6 +14,8 @@ parser = argparse.ArgumentParser(description="four-state reset of the RTL: no un
 parser.add_argument("design", nargs="?", default="design.json")
 parser.add_argument("--cycles", type=int, default=300)
 parser.add_argument("--extra", default="", help="a module of the same name as its file, run beside the bench")
+parser.add_argument("--control", action="append", default=[], choices=["irq"],
+                    help="a control output that only some builds have, such as irq of the interrupt ECO build")
 parser.add_argument("--work", default="build/checks/reset_x")
 args = parser.parse_args()
 check = Check("reset_x")
@@ -32,13 +34,16 @@ def body():
     os.makedirs(work, exist_ok=True)
     library = cell_library(work)
     binary = os.path.join(work, "reset_x.vvp")
-    tool(["iverilog", "-g2012", "-o", binary, "-s", "reset_x_tb", f"-Preset_x_tb.CYCLES={args.cycles}",
+    defines = [f"-DCONTROL_{name.upper()}" for name in args.control]
+    tool(["iverilog", "-g2012", "-o", binary, "-s", "reset_x_tb", f"-Preset_x_tb.CYCLES={args.cycles}", *defines,
           os.path.join(HERE, "reset_x_tb.sv"), *extra, *sources, *models, *library],
          os.path.join(work, "compile.log"), 600)
     text = tool(["vvp", "-n", binary], os.path.join(work, "simulation.log"), 600)
 
-    # every line is an event, an unknown output, an assertion or the end
+    # every line is an event, a connected control output, an unknown output,
+    # an assertion or the end
     events = []
+    connected = []
     unknown = {}
     assertions = {"before": 0, "after": 0}
     first_after = None
@@ -48,6 +53,8 @@ def body():
         fields = line.split()
         if line.startswith("event "):
             events.append((fields[1], float(fields[2])))
+        elif line.startswith("control "):
+            connected.append(fields[1])
         elif line.startswith("unknown "):
             name, time = fields[1], float(fields[2])
             entry = unknown.setdefault(name, [0, time, time])
@@ -79,7 +86,9 @@ def body():
                f"arrived, not judged")
     check.item(assertions["after"] == 0, f"{assertions['after']} assertion failures after the partitions' reset"
                + (f", first: {first_after}" if first_after else ""))
-    for name in CONTROL:
+    for name in args.control:
+        check.item(name in connected, f"{name} connected in the bench")
+    for name in CONTROL + args.control:
         if name in unknown:
             count, first, last = unknown[name]
             check.item(False, f"{name} unknown in {count} cycles, from {first:.3f} to {last:.3f} ns")

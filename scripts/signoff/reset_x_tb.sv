@@ -24,6 +24,9 @@ module reset_x_tb;
   logic [63:0]  res_data;
   logic         res_last;
   logic [5:0]   scan_out;
+`ifdef CONTROL_IRQ
+  logic         irq;
+`endif
 
   logic         core_checked = 1'b0;
   logic         bus_checked = 1'b0;
@@ -61,6 +64,9 @@ module reset_x_tb;
     .axi_rdata      (axi_rdata),
     .axi_rresp      (axi_rresp),
     .axi_phase      (axi_phase),
+`ifdef CONTROL_IRQ
+    .irq            (irq),
+`endif
     .cube_in_valid  (1'b0),
     .cube_in_data   (576'd0),
     .cube_out_valid (cube_out_valid),
@@ -96,6 +102,9 @@ module reset_x_tb;
       report("axi_rvalid", axi_rvalid);
       report("axi_phase", axi_phase);
       report("res_valid", res_valid);
+`ifdef CONTROL_IRQ
+      report("irq", irq);
+`endif
       if (edges_since_release > 6) begin
         report("axi_bresp", axi_bresp);
         report("axi_rresp", axi_rresp);
@@ -123,6 +132,10 @@ module reset_x_tb;
     assign slice_in_reset[index] = dut.partition[index].slice.reset === 1'b1;
   end
 
+`ifdef CONTROL_IRQ
+  initial $display("control irq");
+
+`endif
   initial begin
     wait (&slice_in_reset);
     mark("slice_reset");
