@@ -44,7 +44,7 @@ make macro-views >"$logs/macro_views.log" 2>&1 || { echo "FAIL  macro_views"; ex
   step model make model-check
   step top_bench signoff_step top_bench signoff/efate_corr.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
   step slice_bench signoff_step slice_bench signoff/corr_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci_slice
-  step irq_sources make irq-sources
+  step irq_sources make irq-sources irq-rules
   step irq_bench signoff_step irq_bench signoff/efate_corr_irq.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_irq
   echo "$passed $failed" >"$logs/function.count"

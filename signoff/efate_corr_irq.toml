@@ -11,7 +11,7 @@ partition = "build/corr_slice"
 views = "build/corr_slice/views_kit"
 
 [files]
-synth = "build/irq/synth/1_2_yosys.v"
+synth = "build/irq/synth/results/asap7/efate_corr/irq/1_2_yosys.v"
 odb = "$work/results/asap7/efate_corr/irq/6_final.odb"
 gds = "$work/results/asap7/efate_corr/irq/6_final.gds"
 
@@ -127,15 +127,15 @@ from = ["bus_rst_n"]
 to = ["cube_bus.stage[0].reset_sync.first_stage", "cube_bus.stage[0].reset_sync.synchronized_reset_n", "cube_bus.stage[1].reset_sync.first_stage", "cube_bus.stage[1].reset_sync.synchronized_reset_n", "cube_bus.stage[2].reset_sync.first_stage", "cube_bus.stage[2].reset_sync.synchronized_reset_n"]
 reason = "bus_rst_n is asynchronous to bus_clk; the reset synchronizer of each of the three bus stages asserts at once and releases after two flops of bus_clk"
 
-# the updated rules, which the ECO writes into the work folder
+# the updated rules, which the interrupt ECO writes into its folder
 [[corner]]
 name = "SS"
-rcx = "$work/kit/rc/rcx_patterns.rules"
+rcx = "$work/irq/rc/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-rcx = "$work/kit/rc/rcx_patterns.rules"
+rcx = "$work/irq/rc/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-rcx = "$work/kit/rc/rcx_patterns.rules"
+rcx = "$work/irq/rc/rcx_patterns.rules"

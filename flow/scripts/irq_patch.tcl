@@ -336,6 +336,17 @@ proc irq_copies {net} {
   return $copies
 }
 
+# each sink of a copy costs a micron, since a net with a new pin is routed
+# again whole, and a flop ten: an SE net routed again left the D pins of
+# its released flops beside the new logic without access points (DRT-1231)
+proc irq_cost {net} {
+  set cost 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    incr cost [expr {[$master isSequential] ? 10 : 1}]
+  }
+  expr {$cost * [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 set retapped 0
 dict for {port net} $taps {
   set copies [irq_copies $net]
@@ -350,7 +361,7 @@ dict for {port net} $taps {
       foreach candidate $driver {
         if {[$candidate isOutputSignal]} {
           lassign [[$candidate getInst] getLocation] dx dy
-          set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+          set distance [expr {abs($dx - $x) + abs($dy - $y) + [irq_cost $copy]}]
           if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $copy]
           }
@@ -414,7 +425,35 @@ foreach inst [$block getInsts] {
 }
 set next [lindex $next 1]
 set chain_net [[$next findITerm SI] getNet]
-set enable [[$next findITerm SE] getNet]
+
+# the scan enable from the copy of its tree nearest the new flops, so that
+# a long enable net of the register file keeps its wires
+proc irq_root {net} {
+  while 1 {
+    set driver [irq_driver $net]
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]]} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+set enable ""
+foreach copy [irq_copies [irq_root [[$next findITerm SE] getNet]]] {
+  set driver [irq_driver $copy]
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {abs($dx - $cx) + abs($dy - $cy) + [irq_cost $copy]}]
+  if {$enable eq "" || $distance < [lindex $enable 0]} {
+    set enable [list $distance $copy]
+  }
+}
+set enable [lindex $enable 1]
+utl::info FLW 977 "irq: scan enable from [$enable getName], [llength [$enable getITerms]] pins"
 lassign [[[irq_driver $chain_net] getInst] getLocation] px py
 set order {}
 set left $flops
