@@ -496,6 +496,36 @@ foreach {name port} $replaced {
   lappend routed $name
 }
 lappend routed [$chain_net getName] [$previous getName] irq
+
+# released flops within 2 um of the new logic have their small signal nets
+# routed again too: the ECO's route, ripping up such a flop's untouched D
+# net beside the new wires, found no access point for its pin (DRT-1231,
+# register_file/fill_state[0], in three runs of the route)
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach inst $logic {
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin] - 2 * $dbu)}]
+  set y0 [expr {min($y0, [$box yMin] - 2 * $dbu)}]
+  set x1 [expr {max($x1, [$box xMax] + 2 * $dbu)}]
+  set y1 [expr {max($y1, [$box yMax] + 2 * $dbu)}]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $new $inst] || ![[$inst getMaster] isSequential]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 10} {
+      lappend routed [$net getName]
+    }
+  }
+}
+utl::info FLW 976 "irq: $neighbours released flops beside the new logic"
 set routed [lsort -unique $routed]
 kit_write_list $::env(KIT_FOLDER)/changed_nets.txt $routed
 kit_write_list $::env(KIT_FOLDER)/new_cells.txt [lmap inst $cells {$inst getName}]
