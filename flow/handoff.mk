@@ -13,14 +13,15 @@ done
 endef
 
 # the top's views, one corner a session, from the variant's final layout;
-# the extraction in the first session serves every corner
+# the extraction in the first session serves every corner. The views read
+# the released func constraints unless a fifth argument names others
 define TOP_VIEWS_SESSIONS
 rm -f $(2)/efate_corr.spef
 for corner in SS TT FF; do \
   $(HANDOFF_WAIT_MEMORY); \
   $(1) run RUN_SCRIPT=$(HANDOFF_ROOT)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=$(3)views_$$corner \
     EFATE_CORR_VIEW_CORNER=$$corner EFATE_CORR_VIEW_FOLDER=$(2) \
-    EFATE_CORR_VIEW_SDC=$(HANDOFF_ROOT)/constraints/efate_corr_func.sdc $(4) || exit 1; \
+    EFATE_CORR_VIEW_SDC=$(or $(5),$(HANDOFF_ROOT)/constraints/efate_corr_func.sdc) $(4) || exit 1; \
 done
 endef
 
@@ -44,6 +45,13 @@ HANDOFF_ORFS_closure_efate_corr = $(EFATE_CORR_FLOW) FLOW_VARIANT=$(KIT_TOP_STAR
   CORR_SLICE_VIEWS=$(HANDOFF_WORK)/corr_slice/closure
 HANDOFF_ORFS_eco_efate_corr = $(KIT_TOP_ORFS) CORR_SLICE_VIEWS=$(HANDOFF_WORK)/corr_slice/eco
 
+# the interrupt ECO changed the top alone, so its top is timed by the
+# partition's ECO views, and its modes are the wrappers in eco/
+HANDOFF_efate_corr_irq = $(IRQ_RESULTS)
+HANDOFF_ORFS_irq_efate_corr = $(IRQ_ORFS) CORR_SLICE_VIEWS=$(HANDOFF_WORK)/corr_slice/eco \
+  KIT_TYPICAL_LIBS=$(HANDOFF_WORK)/corr_slice/eco/corr_slice_TT.lib
+HANDOFF_MODES_efate_corr_irq = $(HANDOFF_ROOT)/eco/efate_corr_irq
+
 # every session keeps its log in the hand-off's own folder
 HANDOFF_SESSION = NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_WORK)/logs/$(1)/$(2) \
   REPORTS_DIR=$(HANDOFF_WORK)/reports/$(1)/$(2) OBJECTS_DIR=$(HANDOFF_WORK)/objects/$(1)/$(2)
@@ -54,16 +62,17 @@ for mode in func shift; do \
   $(HANDOFF_WAIT_MEMORY); \
   $(HANDOFF_ORFS_$(2)_$(1)) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
     HANDOFF_ODB=$(HANDOFF_$(1)_$(2))/6_final.odb HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(2)/$(3) \
-    HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1)_$$mode.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$$mode.sdc \
+    HANDOFF_SDC=$(or $(HANDOFF_MODES_$(1)_$(2)),$(HANDOFF_ROOT)/constraints/$(1))_$$mode.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$$mode.sdc \
     $(call HANDOFF_SESSION,$(1),$(2)) || exit 1; \
 done
 endef
 
-.PHONY: handoff handoff-closure handoff-eco handoff-check handoff-check-cases
+.PHONY: handoff handoff-closure handoff-eco handoff-irq handoff-irq-partition handoff-check handoff-check-cases
 
 handoff:
 	$(MAKE) --no-print-directory handoff-closure
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-irq
 	$(MAKE) --no-print-directory handoff-check
 
 # the partition's views each extract the wires again with the same rules,
@@ -102,6 +111,15 @@ handoff-efate_corr-eco:
 	  KIT_TOP_VIEWS_ARGS="RESULTS_DIR=$(HANDOFF_efate_corr_eco) $(call HANDOFF_SESSION,efate_corr,eco)"
 	$(MAKE) --no-print-directory handoff-sdc-efate_corr-eco
 
+handoff-efate_corr-irq:
+	rm -rf $(HANDOFF_WORK)/efate_corr/irq $(HANDOFF_WORK)/logs/efate_corr/irq
+	mkdir -p $(HANDOFF_WORK)/efate_corr/irq
+	$(PYTHON) $(HANDOFF_SCRIPTS)/assemble.py stamp $(HANDOFF_WORK)/efate_corr/irq/source.txt \
+	  --results $(HANDOFF_efate_corr_irq) --sources eco
+	$(call TOP_VIEWS_SESSIONS,$(HANDOFF_ORFS_irq_efate_corr),$(HANDOFF_WORK)/efate_corr/irq,,\
+	  RESULTS_DIR=$(HANDOFF_efate_corr_irq) $(call HANDOFF_SESSION,efate_corr,irq),$(HANDOFF_MODES_efate_corr_irq)_func.sdc)
+	$(MAKE) --no-print-directory handoff-sdc-efate_corr-irq
+
 handoff-sdc-corr_slice-%:
 	$(call HANDOFF_MODE_SDC,corr_slice,$*,corr_slice_SS.spef)
 
@@ -122,10 +140,39 @@ handoff-closure handoff-eco: handoff-%:
 	$(MAKE) --no-print-directory handoff-folders-$*
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py $(HANDOFF_FOLDER) --builds $*
 
+# the partition's ECO views and folder are written again only if an
+# earlier hand-off left them incomplete
+HANDOFF_IRQ_PARTITION = $(addprefix $(HANDOFF_WORK)/corr_slice/eco/,corr_slice.lef corr_slice_SS.lib corr_slice_TT.lib \
+  corr_slice_FF.lib) $(HANDOFF_FOLDER)/corr_slice/eco/manifest.txt
+
+handoff-irq-partition:
+	for file in $(HANDOFF_IRQ_PARTITION); do \
+	  if [ ! -s $$file ]; then \
+	    echo "handoff: $$file is missing, so the partition's ECO views are written again"; \
+	    $(MAKE) --no-print-directory handoff-corr_slice-eco || exit 1; \
+	    $(call HANDOFF_ASSEMBLE,corr_slice,eco) || exit 1; \
+	    break; \
+	  fi; \
+	done
+
+handoff-irq:
+	$(MAKE) --no-print-directory handoff-irq-partition
+	$(MAKE) --no-print-directory handoff-efate_corr-irq
+	$(call HANDOFF_ASSEMBLE,efate_corr,irq) --partition eco --partition-views $(HANDOFF_WORK)/corr_slice/eco \
+	  --constraints $(HANDOFF_MODES_efate_corr_irq)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py $(HANDOFF_FOLDER) --builds irq
+
 handoff-check:
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py $(HANDOFF_FOLDER)
 
-# the check must fail on each bad case, for the case's own reason
+# the check must fail on each bad case, for the case's own reason. The
+# interrupt top's cases copy views in from the ECO build, so they run on
+# both builds
+HANDOFF_CASES = $(wildcard $(HANDOFF_ROOT)/tests/cases/handoff_*.txt)
+HANDOFF_IRQ_CASES = $(wildcard $(HANDOFF_ROOT)/tests/cases/handoff_irq_*.txt)
+
 handoff-check-cases:
 	$(PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py $(HANDOFF_FOLDER) --builds closure \
-	  --cases $(sort $(wildcard $(HANDOFF_ROOT)/tests/cases/handoff_*.txt)) --case-work $(HANDOFF_WORK)/cases
+	  --cases $(sort $(filter-out $(HANDOFF_IRQ_CASES),$(HANDOFF_CASES))) --case-work $(HANDOFF_WORK)/cases
+	$(PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py $(HANDOFF_FOLDER) --builds eco irq \
+	  --cases $(sort $(HANDOFF_IRQ_CASES)) --case-work $(HANDOFF_WORK)/cases

@@ -65,10 +65,11 @@ def git(*words):
 
 
 def stamp(args):
+    sources = SOURCES + tuple(args.sources)
     lines = [f"commit {git('rev-parse', 'HEAD').strip()}"]
-    changed = sorted(line[3:] for line in git("status", "--porcelain", "--untracked-files=all", "--", *SOURCES).splitlines())
+    changed = sorted(line[3:] for line in git("status", "--porcelain", "--untracked-files=all", "--", *sources).splitlines())
     if changed:
-        digest = hashlib.sha256(git("diff", "HEAD", "--", *SOURCES).encode())
+        digest = hashlib.sha256(git("diff", "HEAD", "--", *sources).encode())
         for name in changed:
             path = os.path.join(ROOT, name)
             if os.path.isfile(path):
@@ -169,6 +170,14 @@ def write(args):
             same = "the three differ"
         spef_line = (f"SS, TT and FF are extracted in each corner's session with {shown(rules)} "
                      f"(sha256 {sha256(rules)[:16]}), one rule file for every corner; {same}")
+    partition = args.partition or build
+    partitions = f"timed by the Liberty of corr_slice/{partition}"
+    if args.partition_views:
+        libraries = [need(os.path.join(args.partition_views, f"corr_slice_{corner}.lib"), "partition view")
+                     for corner in CORNERS]
+        partitions += ", sha256 " + ", ".join(f"{corner} {sha256(path)[:16]}" for corner, path in zip(CORNERS, libraries))
+    liberty = f"{shown(args.constraints)}_func.sdc" if args.constraints else VIEW_CONSTRAINTS[level]
+    modes = f"each mode from {shown(args.constraints)}_<mode>.sdc" if args.constraints else "each mode"
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     header = [
         ("level", level),
@@ -182,10 +191,10 @@ def write(args):
         ("",),
         ("gds", f"{shown(files[level + '.gds'])} as the flow wrote it"),
         ("netlist", f"{shown(files[level + '.v'])} as the flow wrote it"),
-        *([("partitions", f"timed by the Liberty of corr_slice/{build}")] if level == "efate_corr" else []),
-        ("liberty", f"one session a corner, from {VIEW_CONSTRAINTS[level]} with the clock ports undriven"),
+        *([("partitions", partitions)] if level == "efate_corr" else []),
+        ("liberty", f"one session a corner, from {liberty} with the clock ports undriven"),
         ("spef", spef_line),
-        ("sdc", "each mode as read on this layout's parasitics at SS, with its reference registers written out"),
+        ("sdc", f"{modes} as read on this layout's parasitics at SS, with its reference registers written out"),
         ("pins", "numbered along each side by rising x (north, south) or y (east, west); supplies cover the area"),
     ]
     width = max(len(name) for name in digests)
@@ -204,9 +213,13 @@ def main():
     first = commands.add_parser("stamp", help="the commit and the layout before the views are written")
     first.add_argument("file")
     first.add_argument("--results", required=True)
+    first.add_argument("--sources", nargs="+", default=[], help="folders read besides the flow's, e.g. eco")
     second = commands.add_parser("write", help="copy the views, write the pin order and the manifest")
     for name in ("level", "build", "results", "work", "logs", "out"):
         second.add_argument(f"--{name}", required=True)
+    second.add_argument("--partition", help="the partition's build, if not the top's own")
+    second.add_argument("--partition-views", help="the partition's views that the top's sessions read")
+    second.add_argument("--constraints", help="the modes' SDC before _func.sdc and _shift.sdc, as shown")
     args = parser.parse_args()
     try:
         stamp(args) if args.command == "stamp" else write(args)

@@ -15,7 +15,9 @@ from pin_order import LefError, read_abstract
 
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 LEVELS = ("corr_slice", "efate_corr")
-BUILDS = ("closure", "eco")
+BUILDS = ("closure", "eco", "irq")
+# the interrupt ECO changed the top alone, whose partition is the ECO build's
+TOP_ONLY = {"irq": "eco"}
 CORNERS = ("SS", "TT", "FF")
 # nominal voltage and temperature of the kit's Liberty at each corner
 CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
@@ -28,6 +30,10 @@ def required(level):
     for corner in CORNERS:
         names += [f"{level}_{corner}.lib", f"{level}_{corner}.spef"]
     return names
+
+
+def handed_off(level, build):
+    return level == "efate_corr" or build not in TOP_ONLY
 
 
 def read_manifest(path):
@@ -132,6 +138,11 @@ def judge_folder(check, root, level, build):
                    f"{means['FF']:.1f} at FF" + ("" if ordered else ", not slowest at SS and fastest at FF"))
 
     judge_contents(check, folder, where, level, present)
+    if build in TOP_ONLY:
+        check.item(header["variant"] == build, f"{where}: the layout is of the variant {header['variant']}"
+                   + ("" if header["variant"] == build else f", not {build}"))
+        judge_partition(check, root, where, header, TOP_ONLY[build])
+        judge_interrupt(check, folder, where, level, present)
 
 
 def judge_contents(check, folder, where, level, present):
@@ -183,6 +194,94 @@ def judge_contents(check, folder, where, level, present):
                                               "stands alone" if "create_clock" in body else "creates no clock"))
 
 
+def judge_partition(check, root, where, header, build):
+    line = header.get("partitions", "")
+    named = re.search(r"corr_slice/(\w+)", line)
+    check.item(named is not None and named.group(1) == build,
+               f"{where}: partitions " + (f"of corr_slice/{named.group(1)}" if named else "not named")
+               + ("" if named and named.group(1) == build else f", not corr_slice/{build}"))
+    recorded = dict(re.findall(r"\b(SS|TT|FF) ([0-9a-f]{16})\b", line))
+    manifest = os.path.join(root, "corr_slice", build, "manifest.txt")
+    if not os.path.isfile(manifest):
+        check.item(False, f"{where}: no partition folder corr_slice/{build} to compare the partition's Liberty with")
+        return
+    _, table = read_manifest(manifest)
+    for corner in CORNERS:
+        name = f"corr_slice_{corner}.lib"
+        released = table.get(name, (0, ""))[1][:16]
+        same = corner in recorded and recorded[corner] == released
+        check.item(same, f"{where}: the views read {name} " + (f"sha256 {recorded[corner]}" if corner in recorded else
+                   "with no digest in the manifest") + (f", as in corr_slice/{build}" if same
+                                                         else f", not the one in corr_slice/{build} ({released or 'absent'})"))
+
+
+# the interrupt output must reach every view of the interrupt top
+def judge_interrupt(check, folder, where, level, present, port="irq"):
+    def missing(name):
+        if name in present:
+            return False
+        check.item(False, f"{where}: no {name} to find {port} in")
+        return True
+
+    name = f"{level}.lef"
+    if not missing(name):
+        try:
+            _, _, pins = read_abstract(os.path.join(folder, name))
+        except LefError as error:
+            raise Failure(str(error))
+        direction = pins.get(port, {}).get("direction")
+        check.item(direction == "OUTPUT", f"{where}: {name} " + (f"has no pin {port}" if direction is None else
+                                                                f"has pin {port} of direction {direction or 'none'}"))
+    name = f"{level}_pins.csv"
+    if not missing(name):
+        with open(os.path.join(folder, name)) as handle:
+            rows = [row for row in csv.DictReader(handle) if row["pin"] == port]
+        placed = len(rows) == 1 and rows[0]["direction"] == "OUTPUT" and rows[0]["side"] != "area"
+        check.item(placed, f"{where}: pin order " + (f"has no row {port}" if not rows else
+                   f"has {port} as {rows[0]['direction']} on the {rows[0]['side']} side, index {rows[0]['index']}"
+                   if len(rows) == 1 else f"has {len(rows)} rows {port}"))
+    name = f"{level}.v"
+    if not missing(name):
+        with open(os.path.join(folder, name), errors="replace") as handle:
+            text = handle.read()
+        module = re.search(rf"^module {level}\b.*?^endmodule", text, re.M | re.S)
+        declared = module is not None and re.search(rf"^\s*output\s+{port}\s*;", module.group(0), re.M) is not None
+        check.item(declared, f"{where}: {name} " + ("declares" if declared else "does not declare") + f" output {port}")
+    for corner in CORNERS:
+        name = f"{level}_{corner}.lib"
+        if missing(name):
+            continue
+        direction = liberty_direction(os.path.join(folder, name), port)
+        check.item(direction == "output", f"{where}: {name} " + (f"has no pin {port}" if direction is None else
+                                                                f"has pin {port} of direction {direction}"))
+    for mode in ("func", "shift"):
+        name = f"{level}_{mode}.sdc"
+        if missing(name):
+            continue
+        with open(os.path.join(folder, name), errors="replace") as handle:
+            sides = {side for line in handle if line.startswith("set_output_delay ")
+                     and line.rstrip().endswith(f"[get_ports {{{port}}}]")
+                     for side in re.findall(r" -(max|min)\b", line)}
+        check.item(sides == {"max", "min"}, f"{where}: {name} " + (f"sets both output delays of {port}" if sides ==
+                   {"max", "min"} else f"sets {' and '.join(sorted(sides)) or 'no'} output delay of {port}"))
+
+
+def liberty_direction(path, port):
+    found = False
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(pin|bus)\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+            if match:
+                if found:
+                    break
+                found = match.group(1) == "pin" and match.group(2) == port
+                continue
+            match = re.match(r"^\s*direction\s*:\s*(\w+)\s*;", line)
+            if found and match:
+                return match.group(1)
+    return "none" if found else None
+
+
 class Quiet(Check):
     def item(self, passed, text):
         self.judged += 1
@@ -196,7 +295,8 @@ def judge(root, builds, quiet=False):
     def body():
         for level in LEVELS:
             for build in builds:
-                judge_folder(check, root, level, build)
+                if handed_off(level, build):
+                    judge_folder(check, root, level, build)
 
     return guarded(check, body)
 
@@ -210,7 +310,7 @@ def apply_case(case, root, work, builds):
     for level in LEVELS:
         for build in builds:
             source = os.path.join(root, level, build)
-            if os.path.isdir(source):
+            if handed_off(level, build) and os.path.isdir(source):
                 shutil.copytree(source, os.path.join(work, level, build), copy_function=os.link)
 
     def own(path):
