@@ -21,19 +21,28 @@ routed picture and its hand-off views.
 ``make signoff`` also checks that the committed feed points match the top's
 grid (``make sources-check``), writes the memory views for power, runs
 ``signoff run`` on each configuration, builds the kit-update ECO of the
-partition (with its views) and of the top, each with its own sign-off run,
-writes the hand-off folders of both levels and builds (``make handoff``),
-and runs the project's own checks (``scripts/signoff_checks.sh``), each also
-on its bad input.
+partition (with its views) and of the top, then the interrupt ECO of the
+kit-update top (``make irq-eco``: the patched sources and their synthesis,
+the netlist patch, hold on the new flops, the route of the changed nets),
+each with its own sign-off run, writes the hand-off folders of both levels
+and of the three builds (``make handoff``), and runs the project's own
+checks (``scripts/signoff_checks.sh``), each also on its bad input.
 
 The steps are grouped into make targets whose prerequisites give their
-order, so ``make -j`` runs groups that read different layouts beside each
-other, such as the partition's sign-off and its kit-update ECO beside the
-top's closure. Two limits hold for every schedule. The top's detailed
-routes take about 23 GB, and one was killed for memory with a top sign-off
-beside it, so nothing else that loads the top may run beside the top's
-builds. The sign-off runs go one at a time, since the top's run reads the
-partition's run folder and a run empties its own folder first.
+order, so ``make -j4 signoff`` runs groups that read different layouts
+beside each other: the partition's sign-off and its kit-update ECO beside
+the top's closure; the top's closure sign-off and the closure's own checks
+beside the top's kit-update ECO; and the kit-update sign-off, the hand-off
+and the kit-update checks beside the interrupt ECO. The own checks run in
+three groups (``--group closure``, ``kit`` and ``irq``), each as soon as its
+layouts and sign-off runs exist, with up to six checks side by side and
+three heavy ones, and ``--summary`` prints all their verdicts at the end.
+Three limits hold for every schedule. The top's detailed routes and ECO
+routes take about 23 GB and a top's sign-off about 9 GB, so no two top
+builds run together, and each sign-off run and group of checks first waits
+for 12 GB of free memory. A top's sign-off reads its partition's run
+folder, which a run empties first, so each top run follows the partition
+run that it reads.
 
 Stamps
 ------

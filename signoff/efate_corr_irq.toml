@@ -15,9 +15,16 @@ synth = "build/irq/synth/results/asap7/efate_corr/irq/1_2_yosys.v"
 odb = "$work/results/asap7/efate_corr/irq/6_final.odb"
 gds = "$work/results/asap7/efate_corr/irq/6_final.gds"
 
+# the kit-update top is the start: its outline, pins, pin order and
+# placement stay. The new cells are not in the start, and the 37 released
+# cells whose pins the patch moved to new nets (the response and skid
+# registers' D logic, the next flop of the chain) and the released flops
+# whose small nets were routed again keep their places
 [frozen]
 start = "$work/results/asap7/efate_corr/kit/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
+except = ["irq", "axi_rdata[0]"]
+reason = "irq is the interrupt ECO's new output, on a free M4 track of the west edge beside the read data pins; axi_rdata[0], the read data pin next to it, keeps its shape and now follows irq in the edge's order"
 
 [[macro]]
 name = "fakeram_256x64"
