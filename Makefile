@@ -95,8 +95,9 @@ signoff-run-top-kit: signoff-top-kit signoff-run-slice-kit signoff-run-top
 	$(call WAIT_MEMORY,12)
 	$(STAGE) --after efate_corr-kit-eco sources-check macro-views corr_slice-kit-signoff -- efate_corr-kit-signoff
 
-signoff-irq-sources:
-	$(STAGE) -- irq-sources irq-rules irq-synth
+# the patched synthesis reads the partition's kit-update view as its black box
+signoff-irq-sources: signoff-slice-kit
+	$(STAGE) --after corr_slice-kit-views -- irq-sources irq-rules irq-synth
 
 signoff-irq: signoff-top-kit signoff-irq-sources
 	$(STAGE) --after efate_corr-kit-eco corr_slice-kit-views irq-rules -- irq-eco
