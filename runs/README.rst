@@ -420,6 +420,39 @@ give the tool's lines, the diagnosis and the fix.
        checks passed; 6 h 48 min
      - make_signoff_fresh.rst, signoff/*_fresh3.txt,
        signoff/own_checks_fresh3.txt
+   * - interrupt ECO, routes 1 to 4 (ad78b68 to d7c6f62)
+     - top
+     - detailed route of the changed nets, stopped
+     - +6.57 ps (session, SS)
+     - 0
+     - +10 ps floor on the new flops (session, FF)
+     - 0
+     - DRT-1231 at fill_state[0]/D or fill_state[3]/D at iteration 2
+     - 64 to 70 new cells
+     - efate_corr_irq_eco.rst
+   * - interrupt ECO, route 5 (b8acb02)
+     - top
+     - GDS; first sign-off run 29 passed, frozen (the new pin) and record
+       failed
+     - +6.542 ps (signoff)
+     - 0
+     - +3.533 ps (FF)
+     - 0
+     - 0 markers; drc pass, lvs pass
+     - 39,196 cells, 69 of them new; 5,004 um2
+     - efate_corr_irq_eco.rst
+   * - interrupt ECO sign-off with the frozen table's except, recorded
+       (88bc119)
+     - top
+     - see the README (efate_corr_irq_record)
+     - +6.542 ps (signoff)
+     - 0
+     - +3.533 ps (FF)
+     - 0
+     - drc and lvs as above
+     - as above
+     - efate_corr_irq_eco.rst, signoff/efate_corr_irq_record.txt,
+       signoff/own_checks_irq.txt
 
 Other records
 -------------

@@ -143,5 +143,17 @@ failed two::
 
 Both pin items are the new port, so ``irq`` and ``axi_rdata[0]`` stand
 under the frozen table's ``except`` with that reason; placement and
-outline passed as they were. The run with ``--record`` wrote the
-configuration's row of ``runs/signoff.csv``.
+outline passed as they were. The run with ``--record`` at 88bc119 wrote
+the configuration's row of ``runs/signoff.csv`` and gave SIGNOFF PASS, 30
+passed, with every figure of the first run
+(signoff/efate_corr_irq_record.txt). Its drc took 32 minutes of its
+35-minute run at six cores.
+
+The own checks of the group ``irq`` passed, 13 with their bad inputs, and
+the scan shift through all six chains (5,737 top flops, 8,527 to 8,536
+flops in each core chain) ran on the ECO's database before the sign-off
+run (signoff/own_checks_irq.txt). The hand-off folder of the build
+(``make handoff-irq``) was written and read back in 3 min 45 s.
+
+Not run: ``make signoff`` from an empty build folder with the interrupt
+ECO, and ``signoff run --release`` of the five configurations.

@@ -53,3 +53,17 @@ efate_corr_eco,setup_slack_ns,0.006571
 efate_corr_eco,synth_cells,31215
 efate_corr_eco,timed_endpoints,32025
 efate_corr_eco,wire_length_um,591808
+efate_corr_irq,bench_period_cycles,8342
+efate_corr_irq,cell_area_um2,5004.03
+efate_corr_irq,core_area_um2,182046
+efate_corr_irq,die_area_um2,183901
+efate_corr_irq,excepted_endpoints,5796
+efate_corr_irq,exceptions,9
+efate_corr_irq,hold_slack_ns,0.003533
+efate_corr_irq,max_delays_ns,6.909
+efate_corr_irq,period_ns,0.909
+efate_corr_irq,power_mw,411.591
+efate_corr_irq,setup_slack_ns,0.006542
+efate_corr_irq,synth_cells,29417
+efate_corr_irq,timed_endpoints,32072
+efate_corr_irq,wire_length_um,592450

@@ -36,34 +36,39 @@ original kit (`corr_slice`, `efate_corr`) and the kit-update ECO of the
 closed layouts (`corr_slice_eco`, `efate_corr_eco`). All four gave SIGNOFF
 PASS in one `make signoff` from an empty build folder at 3ae8fa8
 ([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst), Third run),
-and every figure below is from that run. The sign-off excerpts are in
-[runs/signoff/](runs/signoff/): `NAME_fresh3.txt` for each configuration,
-`fresh3_items.txt` for the items that the figures come from,
-`own_checks_fresh3.txt` and `own_checks_fresh3_figures.txt` for the
-project's own checks, and `NAME_paths.txt` for the worst setup and hold
-paths.
+and every figure of their columns is from that run. The fifth, the
+interrupt ECO of the kit-update top (`efate_corr_irq`, release 1.3), adds
+the level interrupt `irq` and its two registers (Efate-CORR interface,
+Interrupt) as a netlist patch on that run's kit-update top, and gave
+SIGNOFF PASS in the same build folder (efate_corr_irq_record, 88bc119;
+[runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst)). The sign-off
+excerpts are in [runs/signoff/](runs/signoff/): `NAME_fresh3.txt` and
+`efate_corr_irq_record.txt` for each configuration, `fresh3_items.txt` for
+the items that the figures come from, `own_checks_fresh3.txt`,
+`own_checks_fresh3_figures.txt` and `own_checks_irq.txt` for the project's
+own checks, and `NAME_paths.txt` for the worst setup and hold paths.
 
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
-| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8) | not yet signed off |
-| core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| bus port skew | 50 ps | 38.055 ps at SS (efate_corr_fresh3, 3ae8fa8) | 35.03 ps at SS (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| period processing time | 8,800 cycles | 8,342 cycles (efate_corr_fresh3, 3ae8fa8) | 8,342 cycles (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| SLVT share | 28% of cells | partition 24.44% of 47,774, top 15.92% of 39,130 (own_checks_fresh3, 3ae8fa8) | partition 23.21% of 47,775, top 13.92% of 39,127 (own_checks_fresh3, 3ae8fa8) | not yet signed off |
-| banned cells | none after the kit update | 652 in the partition, 800 in the top (own_checks_fresh3, 3ae8fa8) | none: partition 652 replaced in place, top 796 replaced in place and 4 clock delay stages removed (own_checks_fresh3, 3ae8fa8) | not yet signed off |
-| changed instances besides the replacements | 5% per partition | | partition 81 (80 swaps, 1 hold buffer), 0.17%; top 82 (77 swaps, 4 removed, 1 added), 0.21% (own_checks_fresh3, 3ae8fa8) | not yet signed off |
-| partition utilization | 53% on the final placement | 53.74% (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | not yet signed off |
-| partition outline | 2:1 | core 2.0011, die 1.9787 (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | not yet signed off |
-| channels between partitions | 10 um or less | 9.936 um, spine 9.990 um (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | not yet signed off |
-| static IR drop, VDD / VSS | 1% partition, 2% top, 3% per rail | partition 0.786% / 0.658% (corr_slice_fresh3, 3ae8fa8); top 1.004% / 1.163% (efate_corr_fresh3, 3ae8fa8) | partition 0.786% / 0.658% (corr_slice_eco_fresh3, 3ae8fa8); top 1.011% / 1.194% (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
-| coverage / mutants | 90%; 26 of 30, 14 of 20 | lines and branches 100%; 29 of 30, 20 of 20, at both levels (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | the same at both levels (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | not yet signed off |
+| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8) | the kit-update partition, `corr_slice_eco`, unchanged |
+| core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
+| setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | the released SDC of each mode, then the ECO's for `irq`; sdc check passes (efate_corr_irq_record, 88bc119) |
+| port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | `irq` 900 ps against the register domain's clock in both modes (ECO SDC); clocks, constrained and sdc pass (efate_corr_irq_record, 88bc119) |
+| bus port skew | 50 ps | 38.055 ps at SS (efate_corr_fresh3, 3ae8fa8) | 35.03 ps at SS (efate_corr_eco_fresh3, 3ae8fa8) | 35.257 ps at SS (efate_corr_irq_record, 88bc119) |
+| period processing time | 8,800 cycles | 8,342 cycles (efate_corr_fresh3, 3ae8fa8) | 8,342 cycles (efate_corr_eco_fresh3, 3ae8fa8) | 8,342 cycles (efate_corr_irq_record, 88bc119) |
+| SLVT share | 28% of cells | partition 24.44% of 47,774, top 15.92% of 39,130 (own_checks_fresh3, 3ae8fa8) | partition 23.21% of 47,775, top 13.92% of 39,127 (own_checks_fresh3, 3ae8fa8) | top 13.89% of 39,196 (slvt_share_top_irq, own_checks_irq, 88bc119) |
+| banned cells | none after the kit update | 652 in the partition, 800 in the top (own_checks_fresh3, 3ae8fa8) | none: partition 652 replaced in place, top 796 replaced in place and 4 clock delay stages removed (own_checks_fresh3, 3ae8fa8) | none (irq_banned, own_checks_irq, 88bc119) |
+| changed instances besides the replacements | 5% per partition | | partition 81 (80 swaps, 1 hold buffer), 0.17%; top 82 (77 swaps, 4 removed, 1 added), 0.21% (own_checks_fresh3, 3ae8fa8) | besides the 69 new cells (63 of the new logic, the port buffer, 5 hold buffers): none, 0.00% of 39,127 (irq_share, own_checks_irq, 88bc119; limit 1%) |
+| partition utilization | 53% on the final placement | 53.74% (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged (frozen) |
+| partition outline | 2:1 | core 2.0011, die 1.9787 (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged (frozen) |
+| channels between partitions | 10 um or less | 9.936 um, spine 9.990 um (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged; top outline, pins but `irq`, macros and supply wires unchanged (irq_frozen, own_checks_irq, 88bc119) |
+| static IR drop, VDD / VSS | 1% partition, 2% top, 3% per rail | partition 0.786% / 0.658% (corr_slice_fresh3, 3ae8fa8); top 1.004% / 1.163% (efate_corr_fresh3, 3ae8fa8) | partition 0.786% / 0.658% (corr_slice_eco_fresh3, 3ae8fa8); top 1.011% / 1.194% (efate_corr_eco_fresh3, 3ae8fa8) | top 1.011% / 1.194%; with the partition 1.798% / 1.851% (ir_sum_signoff_irq) (efate_corr_irq_record, 88bc119) |
+| power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
+| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
+| clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
+| bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | patched RTL; bench passes, with `test=interrupt` (efate_corr_irq_record, 88bc119) |
+| cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | 27,325 logic cells at the size check, 29,417 at synthesis of the patched RTL with the updated kit's don't-use list, 39,196 placed (efate_corr_irq_record, 88bc119) |
+| coverage / mutants | 90%; 26 of 30, 14 of 20 | lines and branches 100%; 29 of 30, 20 of 20, at both levels (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | the same at both levels (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | lines and branches 100%; 29 of 30, 20 of 20 on the patched RTL (efate_corr_irq_record, 88bc119) |
 
 Figures that rest on the memories' typical-only views (every path into or
 out of a memory, and the memories' power and IR drop) are estimates. The
@@ -75,25 +80,43 @@ Closed:
 - both levels to GDS under the original kit, each with SIGNOFF PASS;
 - the kit-update ECO of both levels on the closed layouts, each with
   SIGNOFF PASS;
+- the interrupt ECO of the kit-update top, with SIGNOFF PASS in the
+  persistent build folder, its hand-off folder written and read back, and
+  its own checks passed (runs/signoff/own_checks_irq.txt);
 - the top's supply from the SoC's bumps, with the partition's abstract
   carrying its supply pins at the top's landing points;
 - the hand-off folders of both levels and builds, written and read back;
 - the project's own checks, each also failing on its bad input (43 passed
-  in the run above).
+  in the run above; the stand-in `top_ir` and its IR sums are withdrawn
+  since, and sign-off's ir judges the top).
 
 Open:
 
-- the interrupt ECO (`efate_corr_irq`) is not yet signed off;
+- release 1.3 is not declared: it needs one `make signoff` from an empty
+  build folder at its commit that builds and signs off all five
+  configurations within six hours, and `signoff run --release` of each.
+  The interrupt ECO was built and signed off in the persistent folder on
+  that folder's kit-update top, and `make signoff` with the interrupt ECO
+  and its check groups side by side has not yet run from an empty folder,
+  so its time is not measured;
+- the interrupt ECO's route stopped four times at DRT-1231 on the D pins
+  of the released `fill_state` flops beside the new logic, which the route
+  ripped up beside the new wires; routing those flops' small nets again
+  with the change mended it, and the router's cause is not known
+  ([runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst));
+- `scan_shift_irq` ran on the interrupt ECO's database, the same layout as
+  its sign-off's netlist, before that run, not in the check group after it;
 - the margins are thin: partition setup +1.434 ps, the partition ECO's hold
   +3.256 ps at its new buffer on `code_block[7]`, and the top ECO's hold
-  +3.328 ps, which the ECO does not check itself since its sessions load
-  one corner;
+  +3.328 ps (the interrupt ECO's +3.533 ps), which the ECOs do not check
+  themselves at FF in func since their sessions load one corner;
 - the partition ECO's route releases all five nets of the flop that
   DRT-1231 names, its clock leaf net among them; releasing the four signal
   nets alone also signs off but is not adopted
   ([runs/corr_slice_kit_eco.rst](runs/corr_slice_kit_eco.rst));
-- the top's 31,215 cells at synthesis exceed the locked plan of 26,000,
-  within the 1.5 times that the size check allows;
+- the top's 31,215 cells at synthesis (29,417 in the interrupt ECO's
+  reference, with the updated kit's don't-use list) exceed the locked plan
+  of 26,000, within the 1.5 times that the size check allows;
 - the own `top_ir` check and the IR sum built on it are withdrawn, since
   sign-off's ir judges the top. Its figure fell from 1.52% / 1.28% to
   0.835% / 1.026% when the abstract's supply pins moved to the landings,
@@ -110,17 +133,20 @@ a configuration is signed off only when `signoff run` gives SIGNOFF PASS.
 
 is the test that CI calls. It writes the memory views for power, runs the
 reference model's checks, `signoff run --only lock,design,bench,coverage,mutants`
-on the top and `--only lock,design,bench` on the partition, the partition
+on the top and on the interrupt ECO's patched sources (`make irq-sources`),
+`--only lock,design,bench` on the partition, the partition
 flow through global placement with its constraint, macro, supply and
 floorplan checks (each also on its bad input), the partition's timing views,
 the top's synthesis and `signoff run --early` on both levels, and ends with
-a line of passed and failed steps.
+a line of passed and failed steps. Through `.ci/run`, in a fresh clone with
+an empty HOME, it passed 13 steps on 88bc119 in 14 min 53 s.
 
-    make signoff
+    make -j4 signoff
 
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
-every configuration, builds the kit-update ECO of both levels, writes the
-hand-off folders (`make handoff`) and runs the project's own checks
+every configuration, builds the kit-update ECO of both levels and the
+interrupt ECO of the top, writes the hand-off folders (`make handoff`) and
+runs the project's own checks
 (`scripts/signoff_checks.sh`). A stopped run goes on where it stopped. Its
 order, the parts that run side by side, the stamps and the measured times
 are in [doc/build.rst](doc/build.rst).
@@ -132,6 +158,7 @@ are in [doc/build.rst](doc/build.rst).
 - Yosys with read_slang
 - Verilator and Icarus Verilog
 - Python 3 with NumPy
+- GNU patch, which applies the interrupt ECO's patches in eco/ to a copy
 
 ## Releases
 
@@ -146,4 +173,9 @@ Third run), which gave SIGNOFF PASS at all four configurations. Its
 
 ### Release 1.3
 
-In progress.
+Release 1.3 adds the interrupt ECO build (`efate_corr_irq`), a functional
+ECO of the kit-update top with the partitions of `corr_slice_eco`; the
+released RTL, scripts and configurations are unchanged, and `make` still
+builds the four configurations of release 1.2. It is not declared yet: the
+`make signoff` from an empty build folder and the `signoff run --release`
+runs of the five configurations that it will rest on have not run.
