@@ -155,5 +155,9 @@ flops in each core chain) ran on the ECO's database before the sign-off
 run (signoff/own_checks_irq.txt). The hand-off folder of the build
 (``make handoff-irq``) was written and read back in 3 min 45 s.
 
+``signoff run --release`` on the same layout at d7227f3 gave SIGNOFF PASS,
+31 passed, record among them (signoff/efate_corr_irq_release.txt).
+
 Not run: ``make signoff`` from an empty build folder with the interrupt
-ECO, and ``signoff run --release`` of the five configurations.
+ECO, and ``signoff run --release`` of the four released configurations on
+such a run's layouts.

@@ -41,7 +41,9 @@ interrupt ECO of the kit-update top (`efate_corr_irq`, release 1.3), adds
 the level interrupt `irq` and its two registers (Efate-CORR interface,
 Interrupt) as a netlist patch on that run's kit-update top, and gave
 SIGNOFF PASS in the same build folder (efate_corr_irq_record, 88bc119;
-[runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst)). The sign-off
+[runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst)), and
+`signoff run --release` PASS, 31 passed, on the same layout
+(runs/signoff/efate_corr_irq_release.txt, d7227f3). The sign-off
 excerpts are in [runs/signoff/](runs/signoff/): `NAME_fresh3.txt` and
 `efate_corr_irq_record.txt` for each configuration, `fresh3_items.txt` for
 the items that the figures come from, `own_checks_fresh3.txt`,
@@ -177,5 +179,7 @@ Release 1.3 adds the interrupt ECO build (`efate_corr_irq`), a functional
 ECO of the kit-update top with the partitions of `corr_slice_eco`; the
 released RTL, scripts and configurations are unchanged, and `make` still
 builds the four configurations of release 1.2. It is not declared yet: the
-`make signoff` from an empty build folder and the `signoff run --release`
-runs of the five configurations that it will rest on have not run.
+`make signoff` from an empty build folder that it will rest on, and the
+`signoff run --release` runs of the five configurations on that run's
+layouts, have not run. On the persistent folder's layout, the interrupt
+ECO's `--release` run passed (31 passed).
