@@ -30,35 +30,47 @@ bench:
 test: ci
 
 # every level from a clean checkout to GDS, the sign-off command on each
-# configuration, then the project's own checks. The parts below depend on
-# each other as their prerequisites say, so that `make -j4 signoff` runs
-# the partition's sign-off and its kit-update ECO beside the top's closure,
-# the top's closure sign-off and checks beside its kit-update ECO, and the
-# kit-update sign-off, hand-off and checks beside the interrupt ECO. The
-# top's detailed routes and ECO routes take about 23 GB and a top's sign-off
-# about 9 GB, so no two top builds run together, and each sign-off run and
-# group of checks waits for the free memory that it needs. A top's sign-off
-# reads its partition's run folder, which a run empties first, so each top
-# run follows the partition run that it reads. Each part runs its targets
-# in order through scripts/stage.py, which skips a target whose inputs (the
-# committed files, the tools, and the stamps of the targets named after
-# --after) and outputs are unchanged since it last passed, so that a make
-# signoff stopped part way goes on where it stopped. The names after
+# configuration, then the project's own checks. `make signoff` runs its
+# parts SIGNOFF_JOBS at once (3 unless given), as their prerequisites allow:
+# the partition's sign-off and its kit-update ECO beside the top's closure;
+# the top's closure sign-off and the scan shift through its chains beside
+# its kit-update ECO; and the kit-update sign-off, hand-off and checks beside
+# the interrupt ECO, whose scan shift runs beside its sign-off. The parts are
+# listed with the longest chain first, since make starts the first ready
+# part when a slot frees. The top's detailed routes and ECO routes take
+# about 23 GB and a top's sign-off about 9 GB, so no two top builds run
+# together, and each sign-off run and group of checks waits for the free
+# memory that it needs. A top's sign-off reads its partition's run folder,
+# which a run empties first, so each top run follows the partition run that
+# it reads. Each part runs its targets in order through scripts/stage.py,
+# which skips a target whose inputs (the committed files, the tools, the
+# sign-off options in SIGNOFF_FLAGS and the stamps of the targets named
+# after --after) and outputs are unchanged since it last passed, so that a
+# make signoff stopped part way goes on where it stopped. The names after
 # --after are what each target reads; the prerequisites only order the
-# parts
-SIGNOFF_PARTS = signoff-views signoff-slice signoff-top signoff-inputs signoff-run-slice signoff-slice-kit \
-  signoff-run-slice-kit signoff-run-top signoff-top-kit signoff-run-top-kit signoff-irq-sources signoff-irq \
-  signoff-run-irq signoff-handoff signoff-checks-closure signoff-checks-kit signoff-checks-irq
-.PHONY: $(SIGNOFF_PARTS) closure-signoff-slice closure-signoff-top
-STAGE = STAGE_MAKE="$(MAKE)" $(PYTHON) scripts/stage.py run
+# parts. SIGNOFF_FLAGS=--release gives every sign-off run the release bars
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARTS = signoff-views signoff-slice signoff-top signoff-slice-kit signoff-irq-sources signoff-top-kit \
+  signoff-irq signoff-inputs signoff-run-slice signoff-run-slice-kit signoff-run-irq signoff-checks-irq-layout \
+  signoff-run-top signoff-checks-closure-layout signoff-run-top-kit signoff-handoff signoff-checks-closure \
+  signoff-checks-kit signoff-checks-irq
+.PHONY: $(SIGNOFF_PARTS) signoff-parts closure-signoff-slice closure-signoff-top
+STAGE = STAGE_MAKE="$(MAKE)" STAGE_FLAGS="$(SIGNOFF_FLAGS)" $(PYTHON) scripts/stage.py run
 
 # a sign-off run or a group of checks starts once this many GB are free
 define WAIT_MEMORY
 while [ $$(free -g | awk '/^Mem:/ {print $$7}') -lt $(1) ]; do echo "waiting for $(1) GB of free memory"; sleep 60; done
 endef
 
-signoff: $(SIGNOFF_PARTS)
+# the machine's speed first, the stage times and every check's verdict last
+signoff:
+	$(PYTHON) scripts/machine_speed.py build/machine_speed.txt
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-parts
+	$(PYTHON) scripts/stage.py times
 	bash scripts/signoff_checks.sh --summary build/checks
+
+signoff-parts: $(SIGNOFF_PARTS)
 
 signoff-views:
 	$(STAGE) -- macro-views
@@ -109,8 +121,13 @@ signoff-run-irq: signoff-irq signoff-run-slice-kit signoff-irq-sources
 signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top signoff-irq
 	$(STAGE) --after efate_corr-kit-eco efate_corr-views irq-eco -- handoff
 
-# the own checks in three groups, each as soon as its layouts and sign-off
-# runs exist
+# the own checks in five groups, each as soon as its layouts and sign-off
+# runs exist: the scan shifts through the tops' chains read the final
+# databases and start before their sign-off runs
+signoff-checks-closure-layout: signoff-top signoff-run-slice
+	$(call WAIT_MEMORY,12)
+	bash scripts/signoff_checks.sh --group closure-layout --out build/checks
+
 signoff-checks-closure: signoff-run-top signoff-run-slice
 	$(call WAIT_MEMORY,12)
 	bash scripts/signoff_checks.sh --group closure --out build/checks
@@ -119,15 +136,19 @@ signoff-checks-kit: signoff-run-top-kit signoff-handoff
 	$(call WAIT_MEMORY,12)
 	bash scripts/signoff_checks.sh --group kit --out build/checks
 
+signoff-checks-irq-layout: signoff-irq signoff-run-slice-kit
+	$(call WAIT_MEMORY,12)
+	bash scripts/signoff_checks.sh --group irq-layout --out build/checks
+
 signoff-checks-irq: signoff-run-irq signoff-irq
 	$(call WAIT_MEMORY,12)
 	bash scripts/signoff_checks.sh --group irq --out build/checks
 
 closure-signoff-slice:
-	$(SIGNOFF) run signoff/corr_slice.toml -j 4 --out build/signoff/corr_slice
+	$(SIGNOFF) run signoff/corr_slice.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/corr_slice
 
 closure-signoff-top:
-	$(SIGNOFF) run signoff/efate_corr.toml -j 4 --out build/signoff/efate_corr
+	$(SIGNOFF) run signoff/efate_corr.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/efate_corr
 
 # the memories' views for sign-off, without the kit's internal power
 macro-views:

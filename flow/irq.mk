@@ -94,4 +94,4 @@ irq-eco:
 IRQ_SIGNOFF_OUT ?= $(IRQ_ROOT)/build/signoff/efate_corr_irq
 irq-signoff:
 	signoff run signoff/efate_corr_irq.toml -D work=$(IRQ_TOP_WORK) -D partition=$(KIT_WORK) -D views=$(IRQ_SLICE_VIEWS) \
-	  -j $(KIT_THREADS) --out $(IRQ_SIGNOFF_OUT)
+	  -j $(KIT_THREADS) $(SIGNOFF_FLAGS) --out $(IRQ_SIGNOFF_OUT)

@@ -125,7 +125,7 @@ corr_slice-kit-views:
 	done
 
 corr_slice-kit-signoff:
-	signoff run signoff/corr_slice_eco.toml -D work=$(KIT_WORK) -j $(KIT_THREADS) --out $(KIT_SIGNOFF_OUT)
+	signoff run signoff/corr_slice_eco.toml -D work=$(KIT_WORK) -j $(KIT_THREADS) $(SIGNOFF_FLAGS) --out $(KIT_SIGNOFF_OUT)
 
 # the top's sessions load the slow corner alone: with both loaded, its
 # divided register clock took the slow latency at the fast corner too, and
@@ -150,7 +150,7 @@ efate_corr-kit-swap:
 
 efate_corr-kit-signoff:
 	signoff run signoff/efate_corr_eco.toml -D work=$(KIT_TOP_WORK) -D partition=$(KIT_WORK) -D views=$(KIT_VIEWS) \
-	  -j $(KIT_THREADS) --out $(KIT_TOP_SIGNOFF_OUT)
+	  -j $(KIT_THREADS) $(SIGNOFF_FLAGS) --out $(KIT_TOP_SIGNOFF_OUT)
 
 # one session of the ECO again, e.g. corr_slice-kit-run-kit_eco_route
 corr_slice-kit-run-%:

@@ -14,7 +14,8 @@ usage: scripts/signoff_checks.sh [-j N] [--heavy N] [--group NAME]... [--out DIR
   -j N          checks run at once (default 6)
   --heavy N     of them, checks that simulate the top, time it flat or load it
                 in openroad (default 3)
-  --group NAME  only the checks of a group: closure, kit or irq
+  --group NAME  only the checks of a group: closure-layout, closure, kit,
+                irq-layout or irq (a layout group reads final databases only)
   --out DIR     logs and work folders (default build/checks)
   --summary DIR print the results that earlier runs left in DIR, run nothing
   PATTERN       only the checks whose names match one of the patterns
@@ -45,7 +46,7 @@ if ! [[ $jobs =~ ^[1-9][0-9]*$ && $heavy_limit =~ ^[1-9][0-9]*$ ]]; then
   exit 2
 fi
 for name in "${groups[@]}"; do
-  if [[ ! $name =~ ^(closure|kit|irq)$ ]]; then
+  if [[ ! $name =~ ^(closure-layout|closure|kit|irq-layout|irq)$ ]]; then
     echo "no group $name" >&2
     exit 2
   fi
@@ -136,8 +137,12 @@ heavy check scan_shift_partition python3 scripts/signoff/scan_shift.py partition
   --work "$out/scan_shift_partition"
 heavy bad_case scan_shift_bad python3 scripts/signoff/scan_shift.py partition "$partition" \
   --edit tests/cases/signoff_chain_broken.tcl --work "$out/scan_shift_bad"
-heavy check scan_shift_top python3 scripts/signoff/scan_shift.py top build/signoff/efate_corr/layout/final.v \
+# the top's final database, with the netlist of the partition's sign-off,
+# before the top's sign-off run
+group closure-layout
+heavy check scan_shift_top python3 scripts/signoff/scan_shift.py top "$top" \
   build/signoff/corr_slice/layout/final.v --work "$out/scan_shift_top"
+group closure
 
 # the kit-update ECO's layouts, with the ECO's sign-off runs
 group kit
@@ -178,8 +183,9 @@ heavy check flat_timing_kit python3 scripts/signoff/flat_timing.py --top-run "$k
 
 # the interrupt ECO on the kit-update top, with its sign-off run and the
 # kit-update partition's; the layout checks' bad inputs are edits of the
-# kit-update top
-group irq
+# kit-update top. Those of group irq-layout read the final database alone,
+# and run beside the ECO's sign-off
+group irq-layout
 irq_top=$kit_top/irq
 irq_signoff_top=build/signoff/efate_corr_irq
 new_cells=build/efate_corr/irq/new_cells.txt
@@ -202,9 +208,13 @@ heavy bad_case irq_frozen_pin_moved python3 scripts/kit/eco_compare.py frozen "$
   "$kit_top/kit/6_final.odb" --edit tests/cases/irq_frozen_pin_moved.tcl --new-ports irq \
   --work "$out/irq_frozen_pin_moved"
 
-heavy check scan_shift_irq python3 scripts/signoff/scan_shift.py top "$irq_signoff_top/layout/final.v" \
+heavy check scan_shift_irq python3 scripts/signoff/scan_shift.py top "$irq_top/6_final.odb" \
   "$kit_signoff_partition/layout/final.v" --work "$out/scan_shift_irq"
 
+heavy check slvt_share_top_irq python3 scripts/signoff/slvt_share.py "$irq_top/6_final.odb" \
+  --work "$out/slvt_share_top_irq"
+
+group irq
 heavy check flat_timing_irq python3 scripts/signoff/flat_timing.py --top-run "$irq_signoff_top" \
   --slice-run "$kit_signoff_partition" --config signoff/efate_corr_irq.toml --ports irq --work "$out/flat_timing_irq"
 heavy bad_case flat_timing_irq_unconstrained python3 scripts/signoff/flat_timing.py --top-run "$kit_signoff_top" \
@@ -212,9 +222,6 @@ heavy bad_case flat_timing_irq_unconstrained python3 scripts/signoff/flat_timing
   --work "$out/flat_timing_irq_unconstrained"
 
 check ir_sum_signoff_irq python3 scripts/signoff/ir_sum.py "$kit_signoff_partition" "$irq_signoff_top" --top-signoff
-
-heavy check slvt_share_top_irq python3 scripts/signoff/slvt_share.py "$irq_top/6_final.odb" \
-  --work "$out/slvt_share_top_irq"
 
 heavy check clock_slew_irq python3 scripts/signoff/clock_slew.py --run "$irq_signoff_top" \
   --reference-run "$kit_signoff_top" --new-cells "$new_cells" --work "$out/clock_slew_irq"

@@ -16,6 +16,11 @@ only once it has passed and its outputs exist.
     stage.py run --after signoff-slice -- efate_corr-synth efate_corr-floorplan ...
     stage.py alias NAME --after A B ...    a stamp that stands for others
     stage.py key TARGET --after A ...      prints the key, runs nothing
+    stage.py times [--since FILE]          each target's start, end and minutes
+
+The options given to the sign-off command (STAGE_FLAGS, such as --release)
+count in the key when there are any. Each target that runs adds a line to
+build/stage_times.txt with its start and end.
 
 Outputs per target are listed in flow/stage_outputs.txt (target, then
 paths or glob patterns under the project's root). A pattern that matches
@@ -28,10 +33,12 @@ import os
 import shlex
 import subprocess
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 STAMPS = os.path.join(ROOT, "build", "stamps")
 OUTPUTS = os.path.join(ROOT, "flow", "stage_outputs.txt")
+TIMES = os.path.join(ROOT, "build", "stage_times.txt")
 
 # tracked files that no build step reads
 NOT_INPUTS = ("README.md", "runs/", ".ci/", "doc/")
@@ -122,6 +129,10 @@ def read_stamp(name):
 def key(name, after):
     digest = hashlib.sha256()
     digest.update(f"{base_key()}\n{name}\n".encode())
+    # the sign-off command's options (--release) count when given
+    flags = os.environ.get("STAGE_FLAGS", "").strip()
+    if flags:
+        digest.update(f"flags {flags}\n".encode())
     for other in after:
         content = read_stamp(other)
         if content is None:
@@ -199,11 +210,43 @@ def run(arguments):
             print(f"stage: {target}: runs ({reason})", flush=True)
             if os.path.exists(stamp_path(target)):
                 os.remove(stamp_path(target))
+            started = time.time()
             result = subprocess.run(make + ["--no-print-directory", "-j1", target], cwd=ROOT)
             if result.returncode != 0:
                 fail(f"{target} failed (exit {result.returncode}); no stamp written")
             write_stamp(target, wanted, patterns)
+            log_time(target, started, time.time())
         after = [target]
+
+
+def log_time(target, started, ended):
+    # one line a target that ran: start and end in seconds since the epoch
+    os.makedirs(os.path.dirname(TIMES), exist_ok=True)
+    with open(TIMES, "a") as handle:
+        handle.write(f"{target} {started:.0f} {ended:.0f}\n")
+
+
+def times(arguments):
+    if not os.path.isfile(TIMES):
+        fail(f"{TIMES} is missing: no target has run")
+    rows = []
+    with open(TIMES) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 3 or not fields[1].isdigit() or not fields[2].isdigit():
+                fail(f"{TIMES}:{number}: not 'target start end': {line.strip()}")
+            rows.append((fields[0], int(fields[1]), int(fields[2])))
+    begin = min(row[1] for row in rows)
+    if arguments.since:
+        begin = int(os.path.getmtime(arguments.since))
+    print(f"{'target':32} {'start':>8} {'end':>8} {'minutes':>8}")
+    for target, started, ended in sorted(rows, key=lambda row: row[2]):
+        print(f"{target:32} {clock(started - begin):>8} {clock(ended - begin):>8} {(ended - started) / 60:8.1f}")
+    print(f"{'first start to last end':32} {'':>8} {clock(max(row[2] for row in rows) - begin):>8}")
+
+
+def clock(seconds):
+    return f"{seconds // 3600}:{seconds // 60 % 60:02d}:{seconds % 60:02d}"
 
 
 def alias(arguments):
@@ -225,9 +268,13 @@ def main():
     shown = commands.add_parser("key")
     shown.add_argument("name")
     shown.add_argument("--after", nargs="*", default=[])
+    timed = commands.add_parser("times")
+    timed.add_argument("--since", help="count from this file's date, not from the first target's start")
     arguments = parser.parse_args()
     if arguments.command == "run":
         run(arguments)
+    elif arguments.command == "times":
+        times(arguments)
     elif arguments.command == "alias":
         alias(arguments)
     else:
