@@ -28,21 +28,43 @@ each with its own sign-off run, writes the hand-off folders of both levels
 and of the three builds (``make handoff``), and runs the project's own
 checks (``scripts/signoff_checks.sh``), each also on its bad input.
 
-The steps are grouped into make targets whose prerequisites give their
-order, so ``make -j4 signoff`` runs groups that read different layouts
-beside each other: the partition's sign-off and its kit-update ECO beside
-the top's closure; the top's closure sign-off and the closure's own checks
-beside the top's kit-update ECO; and the kit-update sign-off, the hand-off
-and the kit-update checks beside the interrupt ECO. The own checks run in
-three groups (``--group closure``, ``kit`` and ``irq``), each as soon as its
-layouts and sign-off runs exist, with up to six checks side by side and
-three heavy ones, and ``--summary`` prints all their verdicts at the end.
-Three limits hold for every schedule. The top's detailed routes and ECO
-routes take about 23 GB and a top's sign-off about 9 GB, so no two top
-builds run together, and each sign-off run and group of checks first waits
-for 12 GB of free memory. A top's sign-off reads its partition's run
-folder, which a run empties first, so each top run follows the partition
-run that it reads.
+The steps are grouped into make targets (parts) whose prerequisites give
+their order, and ``make signoff`` runs the parts three at once by itself
+(``SIGNOFF_JOBS``, 3 unless given), so a plain ``make signoff`` uses the
+cores that one flow step leaves idle. The parts are listed with the
+longest chain first (the top's closure, its kit-update ECO, the interrupt
+ECO and its sign-off), since make starts the first ready part when a slot
+frees. Beside that chain run the partition's sign-off and its kit-update
+ECO (during the top's closure); the top's closure sign-off and the scan
+shift through its chains (during the top's kit-update ECO); and the
+kit-update sign-off, the hand-off and the kit-update checks (during the
+interrupt ECO). The interrupt ECO's sign-off runs beside the checks that
+read its final database alone, the scan shift through its chains among
+them.
+
+The own checks run in five groups (``scripts/signoff_checks.sh --group``):
+``closure-layout`` and ``irq-layout`` read final databases only and start
+as soon as the layout exists, before its sign-off run; ``closure``, ``kit``
+and ``irq`` read the sign-off runs as well and follow them. Each group runs
+up to six checks side by side and three heavy ones, and ``--summary``
+prints all their verdicts at the end. Three limits hold for every
+schedule. The top's detailed routes and ECO routes take about 23 GB and a
+top's sign-off about 9 GB, so no two top builds run together, and each
+sign-off run and group of checks first waits for 12 GB of free memory. A
+top's sign-off reads its partition's run folder, which a run empties
+first, so each top run follows the partition run that it reads.
+
+``make signoff SIGNOFF_FLAGS=--release`` gives every sign-off run the
+release bars, under which an open item fails. The flags count in each
+target's key (below), so a stamp of a run without them does not stand for
+one with them.
+
+Before its parts, ``make signoff`` writes ``build/machine_speed.txt``
+(``scripts/machine_speed.py``: processor, cores, memory, and the seconds
+for SHA-256 over 8 GB in one process and in one process a core), so that a
+run's times can be set beside another machine's; after them it prints each
+target's start, end and minutes from ``build/stage_times.txt``
+(``scripts/stage.py times``).
 
 Stamps
 ------

@@ -98,7 +98,11 @@ The fill_state flops stand in a column just east of the new logic's box.
 Their D nets were not changed, but the route ripped them up beside the new
 wires at iteration 2 and then found no access point for their pins; routed
 again from the start, as in run 5, they raise no error. Run 5's route,
-final report and GDS took 28 minutes.
+final report and GDS took 28 minutes. The sign-off command's notes on
+closing (asap7, at 20,000 cells and more) describe the same behavior of an
+ECO's detailed route on a routed block, DRT-1231 on nets that were not
+touched, and the same remedy; why the router loses those pins' access
+points was not found here.
 
 Result
 ------
