@@ -98,14 +98,16 @@ every target again.
 Measured times
 --------------
 
-With ``make -j3 signoff`` from an empty build folder at 3ae8fa8
-(*make signoff from an empty build folder*, Third run), the partition's
-closure took 27 minutes, the top's closure 3 h 3 min after it, the top's
-ECO 55 minutes, the top's closure and ECO sign-offs 41 minutes each and the
-own checks about an hour, of which the scan shift through the top's chains
-takes most. The partition's sign-offs and ECO ran beside the top's closure.
-The whole run took 6 h 48 min, and its largest process, the top's
-post-route detailed route, held 24.1 GB.
+With ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+at e1f613b (*make signoff from an empty build folder*, Fourth run), on a
+machine of 15 cores and 47 GB whose speed ``build/machine_speed.txt``
+records, the partition's closure took 27 minutes, the top's closure 3 h
+3 min after it, the top's kit-update ECO 57 minutes, the interrupt ECO 32
+minutes, the tops' sign-offs 43 to 46 minutes each and the scan shifts
+through the tops' chains 49 to 51 minutes each. The whole run took 5 h
+47 min, and its largest process, the top's detailed route, held 23.2 GB.
+The third run, before the interrupt ECO and with the checks after the
+sign-off runs, took 6 h 48 min.
 
 Other targets
 -------------
@@ -168,7 +170,6 @@ Repository
 Known open items
 ----------------
 
-The stamps in ``build/stamps`` of the persistent build folder are older
-than the change to the partition's abstract, since the top's targets of
-that pass ran by hand, so the next ``make signoff`` there runs every target
-again.
+The times above are one machine's. A machine of the same kind was about
+four times slower on the partition's part of an earlier release's run,
+and its speed was not recorded, so the ratio is not known.

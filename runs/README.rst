@@ -453,6 +453,20 @@ give the tool's lines, the diagnosis and the fix.
      - as above
      - efate_corr_irq_eco.rst, signoff/efate_corr_irq_record.txt,
        signoff/own_checks_irq.txt
+   * - make signoff SIGNOFF_FLAGS=--release from an empty build folder
+       (e1f613b), release 1.3
+     - both levels, all five configurations
+     - sign-off of all five, own checks, hand-off; 5 h 47 min
+     - partition +1.434 / +5.167 ps, tops +12.3 / +6.571 / +6.542 ps
+       (signoff)
+     - 0
+     - partition +2.46 / +3.256 ps, tops +5.912 / +3.328 / +3.533 ps (FF)
+     - 0
+     - drc and lvs pass at all five
+     - as the persistent build (same netlists and DEF)
+     - make_signoff_fresh.rst (Fourth run), signoff/\*_release13.txt,
+       signoff/own_checks_release13.txt,
+       signoff/make_signoff_release13_times.txt
 
 Other records
 -------------
@@ -475,6 +489,9 @@ Other records
      - the worst setup path at SS and the worst hold path at FF of each
        configuration's sign-off in that run, from its timing reports
        (``scripts/signoff/path_excerpt.py``)
+   * - signoff/make_signoff_release13_times.txt
+     - the machine's speed and each target's start, end and minutes in the
+       fourth run from an empty folder
    * - signoff/fresh3_items.txt, signoff/own_checks_fresh3_figures.txt
      - the sign-off items and the own checks' lines of that run behind the
        README's figures

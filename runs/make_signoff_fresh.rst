@@ -297,3 +297,188 @@ persistent runs, which compared the committed limits with the lock and
 passed it; the partitions' counts are equal, since their persistent runs
 passed lock but had record not applicable and these pass record. The
 checks' verdicts are otherwise the same.
+
+Fourth run, with the interrupt ECO (e1f613b)
+--------------------------------------------
+
+The interrupt ECO (``efate_corr_irq``) and its check groups joined
+``make signoff`` after the third run, and from e1f613b ``make signoff``
+runs its parts three at once by itself, the longest chain first, with the
+scan shifts through the tops' chains on the final databases beside the
+sign-off runs (doc/build.rst). ``make signoff SIGNOFF_FLAGS=--release`` ran
+in a fresh clone of e1f613b with ``build/`` linked to an empty folder,
+started at 19:48:38 with an empty HOME, the flow's pinned thread counts and
+nothing else running but CI (``.ci/run`` on e748fe9, whose build inputs
+are e1f613b's, from 21:40 to 21:56, while the top's post-route stage ran
+alone). The clone stood beside the lock folder, so lock was compared in
+every run and passed. Every sign-off run had the release bars.
+
+The machine (``build/machine_speed.txt``, written first): AMD EPYC, 15
+cores, 47.2 GB; SHA-256 over 8 GB took 4.50 s in one process and 4.84 s in
+one process on each of the 15 cores.
+
+Stage times from ``build/stage_times.txt`` (``scripts/stage.py times``),
+hours from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - start
+     - end
+     - minutes
+   * - partition: synthesis to detailed route (``corr_slice-route``)
+     - 0:00:01
+     - 0:22:22
+     - 22.4 (detailed route 12.6)
+   * - partition: finish, closing ECO and views
+     - 0:22:22
+     - 0:26:53
+     - 4.5
+   * - partition: sign-off (closure)
+     - 0:26:53
+     - 0:46:18
+     - 19.4
+   * - partition: kit-update ECO and its views
+     - 0:46:19
+     - 1:29:03
+     - 42.7
+   * - interrupt sources, rules and patched synthesis
+     - 1:29:03
+     - 1:29:51
+     - 0.8
+   * - partition: sign-off (kit update)
+     - 1:29:03
+     - 1:48:51
+     - 19.8
+   * - top: synthesis to global-route repair
+     - 0:26:53
+     - 0:48:14
+     - 21.4
+   * - top: detailed route (``efate_corr-route``)
+     - 0:48:14
+     - 1:28:33
+     - 40.3
+   * - top: post-route stage (``efate_corr-eco``)
+     - 1:28:33
+     - 3:23:07
+     - 114.6
+   * - top: finish, picture, views, feed points
+     - 3:23:07
+     - 3:29:43
+     - 6.6
+   * - top: sign-off (closure)
+     - 3:29:43
+     - 4:12:28
+     - 42.8
+   * - top: kit-update ECO
+     - 3:29:42
+     - 4:26:26
+     - 56.7
+   * - interrupt ECO (``irq-eco``)
+     - 4:26:27
+     - 4:57:58
+     - 31.5
+   * - top: sign-off (kit update)
+     - 4:26:27
+     - 5:09:14
+     - 42.8
+   * - hand-off (``make handoff``, all three builds)
+     - 5:09:15
+     - 5:25:24
+     - 16.1
+   * - top: sign-off (interrupt ECO)
+     - 4:57:59
+     - 5:44:04
+     - 46.1
+
+The own checks are no stage and have no line there; their logs' dates and
+seconds give: ``closure-layout`` (the scan shift through the closed top's
+chains, 3,030 s) from 3:29:43 beside the top's closure sign-off and
+kit-update ECO; ``closure`` (19 checks) after the top's closure sign-off;
+``kit`` (18) after the hand-off; ``irq-layout`` (9, the scan shift through
+the interrupt top's chains 2,917 s of it) from 4:58 beside the interrupt
+ECO's sign-off, ending at 5:46:53; and ``irq`` (5) after that sign-off.
+
+Results against the persistent build folder, whose layouts the README's
+tables and release 1.2 name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - result
+   * - partition: netlist, closed layout, kit-update layout, views
+     - ``1_2_yosys.v``, ``closed/6_final.odb``, ``closed/6_final.v``,
+       ``kit/6_final.v`` and ``kit/6_final.def`` byte-identical; the
+       closure's and the ECO's LEF and Liberty (SS, FF) byte-identical;
+       the GDS files equal but for 235 and 226 date records
+       (``runs/gds_compare.py``)
+   * - top: closure and kit-update ECO
+     - ``1_2_yosys.v``, ``5_2_route.odb``, ``6_final.v`` and
+       ``6_final.def`` of the closure and ``kit/6_final.v`` and
+       ``kit/6_final.def`` byte-identical; GDS equal but for 269 and 260
+       date records; the routed picture byte-identical to
+       runs/efate_corr_routed.png
+   * - interrupt ECO
+     - ``irq/6_final.v``, ``irq/6_final.def`` and the list of new cells
+       byte-identical to those of the recorded sign-off (88bc119); the odb
+       not; GDS equal but for 260 date records. The route ended with 0
+       violations and no DRT-1231
+   * - sign-off, ``--release``, all five
+     - SIGNOFF PASS at each: ``corr_slice`` 29 passed, ``efate_corr`` 30,
+       ``corr_slice_eco`` 30, ``efate_corr_eco`` 31, ``efate_corr_irq`` 31
+       (runs/signoff/\*_release13.txt). Every figure and every item of each
+       report.json equal to the persistent runs' but the simulation's run
+       time, the folders' names, lock (passed here, not applicable in the
+       third run) and record (passed here, not applicable in the interrupt
+       ECO's recording run)
+   * - own checks
+     - 51 passed, 0 open, 0 failed (runs/signoff/own_checks_release13.txt),
+       each figure as in own_checks_fresh3.txt and own_checks_irq.txt
+   * - hand-off
+     - written for both levels and all three builds, and checked (PASS
+       handoff)
+
+``make signoff SIGNOFF_FLAGS=--release`` ended at 01:35:31 after 5 h 46 min
+53 s of wall-clock time, in one piece and with no error in its log (its
+exit status was not captured), with every target run (no stamp was
+there to skip one) and the summary of the own checks passing as its last
+step (runs/signoff/make_signoff_release13_times.txt). The largest process
+in the flow's logs was the top's detailed route (23.2 GB); the least free
+memory in one-minute samples was 7.2 GB, at 00:03, with the top's
+kit-update ECO route, the closure top's sign-off and the scan shift side
+by side.
+
+Where the time went: one chain sets the whole run, the partition's
+closure (27 minutes), the top's closure (3 h 3 min, of which the
+post-route stage with its two detailed routes took 1 h 55 min), the top's
+kit-update ECO (57 minutes), the interrupt ECO (32 minutes), and then the
+interrupt ECO's sign-off (46 minutes) beside the checks of its database
+(49 minutes). All that runs beside the chain (the partition's sign-offs
+and ECO, the closure top's sign-off, the kit-update sign-off, the hand-off
+and the other checks) ended before it. Against the third run (6 h 48 min,
+without the interrupt ECO), the top's closure sign-off and its checks no
+longer wait for the kit-update ECO, and the scan shifts (47 to 50 minutes
+each) start from the final databases instead of after their sign-off
+runs. The interrupt ECO's sign-off took 46 minutes here, against 35 alone,
+since the kit-update sign-off and three heavy checks ran beside it; its
+drc started 30 minutes in. The top's stages keep the flow's pinned six
+threads and the partition's eight, so a result repeats exactly; the cores
+that one flow step leaves idle are taken by the parts beside it.
+
+The stage times of this machine are those of the third run to the minute
+(partition 27 minutes, top's closure 3 h 3 min, kit-update ECO 55 to 57
+minutes). A machine of the same kind may be slower: a clean checkout of
+1404881 took 3 h 1 min to the partition's closure sign-off on one such
+machine, against 46 minutes here. ``build/machine_speed.txt`` gives the
+figures by which two machines can be set side by side; none was written
+on that machine, so its ratio to this one is not known.
+
+The partition's timing views were also read for the kit's trap of views
+written with several corners loaded: each view is written in a session of
+its own with the corner's libraries alone and the clock port undriven
+(``flow/scripts/corr_slice_views.tcl``), and the clock-to-output of
+``map_valid`` reads 241 to 346 ps in the FF view and 412 to 643 ps in the
+SS view of the closure (245 and 418 ps at the least load in the ECO's
+views), so the fast view carries the fast delays.

@@ -5,6 +5,59 @@ A release is a tagged commit at which every configuration gave SIGNOFF PASS
 with ``signoff run --release``. The figures of the released layouts are in
 the README's table of targets.
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``release-1.3``. It adds the interrupt
+ECO build, ``efate_corr_irq``, to the four configurations of release 1.2,
+whose RTL, scripts and configurations are unchanged. Every configuration
+signs off: ``make signoff SIGNOFF_FLAGS=--release`` from an empty build
+folder at e1f613b, in a fresh clone with an empty HOME that stood beside
+the lock folder, ran ``signoff run --release`` on each, and nothing is
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--release`` verdict
+     - run
+   * - ``corr_slice``
+     - SIGNOFF PASS, 29 passed
+     - runs/signoff/corr_slice_release13.txt (e1f613b)
+   * - ``efate_corr``
+     - SIGNOFF PASS, 30 passed
+     - runs/signoff/efate_corr_release13.txt (e1f613b)
+   * - ``corr_slice_eco``
+     - SIGNOFF PASS, 30 passed
+     - runs/signoff/corr_slice_eco_release13.txt (e1f613b)
+   * - ``efate_corr_eco``
+     - SIGNOFF PASS, 31 passed
+     - runs/signoff/efate_corr_eco_release13.txt (e1f613b)
+   * - ``efate_corr_irq``
+     - SIGNOFF PASS, 31 passed
+     - runs/signoff/efate_corr_irq_release13.txt (e1f613b)
+
+The run rebuilt every layout with the netlists and DEF of the persistent
+build folder (the third run from an empty folder for the four released
+configurations, the recorded sign-off of 88bc119 for the interrupt ECO),
+and every sign-off figure equals those runs' but the simulation's run
+time. It wrote and checked the hand-off folders of both levels and all
+three builds, passed all 51 own checks (runs/signoff/own_checks_release13.txt)
+and took 5 h 46 min 53 s (runs/make_signoff_fresh.rst, Fourth run, with
+the machine's speed and the stage times). CI (``make test`` through
+``.ci/run``, empty HOME, fresh clone) passed 13 steps on e748fe9, whose
+build inputs are those of e1f613b. Up to the release, the commits after
+e1f613b changed only the README, the build manual and the run records.
+
+Closed at release 1.3: the interrupt (``irq``, ``IRQ_STATUS``,
+``IRQ_ENABLE``) as a functional ECO of the kit-update top, its bench run
+(``test=interrupt``) on RTL and netlist, its sign-off, own checks and
+hand-off; ``make signoff`` of all five configurations within six hours on
+this machine; the labelled placement picture and the worst-path excerpts
+of every configuration; the specification's setup margin corrected from
+the signed-off run. Open at release 1.3: the README's list.
+
 Release 1.2
 -----------
 

@@ -31,24 +31,26 @@ pass-accumulator register files in the south half.
 
 ## Status
 
-Four configurations are released: the closure of each level under the
-original kit (`corr_slice`, `efate_corr`) and the kit-update ECO of the
-closed layouts (`corr_slice_eco`, `efate_corr_eco`). All four gave SIGNOFF
-PASS in one `make signoff` from an empty build folder at 3ae8fa8
-([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst), Third run),
-and every figure of their columns is from that run. The fifth, the
-interrupt ECO of the kit-update top (`efate_corr_irq`, release 1.3), adds
+Release 1.3 (tag `release-1.3`) holds five configurations: the closure of
+each level under the original kit (`corr_slice`, `efate_corr`), the
+kit-update ECO of the closed layouts (`corr_slice_eco`, `efate_corr_eco`),
+and the interrupt ECO of the kit-update top (`efate_corr_irq`), which adds
 the level interrupt `irq` and its two registers (Efate-CORR interface,
-Interrupt) as a netlist patch on that run's kit-update top, and gave
-SIGNOFF PASS in the same build folder (efate_corr_irq_record, 88bc119;
-[runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst)), and
-`signoff run --release` PASS, 31 passed, on the same layout
-(runs/signoff/efate_corr_irq_release.txt, d7227f3). The sign-off
-excerpts are in [runs/signoff/](runs/signoff/): `NAME_fresh3.txt` and
-`efate_corr_irq_record.txt` for each configuration, `fresh3_items.txt` for
-the items that the figures come from, `own_checks_fresh3.txt`,
-`own_checks_fresh3_figures.txt` and `own_checks_irq.txt` for the project's
-own checks, and `NAME_paths.txt` for the worst setup and hold paths.
+Interrupt) as a netlist patch. All five gave SIGNOFF PASS under
+`signoff run --release` in one `make signoff SIGNOFF_FLAGS=--release` from
+an empty build folder at e1f613b, which rebuilt every layout, wrote and
+checked the hand-off folders and passed all 51 own checks in 5 h 47 min
+([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst), Fourth run).
+Its netlists and DEF are byte-identical to those of the runs that the
+table names (the third run from an empty folder at 3ae8fa8 and the
+interrupt ECO's recorded sign-off at 88bc119), and every sign-off figure
+equals theirs, so the table keeps their names. The sign-off excerpts are in
+[runs/signoff/](runs/signoff/): `NAME_release13.txt` of the release run,
+`NAME_fresh3.txt` and `efate_corr_irq_record.txt` of the table's runs,
+`fresh3_items.txt` for the items that the figures come from,
+`own_checks_release13.txt`, `own_checks_fresh3_figures.txt` and
+`own_checks_irq.txt` for the project's own checks, and `NAME_paths.txt`
+for the worst setup and hold paths.
 
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
@@ -82,32 +84,27 @@ Closed:
 - both levels to GDS under the original kit, each with SIGNOFF PASS;
 - the kit-update ECO of both levels on the closed layouts, each with
   SIGNOFF PASS;
-- the interrupt ECO of the kit-update top, with SIGNOFF PASS in the
-  persistent build folder, its hand-off folder written and read back, and
-  its own checks passed (runs/signoff/own_checks_irq.txt);
+- the interrupt ECO of the kit-update top, with SIGNOFF PASS, its
+  hand-off folder written and read back, and its own checks passed, the
+  scan shift through all six chains among them;
 - the top's supply from the SoC's bumps, with the partition's abstract
   carrying its supply pins at the top's landing points;
-- the hand-off folders of both levels and builds, written and read back;
-- the project's own checks, each also failing on its bad input (43 passed
-  in the run above; the stand-in `top_ir` and its IR sums are withdrawn
-  since, and sign-off's ir judges the top).
+- the hand-off folders of both levels and all three builds, written and
+  read back;
+- the project's own checks, each also failing on its bad input (51 passed
+  in the release run);
+- one `make signoff` from an empty build folder for all five
+  configurations within six hours (5 h 47 min on this machine, whose
+  speed the run records).
 
 Open:
 
-- release 1.3 is not declared: it needs one `make signoff` from an empty
-  build folder at its commit that builds and signs off all five
-  configurations within six hours, and `signoff run --release` of each.
-  The interrupt ECO was built and signed off in the persistent folder on
-  that folder's kit-update top, and `make signoff` with the interrupt ECO
-  and its check groups side by side has not yet run from an empty folder,
-  so its time is not measured;
 - the interrupt ECO's route stopped four times at DRT-1231 on the D pins
   of the released `fill_state` flops beside the new logic, which the route
   ripped up beside the new wires; routing those flops' small nets again
-  with the change mended it, and the router's cause is not known
+  with the change mended it, as the sign-off command's closing notes
+  advise for this router, and the router's cause is not known
   ([runs/efate_corr_irq_eco.rst](runs/efate_corr_irq_eco.rst));
-- `scan_shift_irq` ran on the interrupt ECO's database, the same layout as
-  its sign-off's netlist, before that run, not in the check group after it;
 - the margins are thin: partition setup +1.434 ps, the partition ECO's hold
   +3.256 ps at its new buffer on `code_block[7]`, and the top ECO's hold
   +3.328 ps (the interrupt ECO's +3.533 ps), which the ECOs do not check
@@ -123,7 +120,12 @@ Open:
   sign-off's ir judges the top. Its figure fell from 1.52% / 1.28% to
   0.835% / 1.026% when the abstract's supply pins moved to the landings,
   and this fall was not explained ([runs/releases.rst](runs/releases.rst));
-- lock is not applicable in a run from an empty folder in a fresh clone;
+- lock is compared only where the lock folder stands beside the checkout:
+  the release run's clone stood there and passed it, while CI's fresh
+  clone has none and gives it as not applicable;
+- `make signoff` fits six hours on this machine only; a machine of the
+  same kind was about four times slower on the partition's part, and the
+  ratio of its speed to this one's was not measured;
 - LANES = 6 is specified and modelled, but the RTL builds only the chosen 4.
 
 ## Build and test
@@ -141,17 +143,18 @@ flow through global placement with its constraint, macro, supply and
 floorplan checks (each also on its bad input), the partition's timing views,
 the top's synthesis and `signoff run --early` on both levels, and ends with
 a line of passed and failed steps. Through `.ci/run`, in a fresh clone with
-an empty HOME, it passed 13 steps on 88bc119 in 14 min 53 s.
+an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s.
 
-    make -j4 signoff
+    make signoff
 
 rebuilds both levels from a clean checkout to GDS, runs `signoff run` on
 every configuration, builds the kit-update ECO of both levels and the
 interrupt ECO of the top, writes the hand-off folders (`make handoff`) and
 runs the project's own checks
-(`scripts/signoff_checks.sh`). A stopped run goes on where it stopped. Its
-order, the parts that run side by side, the stamps and the measured times
-are in [doc/build.rst](doc/build.rst).
+(`scripts/signoff_checks.sh`), three parts at a time; `SIGNOFF_FLAGS=--release`
+gives every sign-off run the release bars. A stopped run goes on where it
+stopped. Its order, the parts that run side by side, the stamps and the
+measured times are in [doc/build.rst](doc/build.rst).
 
 ## Tools
 
@@ -175,11 +178,27 @@ Third run), which gave SIGNOFF PASS at all four configurations. Its
 
 ### Release 1.3
 
-Release 1.3 adds the interrupt ECO build (`efate_corr_irq`), a functional
-ECO of the kit-update top with the partitions of `corr_slice_eco`; the
-released RTL, scripts and configurations are unchanged, and `make` still
-builds the four configurations of release 1.2. It is not declared yet: the
-`make signoff` from an empty build folder that it will rest on, and the
-`signoff run --release` runs of the five configurations on that run's
-layouts, have not run. On the persistent folder's layout, the interrupt
-ECO's `--release` run passed (31 passed).
+Release 1.3 is tagged `release-1.3`. It adds the interrupt ECO build
+(`efate_corr_irq`), a functional ECO of the kit-update top with the
+partitions of `corr_slice_eco`; the released RTL, scripts and
+configurations are unchanged, and the same `make signoff` rebuilds the
+four configurations of release 1.2 with the same netlists and DEF. Its
+build inputs are those of e1f613b, and it rests on
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder at that
+commit, in a fresh clone with an empty HOME
+([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst), Fourth run),
+which ran `signoff run --release` on each configuration:
+
+| configuration | `signoff run --release` | excerpt |
+|---|---|---|
+| `corr_slice` | SIGNOFF PASS, 29 passed | runs/signoff/corr_slice_release13.txt |
+| `efate_corr` | SIGNOFF PASS, 30 passed | runs/signoff/efate_corr_release13.txt |
+| `corr_slice_eco` | SIGNOFF PASS, 30 passed | runs/signoff/corr_slice_eco_release13.txt |
+| `efate_corr_eco` | SIGNOFF PASS, 31 passed | runs/signoff/efate_corr_eco_release13.txt |
+| `efate_corr_irq` | SIGNOFF PASS, 31 passed | runs/signoff/efate_corr_irq_release13.txt |
+
+The same run passed all 51 own checks (runs/signoff/own_checks_release13.txt)
+and wrote and checked the hand-off folders, and it ended without an error, its last step (the checks' summary) passing,
+after 5 h 47 min. Up to the tag, the commits after e1f613b changed only
+the README, the build manual and the run records. Release 1.2 and the
+earlier releases are in [runs/releases.rst](runs/releases.rst).
