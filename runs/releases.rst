@@ -47,7 +47,8 @@ three builds, passed all 51 own checks (runs/signoff/own_checks_release13.txt)
 and took 5 h 46 min 53 s (runs/make_signoff_fresh.rst, Fourth run, with
 the machine's speed and the stage times). CI (``make test`` through
 ``.ci/run``, empty HOME, fresh clone) passed 13 steps on e748fe9, whose
-build inputs are those of e1f613b. Up to the release, the commits after
+build inputs are those of e1f613b, and on the tagged commit 3655d4c
+(14 min 13 s). Up to the release, the commits after
 e1f613b changed only the README, the build manual and the run records.
 
 Closed at release 1.3: the interrupt (``irq``, ``IRQ_STATUS``,

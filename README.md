@@ -143,7 +143,8 @@ flow through global placement with its constraint, macro, supply and
 floorplan checks (each also on its bad input), the partition's timing views,
 the top's synthesis and `signoff run --early` on both levels, and ends with
 a line of passed and failed steps. Through `.ci/run`, in a fresh clone with
-an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s.
+an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s and on the
+tagged commit of release 1.3 (3655d4c) in 14 min 13 s.
 
     make signoff
 
@@ -197,8 +198,9 @@ which ran `signoff run --release` on each configuration:
 | `efate_corr_eco` | SIGNOFF PASS, 31 passed | runs/signoff/efate_corr_eco_release13.txt |
 | `efate_corr_irq` | SIGNOFF PASS, 31 passed | runs/signoff/efate_corr_irq_release13.txt |
 
-The same run passed all 51 own checks (runs/signoff/own_checks_release13.txt)
-and wrote and checked the hand-off folders, and it ended without an error, its last step (the checks' summary) passing,
-after 5 h 47 min. Up to the tag, the commits after e1f613b changed only
+The same run passed all 51 own checks
+(runs/signoff/own_checks_release13.txt) and wrote and checked the hand-off
+folders, and it ended without an error after 5 h 47 min, its last step
+(the checks' summary) passing. Up to the tag, the commits after e1f613b changed only
 the README, the build manual and the run records. Release 1.2 and the
 earlier releases are in [runs/releases.rst](runs/releases.rst).
