@@ -2,16 +2,18 @@ Design review
 =============
 
 The plan was reviewed before design work with nothing but the requirements and
-the plan at hand, and the plan was corrected. A second reading of the plan
-against the requirements added the cases in the second table, the first routed
-top those in the third, and the interrupt ECO of release 1.3 those in the
-last. Each row gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. The coverage column names the bench
-run (``test=NAME``) or the flow step, and says where that coverage is still
-open.
+the plan at hand, and the plan was corrected. The orders for closure and for
+the kit update were reviewed after the first full pass, and the plan of the
+interrupt ECO before that work began. Rows 1 to 23 are the findings of these
+three rounds, under the review's own numbers. A second reading of the plan
+against the requirements added the cases numbered S1 to S6, and the first
+routed top those numbered C1 to C5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+The coverage column names the bench run (``test=NAME``), the flow step or the
+check, and says where that coverage is still open.
 
-First review
-------------
+First round: the plan
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,87 @@ First review
        alternate by ``k[0]``.
      - ``test=workload`` and ``FIGURE period_cycles``.
 
+Second round: the closure and kit-update orders
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Every banned SLVT AOI or OAI gate taking an LVT or RVT twin costs
+       3.4 to 4.5 ps of setup at SS, so a path through one of each fails a
+       partition that closes with +6.3 ps before the added wire capacitance.
+     - serious
+     - The replacement and the scaled extraction ran first as a trial on the
+       closed partition, which measured what each costs. The ECO replaces
+       in place and then closes on its own extraction with threshold-voltage
+       swaps, faster capture registers and useful skew on clock leaf
+       drivers.
+     - Run record Kit update trial on the closed partition (+6.30 ps base,
+       +0.40 ps with the twins alone, +2.51 ps with the scaled wires alone);
+       sign-off slack of ``corr_slice_eco`` (setup +5.167 ps at SS, hold
+       +3.256 ps at FF) and ``efate_corr_eco`` (+6.571 ps, +3.328 ps), both
+       under the updated kit.
+   * - 16
+     - The ban's rule ("the smallest drive of its family or below x1") bans
+       INVxp33 and INVxp67 but not INVx1, which the list named, and leaves
+       the ``f`` buffers undefined.
+     - serious
+     - The specification (Kit update, Banned cells) reads the minimum drive
+       per name stem: the smallest drive of x1 or more and every drive below
+       x1, with the ``f`` cells in the BUF stem. The script derives the list
+       from the installed Liberty and fails where it differs from the
+       specification's table.
+     - ``banned_cells`` with its bad case, a list that misses INVx1
+       (``tests/cases/kit_ban_list_wrong.rst``, run record Kit update trial
+       on the closed partition, Checks); the own checks ``kit_banned_partition``,
+       ``kit_banned_top`` and ``irq_banned`` derive the same list and find no
+       banned instance in the ECO netlists.
+   * - 17
+     - With the reset release pipelined through two flops, ``res_valid``
+       stays high two ``core_clk`` edges after ``rst_n`` falls, and for ever
+       with the clock stopped, so a sink raising ``res_ready`` takes a word
+       from a readout in reset.
+     - serious
+     - Each region with a handshake output or a bus stage has its own
+       synchronizer from the raw reset, asserted asynchronously; only the
+       release is carried by counted stages (row C1).
+     - ``test=resets`` (mid-transfer with the sink stalled, clock held) and
+       the four-state reset simulation (own check ``reset_x`` with its bad
+       case).
+   * - 18
+     - At 3.9 uA/um2 and at best 0.8 ohm a square a rail on M8 and M9, the
+       top's 2.0% needs one rail's bumps about 130 um apart or closer, before
+       the vias and the M6 and M7 stacks; a common flip-chip pitch misses it.
+     - serious
+     - The integration manual derives the drop against the array pitch
+       (Drop against the bump pitch): the kit's rules give a rail no less than
+       1.2 ohm a square on M8 and M9, and at 130 um the block reads 4.1% on
+       VDD. An 80 um array of copper pillars, the fine end of that bump
+       class, is stated as the package's requirement (Package requirement,
+       Bump class), and sign-off takes that array as the sources.
+     - Sign-off ir of the top with the bump array as sources: 1.004% / 1.163%
+       (closure), 1.011% / 1.194% (kit update and interrupt ECO); the sum
+       with the partition's drop, own checks ``ir_sum_signoff``,
+       ``ir_sum_signoff_kit`` and ``ir_sum_signoff_irq``.
+   * - 19
+     - ``fakeregfile_32x46`` obstructs M4 over most of its width and its
+       supply pins are M4 stripes, so an M4 strap over it is a short and may
+       be trimmed.
+     - minor
+     - The partition's grid has no M4 over the register files: its M5 straps
+       there are widened to 0.216 um and land on the pin stripes through
+       one-row V4 vias at the cuts that the grid generator draws.
+     - Sign-off grid, drc, lvs and ir of ``corr_slice`` and
+       ``corr_slice_eco`` (0.786% / 0.658%); run record Partition power
+       grid over the register files.
+
 Second reading
 --------------
 
@@ -157,7 +240,7 @@ Second reading
      - severity
      - fix
      - covered by
-   * - 15
+   * - S1
      - With period 0 dropped, period 1 added to the previous dwell's sums. With
        the last period dropped, readout never started and the next dwell
        waited for ever.
@@ -167,7 +250,7 @@ Second reading
        zeros.
      - ``test=markers`` (first and last period dropped) and the
        ``dropped_only`` case.
-   * - 16
+   * - S2
      - A period whose next marker is late can only be known as late when the
        next chip arrives, after processing has begun.
      - serious
@@ -175,7 +258,7 @@ Second reading
        marker are discarded and counted, and only short periods or periods
        with no buffer are dropped.
      - ``test=markers`` (late marker).
-   * - 17
+   * - S3
      - After a short period the writer alternated to the buffer still being
        processed, mixing data and colliding on its single port, and a dropped
        period never released its buffer.
@@ -183,7 +266,7 @@ Second reading
      - The top chooses the write buffer and sends ``chip_buffer`` with the
        chips. A dropped period's buffer is released at once.
      - ``test=markers`` (early marker while a period is processed).
-   * - 18
+   * - S4
      - At 6 lanes a three-slot lap needs 16 chips every 3 cycles and the
        buffer gives 12, so the pass takes 768 cycles and misses the 6-lane
        period limit.
@@ -191,7 +274,7 @@ Second reading
      - The 6-lane schedule uses two laps of 36 and 28 bins, 704 cycles a pass
        and 512 words. It is specified and modelled. The RTL builds 4 lanes.
      - Model check that both schedules give the same sums.
-   * - 19
+   * - S5
      - Scan capture with ``test_mode`` high and ``scan_en`` low times no
        functional path, so a ``reg_clk`` to ``core_clk`` path repaired to a few
        ps of hold in ``func`` can fail in capture.
@@ -200,7 +283,7 @@ Second reading
        free, so functional and scan paths are timed with the test clocks.
      - Sign-off timing in mode ``shift``: the partition passes setup and hold
        at SS, TT and FF in both modes; the top is open.
-   * - 20
+   * - S6
      - Software that programs the next dwell while the current one runs
        changed the running dwell's code and rates.
      - serious
@@ -223,7 +306,7 @@ the run that covers it; a row whose coverage is open says so.
      - severity
      - fix
      - covered by
-   * - 21
+   * - C1
      - One core reset synchronizer served the divider in the west strip and
        ``res_valid`` in the east strip. Placed by its east loads, its release
        crossed the die to the divider, 357.7 ps over the period at SS, and the
@@ -237,7 +320,7 @@ the run that covers it; a row whose coverage is open says so.
        clock held), ``test=bus`` (every stage full, clock held; first word at
        bus edge 5), the four-state reset simulation, crossings. Timing: the
        routed top of this pass (run record Top closure, second pass).
-   * - 22
+   * - C2
      - The top's scan flops came ahead of partition 0 in each core chain, so
        with ``scan_en`` low partition 0's scan inputs were not those of the
        RTL and equivalence failed.
@@ -246,7 +329,7 @@ the run that covers it; a row whose coverage is open says so.
        after partition 7.
      - Sign-off equiv and rtl, and the scan shift check, on the routed top of
        this pass.
-   * - 23
+   * - C3
      - The flat timing check left about half the nets of every copy without
        parasitics (SPEF names with slashes against sta's divider), so it read
        up to 270 ps away from the levels.
@@ -256,7 +339,7 @@ the run that covers it; a row whose coverage is open says so.
        now leave ``scan_en`` free, so the top's shift mode times it.
      - Run record Flat timing against the levels: the flat figures equal the
        top's own in func and in shift hold; shift setup still differs.
-   * - 24
+   * - C4
      - The global router halves the layer above a block's highest obstruction
        over the whole block, so it counted 3 of 8 free M6 tracks over the
        partitions and the spine overflowed by 0 to 1,177 from run to run.
@@ -265,7 +348,7 @@ the run that covers it; a row whose coverage is open says so.
        blocks M1 to M5; overflow now stops the step.
      - Run record Top global route: 0 overflow after one iteration on the
        same database, and on the run of this pass.
-   * - 25
+   * - C5
      - Sign-off's IR check loads a hardened partition as one instance at its
        centre, so the partition's own strap drop reads as the top's (11.52%).
      - moderate
@@ -279,12 +362,13 @@ the run that covers it; a row whose coverage is open says so.
        sign-off's ir passes at 1.00% and 1.16% on the top built again with
        that abstract; ``landing_pins`` checks every built abstract.
 
-Interrupt ECO
--------------
+Third round: the interrupt ECO
+------------------------------
 
-The interrupt ECO of release 1.3 (configuration ``efate_corr_irq``) raised
-the cases below. Each row names the bench run or the check that covers it.
-Their verdicts are in the project's README.
+The plan of the interrupt ECO of release 1.3 (configuration
+``efate_corr_irq``) was reviewed before that work began, and the four cases
+below were corrected in the plan. Each row names the bench run or the check
+that covers it. Their verdicts are in the project's README.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +379,7 @@ Their verdicts are in the project's README.
      - severity
      - fix
      - covered by
-   * - 26
+   * - 20
      - ``irq`` held high through reset: its flop has no asynchronous reset,
        so with ``rst_n`` low and ``reg_clk`` stopped it keeps 1, and at
        power-up it is unknown.
@@ -305,7 +389,7 @@ Their verdicts are in the project's README.
      - ``test=interrupt`` (``rst_n`` asserted with ``irq`` high and the
        clock stopped, ``irq`` low at once), and the four-state reset
        simulation with the own check ``reset_x_irq`` (``irq`` known).
-   * - 27
+   * - 21
      - A patch of whole fan-in cones would rebuild the read multiplexer,
        about 200 cells for bits 2:0 and the responses, and leave the placed
        multiplexer dead or remove it against the frozen placement.
@@ -317,7 +401,7 @@ Their verdicts are in the project's README.
      - Sign-off equiv of ``efate_corr_irq`` against the synthesis of the
        patched RTL, the own check ``irq_share`` (changed share), and
        sign-off's frozen check of the placement.
-   * - 28
+   * - 22
      - ``ERROR`` set while ``ERRORS`` reads 0, when a write of 1 to
        ``SHORT`` meets a short event in the same cycle.
      - minor
@@ -327,7 +411,7 @@ Their verdicts are in the project's README.
        resource).
      - ``test=interrupt`` (an error event meeting an ``ERRORS`` clear,
        ``IRQ_STATUS`` and ``ERRORS`` read back).
-   * - 29
+   * - 23
      - The released constraints leave ``irq`` unconstrained, since their
        port budgets select the outputs by the prefix ``axi_``.
      - minor
