@@ -303,3 +303,69 @@ The top's layout is the same database as before, merged with the
 partition's new GDS (``make efate_corr-do-gds``), so the top's drc row is
 removed from the pending list. Both drc runs sample windows, so the
 markers outside the sampled ones are not read.
+
+Setup margin against the second pass
+------------------------------------
+
+The second pass closed with +6.3 ps of setup at SS and the signed-off
+partition with +1.434 ps. To find where the margin went, the second pass
+was built again from its commit (71cb9bf, ``make corr_slice-synth`` through
+``corr_slice-eco`` at its pinned 8 threads, in a scratch folder). Its ECO
+made the same five swaps, and ``signoff run signoff/corr_slice.toml --only
+slack`` on it gave setup +6.3 ps and hold +0.76 ps, the figures of its
+record (``runs/signoff/corr_slice_second_paths.txt``). The signed-off
+layout came from the fifth ``make signoff`` from an empty build folder
+(run record make signoff from an empty build folder, Fifth run), whose
+partition sign-off again read +1.434 ps (``runs/signoff/corr_slice_paths.txt``).
+
+The worst path is the same in both: ``lanes[1]``'s register file read
+(``rdata_out[23]``) through the accumulate adder's carry to the drain's
+``collect/rows[0].row[88]``, with the same synthesized cells. From the two
+``timing/func/SS/setup.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - second pass
+     - signed off
+     - slack change
+   * - register file clock (``rclk``)
+     - 354.5 ps
+     - 346.9 ps
+     - +7.6 ps
+   * - data, ``rclk`` to ``row[88]/D``
+     - 782.9 ps
+     - 790.7 ps
+     - -7.8 ps
+   * - capture clock at ``row[88]/CLK``
+     - 1,192.8 ps
+     - 1,188.5 ps
+     - -4.3 ps
+   * - library setup time
+     - 19.1 ps
+     - 19.5 ps
+     - -0.4 ps
+   * - slack
+     - +6.3 ps
+     - +1.4 ps
+     - -4.9 ps
+
+The data part lost most at one hop. The chain's cells lie in two groups,
+at x = 28 to 30 um and at x = 42 to 46 um, so one net of the chain crosses
+about 12 um. In the second pass
+that net is the output of the AO22x2 ``_22560_`` (4.2 fF, 31.5 ps); in the
+signed-off layout ``_22556_`` and ``_22560_`` stand on the far side and the
+long net is the output of the OR4 ``_22545_``, whose terminals span 13.3 um
+against 2.3 um (6.3 fF, 54.0 ps even at x2, against 2.5 fF and 42.1 ps at
+x1). An OR4 is the slowest driver of the chain, so the same crossing costs
+more there. The capture clock arrives earlier because the root of the
+drain's row 0 gated branch (``clkbuf_0_collect/rows[0].row_clock``) drives
+its 16 loads in 38.3 ps against 44.3 ps; the register file's clock arrives
+earlier because its branch buffer ``clkbuf_2_0__f_core_clk_regs`` has
+31.0 fF against 35.4 fF (43.5 ps against 49.7 ps). These places and this
+tree are what placement and the clock tree step gave when they ran again
+from the floorplan on the new grid; which difference of the grid moved
+these cells was not traced. The post-route ECO then closed at +1.4 ps from
+-11.2 ps. Cell places were read from both ``6_final.odb``
+with ``getTermBBox`` on the path's nets; the scratch folders were not kept.

@@ -482,3 +482,72 @@ its own with the corner's libraries alone and the clock port undriven
 ``map_valid`` reads 241 to 346 ps in the FF view and 412 to 643 ps in the
 SS view of the closure (245 and 418 ps at the least load in the ECO's
 views), so the fast view carries the fast delays.
+
+Fifth run, on a second machine (33ce3fc)
+----------------------------------------
+
+The machine that held the fourth run was replaced between sessions, and
+its build folder went with it. ``make signoff SIGNOFF_FLAGS=--release``
+ran again in a fresh clone of 33ce3fc, whose build inputs are those of
+e1f613b, with ``build/`` linked to an empty folder and an empty HOME,
+from 02:08:58 on 2026-12-28. The machine is of the same kind (AMD EPYC,
+15 cores, 47.2 GB), but SHA-256 over 8 GB took 5.72 s in one process and
+5.89 s on each of the 15 cores, against 4.50 and 4.84 s for the fourth
+run's (``build/machine_speed.txt``). From 02:11 to 03:08 a build of the
+second pass's partition at 71cb9bf (8 threads) and its ``--only slack``
+sign-off ran beside it (run record Partition power grid over the register
+files, Setup margin against the second pass), so the partition's route
+shared the cores with another 8-thread route.
+
+Stage times so far (``scripts/stage.py times --since
+build/machine_speed.txt``), against the fourth run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fourth run, minutes
+     - fifth run, minutes
+     - ratio
+   * - ``corr_slice-synth``
+     - 1.4
+     - 2.6
+     - 1.9
+   * - ``corr_slice-place``
+     - 3.0
+     - 6.6
+     - 2.2
+   * - ``corr_slice-cts``
+     - 1.7
+     - 3.6
+     - 2.1
+   * - ``corr_slice-global-route``
+     - 3.2
+     - 5.4
+     - 1.7
+   * - ``corr_slice-route`` (shared, see above)
+     - 12.6
+     - 24.1
+     - 1.9
+   * - partition, synthesis to views
+     - 26.9
+     - 51.7
+     - 1.9
+   * - partition sign-off (closure)
+     - 19.4
+     - 38.8
+     - 2.0
+   * - ``efate_corr-place``
+     - 7.5
+     - 16.1
+     - 2.1
+   * - ``efate_corr-cts``
+     - 6.6
+     - 18.7
+     - 2.8
+
+The partition's closure sign-off gave SIGNOFF PASS, 29 passed, with every
+figure of the fourth run's (setup +1.434 ps, hold +2.46 ps, 50.102 mW).
+The flow's stages take about twice as long here, while the SHA-256 figure
+differs by 1.27, so that figure does not predict the flow's time; at that
+ratio the whole run would take about 11 to 12 hours here.
