@@ -202,5 +202,11 @@ The same run passed all 51 own checks
 (runs/signoff/own_checks_release13.txt) and wrote and checked the hand-off
 folders, and it ended without an error after 5 h 47 min, its last step
 (the checks' summary) passing. Up to the tag, the commits after e1f613b changed only
-the README, the build manual and the run records. Release 1.2 and the
+the README, the build manual and the run records. After the tag, the
+specification's Setup margin gained the cause of the partition's loss
+against the second pass (f1fce8b), and the design review carries the
+review's rounds under their own numbers. The specification is a build
+input (the banned list and sign-off's design check read it), so that
+change gives every stage a new key, but no flow step reads that paragraph;
+the release's build inputs stay those of e1f613b. Release 1.2 and the
 earlier releases are in [runs/releases.rst](runs/releases.rst).
