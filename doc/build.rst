@@ -170,6 +170,11 @@ Repository
 Known open items
 ----------------
 
-The times above are one machine's. A machine of the same kind was about
-four times slower on the partition's part of an earlier release's run,
-and its speed was not recorded, so the ratio is not known.
+The times above are one machine's. On a second machine of the same kind
+(*make signoff from an empty build folder*, Fifth run) the flow's stages
+took 1.7 to 4.1 times as long, about twice for most and 2.8 times for the
+top's detailed route, while the SHA-256 figure of
+``build/machine_speed.txt`` differed by 1.27 only, so that figure does not
+predict the flow's time; the whole run would take about 12 to 16 hours
+there. An earlier release's run on another such machine was about four
+times slower on the partition's part, with no speed recorded.

@@ -372,7 +372,7 @@ give the tool's lines, the diagnosis and the fix.
      - drc pass, lvs pass at every configuration
      - netlists and DEF byte-identical to the persistent build; 35 own
        checks passed
-     - make_signoff_fresh.rst, signoff/*_fresh.txt
+     - make_signoff_fresh.rst, signoff/\*_fresh.txt
    * - top again from its floorplan with the supply pins of the partition's
        abstract at the landings (9318e80), sign-off at 4eb6ed8
      - efate_corr
@@ -418,7 +418,7 @@ give the tool's lines, the diagnosis and the fix.
        1.01% / 1.19%
      - netlists and DEF byte-identical to the persistent build; 43 own
        checks passed; 6 h 48 min
-     - make_signoff_fresh.rst, signoff/*_fresh3.txt,
+     - make_signoff_fresh.rst, signoff/\*_fresh3.txt,
        signoff/own_checks_fresh3.txt
    * - interrupt ECO, routes 1 to 4 (ad78b68 to d7c6f62)
      - top
@@ -467,6 +467,29 @@ give the tool's lines, the diagnosis and the fix.
      - make_signoff_fresh.rst (Fourth run), signoff/\*_release13.txt,
        signoff/own_checks_release13.txt,
        signoff/make_signoff_release13_times.txt
+   * - the second pass's partition built again from 71cb9bf, sign-off
+       ``--only slack``
+     - corr_slice
+     - closed variant, slack only
+     - +6.3 ps (signoff), the same worst path as the signed-off layout's
+     -
+     - +0.76 ps (FF)
+     -
+     - not run
+     - the second pass's five ECO swaps again
+     - corr_slice_pdn.rst (Setup margin against the second pass),
+       signoff/corr_slice_second_paths.txt
+   * - make signoff SIGNOFF_FLAGS=--release from an empty build folder
+       (33ce3fc) on a second machine
+     - both
+     - stopped in the top's post-route stage at the session's end
+     - partition +1.434 / +5.167 ps (signoff)
+     - 0
+     - partition +2.46 / +3.256 ps (FF)
+     - 0 (partition)
+     - partition drc and lvs pass, both builds
+     - as the fourth run; stages 1.7 to 4.1 times as long
+     - make_signoff_fresh.rst (Fifth run)
 
 Other records
 -------------

@@ -499,15 +499,16 @@ sign-off ran beside it (run record Partition power grid over the register
 files, Setup margin against the second pass), so the partition's route
 shared the cores with another 8-thread route.
 
-Stage times so far (``scripts/stage.py times --since
-build/machine_speed.txt``), against the fourth run:
+Stage times (``scripts/stage.py times --since build/machine_speed.txt``),
+in minutes, against the fourth run; the parts side by side were the same
+in both runs:
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - fourth run, minutes
-     - fifth run, minutes
+     - fourth run
+     - fifth run
      - ratio
    * - ``corr_slice-synth``
      - 1.4
@@ -545,9 +546,39 @@ build/machine_speed.txt``), against the fourth run:
      - 6.6
      - 18.7
      - 2.8
+   * - ``efate_corr-grt-repair``
+     - 4.7
+     - 19.2
+     - 4.1
+   * - ``efate_corr-route`` (detailed route, 6 threads)
+     - 40.3
+     - 112.8
+     - 2.8
+   * - ``corr_slice-kit-eco``
+     - 41.3
+     - 115.2
+     - 2.8
+   * - partition sign-off (kit update)
+     - 19.8
+     - 38.5
+     - 1.9
 
-The partition's closure sign-off gave SIGNOFF PASS, 29 passed, with every
-figure of the fourth run's (setup +1.434 ps, hold +2.46 ps, 50.102 mW).
-The flow's stages take about twice as long here, while the SHA-256 figure
-differs by 1.27, so that figure does not predict the flow's time; at that
-ratio the whole run would take about 11 to 12 hours here.
+Both partition sign-offs gave SIGNOFF PASS with every figure of the fourth
+run's: ``corr_slice`` 29 passed (setup +1.434 ps, hold +2.46 ps,
+50.102 mW) and ``corr_slice_eco`` 30 passed (setup +5.167 ps, hold
++3.256 ps, 50.312 mW). The largest process up to the stop was the top's
+detailed route, whose log gives a peak of 23,555,512 KB.
+
+At 4:08 from the start everything but the top's chain had ended, and the
+top's post-route stage (114.6 minutes in the fourth run) ran alone on 6 of
+the 15 cores. The run was stopped in that stage at the session's end,
+before the top's closure, its sign-off, the kit-update and interrupt ECOs
+of the top, the hand-off and the own checks; those parts of the fifth run
+did not run. The flow's stages took 1.7 to 4.1 times as long here, most
+of them about twice, the multi-threaded ones up to 2.8 times, while the
+SHA-256 figure differs by 1.27, so that figure does not predict the flow's
+time. Scaled by the ratios above, the fourth run's 5 h 47 min would take
+about 12 to 16 hours here, against the six hours of a session. The chain
+through the top sets that time: its stages keep their pinned thread
+counts so that the layouts repeat, and nothing else can run beside the
+top's post-route stage, since every remaining part reads its result.

@@ -94,8 +94,8 @@ Closed:
 - the project's own checks, each also failing on its bad input (51 passed
   in the release run);
 - one `make signoff` from an empty build folder for all five
-  configurations within six hours (5 h 47 min on this machine, whose
-  speed the run records).
+  configurations within six hours (5 h 47 min on the release run's
+  machine, whose speed the run records).
 
 Open:
 
@@ -123,9 +123,16 @@ Open:
 - lock is compared only where the lock folder stands beside the checkout:
   the release run's clone stood there and passed it, while CI's fresh
   clone has none and gives it as not applicable;
-- `make signoff` fits six hours on this machine only; a machine of the
-  same kind was about four times slower on the partition's part, and the
-  ratio of its speed to this one's was not measured;
+- `make signoff` fits six hours only on the release run's machine. A
+  fifth run from an empty folder at 33ce3fc, on a second machine of the
+  same kind, took 1.7 to 4.1 times as long a stage (about twice for most,
+  2.8 times for the top's route and the partition's kit-update ECO), while
+  its SHA-256 speed figure differs by 1.27 only; both partitions signed off
+  again with every figure equal, and the run was stopped in the top's
+  post-route stage at the session's end, so the whole would take about 12
+  to 16 hours there ([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst),
+  Fifth run). The top's chain sets the time, with its pinned thread counts
+  and nothing left to run beside its post-route stage;
 - LANES = 6 is specified and modelled, but the RTL builds only the chosen 4.
 
 ## Build and test
