@@ -150,8 +150,10 @@ flow through global placement with its constraint, macro, supply and
 floorplan checks (each also on its bad input), the partition's timing views,
 the top's synthesis and `signoff run --early` on both levels, and ends with
 a line of passed and failed steps. Through `.ci/run`, in a fresh clone with
-an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s and on the
-tagged commit of release 1.3 (3655d4c) in 14 min 13 s.
+an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s, on the
+tagged commit of release 1.3 (3655d4c) in 14 min 13 s, and on cb3377b,
+after the specification's change, in 27 min 20 s on the fifth run's
+slower machine with that run's top post-route stage beside it.
 
     make signoff
 
