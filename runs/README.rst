@@ -482,7 +482,7 @@ give the tool's lines, the diagnosis and the fix.
    * - make signoff SIGNOFF_FLAGS=--release from an empty build folder
        (33ce3fc) on a second machine
      - both
-     - stopped in the top's post-route stage at the session's end
+     - stopped in the top's post-route stage after 4 h 44 min
      - partition +1.434 / +5.167 ps (signoff)
      - 0
      - partition +2.46 / +3.256 ps (FF)

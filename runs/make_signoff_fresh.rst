@@ -571,8 +571,10 @@ detailed route, whose log gives a peak of 23,555,512 KB.
 
 At 4:08 from the start everything but the top's chain had ended, and the
 top's post-route stage (114.6 minutes in the fourth run) ran alone on 6 of
-the 15 cores. The run was stopped in that stage at the session's end,
-before the top's closure, its sign-off, the kit-update and interrupt ECOs
+the 15 cores. The run was stopped at 06:53:18, 4 h 44 min from the start,
+in that stage's route after its repair sessions (``5_4_eco_route``), since
+no further part could end within the session; it stopped before the top's
+closure, its sign-off, the kit-update and interrupt ECOs
 of the top, the hand-off and the own checks; those parts of the fifth run
 did not run. The flow's stages took 1.7 to 4.1 times as long here, most
 of them about twice, the multi-threaded ones up to 2.8 times, while the

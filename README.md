@@ -129,7 +129,7 @@ Open:
   2.8 times for the top's route and the partition's kit-update ECO), while
   its SHA-256 speed figure differs by 1.27 only; both partitions signed off
   again with every figure equal, and the run was stopped in the top's
-  post-route stage at the session's end, so the whole would take about 12
+  post-route stage after 4 h 44 min, so the whole would take about 12
   to 16 hours there ([runs/make_signoff_fresh.rst](runs/make_signoff_fresh.rst),
   Fifth run). The top's chain sets the time, with its pinned thread counts
   and nothing left to run beside its post-route stage;
