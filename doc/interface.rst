@@ -173,7 +173,11 @@ The slave runs on ``reg_clk``. It takes ``axi_awvalid``, ``axi_wvalid`` and
 ``axi_arvalid`` into two-entry skid buffers, so that its ready outputs come from
 flops, and it may hold up to two addresses and two data words before their
 writes are done. A write is performed when the slave holds both an address and
-a data word. Write responses come in write order, read data in read order.
+a data word. It is performed at the ``reg_clk`` edge after which
+``axi_bvalid`` rises, and a read at the edge after which ``axi_rvalid`` rises,
+each when no earlier response of its channel is waiting. A read returns the
+registers as they were before that edge. Write responses come in write order,
+read data in read order.
 ``axi_wstrb`` selects the bytes written. Every register is 32 bits wide at a
 word-aligned address, and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are
 ignored.
@@ -186,7 +190,8 @@ ignored.
      - when
    * - OKAY
      - 0b00
-     - the access was performed
+     - the access was performed; also a write to ``ID`` or ``STATUS``, which
+       changes nothing
    * - SLVERR
      - 0b10
      - a write to a locked setting, or a start or fill command that is refused;
@@ -199,8 +204,9 @@ Registers
 ---------
 
 Reset values are 0 unless listed. RW registers read back what was written.
-W1C bits are cleared by writing 1. A write to a counter clears it, whatever the
-data.
+W1C bits are cleared by writing 1. A write to a counter clears it, whatever its
+data and strobes. Counters count across dwells, and only such a write or
+``rst_n`` clears them.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +228,9 @@ data.
      - ``STATUS``
      - RO
      - bit 0 ``ACTIVE``: a dwell is taking periods or processing them;
-       bit 1 ``PENDING``: a start waits for the previous map to be sent;
-       bit 2 ``READOUT``: a map is being sent; bit 3 ``LOCKED``: the dwell
+       bit 1 ``PENDING``: a start waits for its first marker, and for the
+       previous map to be sent; bit 2 ``READOUT``: from the end of a dwell
+       until the last word of its map is taken; bit 3 ``LOCKED``: the dwell
        settings are locked; bit 4 ``FILLING``: the LFSR fill runs
    * - 0x00C
      - ``DWELL``
@@ -236,7 +243,7 @@ data.
    * - 0x014
      - ``DROPPED``
      - counter
-     - [15:0] periods dropped in a dwell, saturating at 65,535
+     - [15:0] periods dropped, saturating at 65,535
    * - 0x018
      - ``SKIPPED``
      - counter
@@ -320,8 +327,8 @@ The events, and the ``reg_clk`` rising edge E at which each sets its bit:
 
 - ``MAP_SENT``: ``READOUT`` falls, after the last word of a map was accepted.
   E is the first edge at which the register domain samples ``READOUT`` low
-  after it sampled it high, that is, the edge at which a read of ``STATUS``
-  first captures ``READOUT`` clear.
+  after it sampled it high, that is, the edge at which a read of ``STATUS`` is
+  performed that first returns ``READOUT`` clear.
 - ``ERROR``: an error event (``SHORT``, ``LONG`` or ``NO_BUFFER``) whose
   ``ERRORS`` bit is not cleared in the same cycle. E is the edge at which the
   event sets, or keeps set, its ``ERRORS`` bit.
@@ -352,9 +359,8 @@ cycles):
      - ``irq`` low
      - none: at once, with ``reg_clk`` stopped
 
-A write is performed at the edge after which ``axi_bvalid`` rises, when no
-earlier write response is waiting, so ``irq`` falls one ``reg_clk`` cycle
-after ``axi_bvalid`` rises for the clearing write. ``irq`` comes from a
+With a write performed as defined in AXI4-Lite, ``irq`` falls one ``reg_clk``
+cycle after ``axi_bvalid`` rises for the clearing write. ``irq`` comes from a
 register of the register domain, ANDed with the register domain's reset, which
 is asserted at once by ``rst_n`` and released by two ``reg_clk`` edges, as the
 handshake outputs are. ``rst_n`` clears both registers, and ``irq`` is low
@@ -372,7 +378,8 @@ The settings marked locked are locked from the ``START`` write until the
 dwell's last pass has finished, and during a fill. While they are locked, a
 write to them gets SLVERR and changes nothing. ``START`` gets SLVERR while a
 dwell is active, while a start is pending, or during a fill. ``FILL`` gets
-SLVERR while the settings are locked. A write of 0 to ``CONTROL`` is OKAY and
+SLVERR while the settings are locked. A write with both ``START`` and ``FILL``
+set gets SLVERR and does neither. A write of 0 to ``CONTROL`` is OKAY and
 does nothing.
 
 Requests that meet on one address or resource
@@ -388,13 +395,16 @@ Requests that meet on one address or resource
      - the read returns the value from before the write
    * - a counter or ``ERRORS`` bit cleared in the cycle in which its event
        occurs
-     - the clear wins and the event is not counted
+     - an event of a chip or marker whose pin cycle ends at ``core_clk`` edge
+       e reaches its counter or ``ERRORS`` bit at the first ``reg_clk`` edge
+       that comes two or more ``core_clk`` edges after e; a clear performed at
+       that edge wins, and the event is neither counted nor flagged
    * - a write to a dwell setting during a dwell
      - refused with SLVERR; the running dwell uses the settings it started
        with
    * - ``START`` while the previous map is still being sent
-     - OKAY; the new dwell starts at the first marker after the last word of the
-       previous map has been taken
+     - OKAY; the new dwell starts at the marker given in the specification
+       (Chip input and periods)
    * - the next dwell against the map readout
      - the next dwell's first LTA write comes after the previous map's last word,
        so the readout never sees a new sum
