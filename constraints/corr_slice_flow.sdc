@@ -9,7 +9,3 @@ source [file join $::env(CORR_SLICE_CONSTRAINTS) corr_slice_ports.sdc]
 # scan_en holds still in the mission mode and switches only with the 5 ns
 # shift clock, so its tree to the SE pins is not held to 909 ps; its hold is
 set_false_path -setup -from [get_ports scan_en]
-
-# clock pins are held to 60 ps at the typical corner, which the slow
-# corner reads as about 90
-set_max_transition 90 -clock_path [get_clocks core_clk]

@@ -8,6 +8,12 @@ if {[info exists ::corr_slice_views]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
+# the clock tree is built to this limit at the slow corner, and every pin of
+# it is held to it at each corner and mode on the final layout: clock pins
+# are held to 60 ps at the typical corner, which the slow corner reads as
+# about 90
+set_max_transition 90 -clock_path [get_clocks core_clk]
+
 # port budgets from the top's broadcast midpoint register
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -133,6 +133,19 @@ heavy bad_case flat_timing_bad python3 scripts/signoff/flat_timing.py --extra-sd
 heavy bad_case flat_timing_unannotated python3 scripts/signoff/flat_timing.py --slice-run tests/cases/signoff_flat_unannotated \
   --slice-netlist build/signoff/corr_slice/layout/final.v --work "$out/flat_timing_unannotated"
 
+# the slew at every pin of the clock trees, and at every pin that a
+# partition input reaches, on the sign-off runs' layouts and parasitics
+check tree_slew_partition python3 scripts/signoff/tree_slew.py partition --run build/signoff/corr_slice \
+  --config signoff/corr_slice.toml --work "$out/tree_slew_partition"
+bad_case tree_slew_leaf_weak python3 scripts/signoff/tree_slew.py partition --run build/signoff/corr_slice \
+  --config signoff/corr_slice.toml --corners SS --edit tests/cases/tree_slew_leaf_weak.tcl \
+  --work "$out/tree_slew_leaf_weak"
+heavy check tree_slew_top python3 scripts/signoff/tree_slew.py top --run build/signoff/efate_corr \
+  --slice-run build/signoff/corr_slice --config signoff/efate_corr.toml --work "$out/tree_slew_top"
+heavy bad_case tree_slew_partition_weak python3 scripts/signoff/tree_slew.py top --run build/signoff/efate_corr \
+  --slice-run build/signoff/corr_slice --config signoff/efate_corr.toml --corners SS \
+  --edit tests/cases/tree_slew_partition_weak.tcl --work "$out/tree_slew_partition_weak"
+
 heavy check scan_shift_partition python3 scripts/signoff/scan_shift.py partition build/signoff/corr_slice/layout/final.v \
   --work "$out/scan_shift_partition"
 heavy bad_case scan_shift_bad python3 scripts/signoff/scan_shift.py partition "$partition" \
@@ -181,6 +194,11 @@ check ir_sum_signoff_kit python3 scripts/signoff/ir_sum.py "$kit_signoff_partiti
 heavy check flat_timing_kit python3 scripts/signoff/flat_timing.py --top-run "$kit_signoff_top" \
   --slice-run "$kit_signoff_partition" --work "$out/flat_timing_kit"
 
+check tree_slew_partition_kit python3 scripts/signoff/tree_slew.py partition --run "$kit_signoff_partition" \
+  --config signoff/corr_slice_eco.toml --work "$out/tree_slew_partition_kit"
+heavy check tree_slew_top_kit python3 scripts/signoff/tree_slew.py top --run "$kit_signoff_top" \
+  --slice-run "$kit_signoff_partition" --config signoff/efate_corr_eco.toml --work "$out/tree_slew_top_kit"
+
 # the interrupt ECO on the kit-update top, with its sign-off run and the
 # kit-update partition's; the layout checks' bad inputs are edits of the
 # kit-update top. Those of group irq-layout read the final database alone,
@@ -220,6 +238,9 @@ heavy check flat_timing_irq python3 scripts/signoff/flat_timing.py --top-run "$i
 heavy bad_case flat_timing_irq_unconstrained python3 scripts/signoff/flat_timing.py --top-run "$kit_signoff_top" \
   --slice-run "$kit_signoff_partition" --config signoff/efate_corr_irq.toml --ports irq \
   --work "$out/flat_timing_irq_unconstrained"
+
+heavy check tree_slew_irq python3 scripts/signoff/tree_slew.py top --run "$irq_signoff_top" \
+  --slice-run "$kit_signoff_partition" --config signoff/efate_corr_irq.toml --work "$out/tree_slew_irq"
 
 check ir_sum_signoff_irq python3 scripts/signoff/ir_sum.py "$kit_signoff_partition" "$irq_signoff_top" --top-signoff
 

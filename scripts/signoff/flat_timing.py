@@ -3,8 +3,8 @@ import concurrent.futures
 import json
 import os
 import re
-import tomllib
 
+import flat_session
 from judge import Check, Failure, need_file, records, run, tool
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -36,30 +36,11 @@ check = Check("flat_timing")
 
 
 def libraries(run_folder, mode, corner):
-    # the kit's and macros' Liberty as the top's own timing session read it,
-    # without the partition's view, which the flat netlist replaces
-    script = need_file(os.path.join(run_folder, "timing", mode, corner, "sta.tcl"), "timing session")
-    match = re.search(r"^set ::so::libs \[list (.*)\]$", open(script).read(), re.M)
-    if not match:
-        raise Failure(f"no Liberty list in {script}")
-    found = [path for path in re.findall(r'"([^"]+)"', match.group(1)) if "corr_slice" not in os.path.basename(path)]
-    if not found:
-        raise Failure(f"empty Liberty list in {script}")
-    return [need_file(path, "Liberty") for path in found]
+    return flat_session.libraries(run_folder, mode, corner, partition_views=False)
 
 
 def configured(mode):
-    if not args.config:
-        return []
-    files = [args.config]
-    for path in files:
-        settings = tomllib.load(open(need_file(path, "configuration"), "rb"))
-        include = settings.get("include", [])
-        files.extend([include] if isinstance(include, str) else include)
-        for entry in settings.get("mode", []):
-            if entry.get("name") == mode:
-                return entry.get("sdc", [])
-    raise Failure(f"no mode {mode} in {args.config} or its includes")
+    return flat_session.configured(args.config, mode) if args.config else []
 
 
 def applied(mode, corner):
@@ -92,26 +73,7 @@ def constraints(mode, corner):
 
 
 def parasitics(level, run_folder, corner):
-    # the netlists' flat names hold slashes, which read_verilog escapes; sta
-    # matches a SPEF name to them only with / as the divider and each slash
-    # in a name escaped, so the copy read here is rewritten that way
-    source = need_file(os.path.join(run_folder, "parasitics", f"{corner}.spef"), "parasitics")
-    target = os.path.join(args.work, f"{level}_{corner}.spef")
-    divider = None
-    with open(source) as text, open(target, "w") as copy:
-        for number, line in enumerate(text, 1):
-            if line.startswith("*DIVIDER"):
-                divider = line.split()[1]
-                copy.write("*DIVIDER /\n")
-            elif divider in (None, "/"):
-                copy.write(line)
-            elif divider in line:
-                raise Failure(f"{source} line {number} names a hierarchy with the divider {divider}")
-            else:
-                copy.write(line.replace("/", "\\/"))
-    if divider is None:
-        raise Failure(f"no *DIVIDER in {source}")
-    return target
+    return flat_session.parasitics(level, run_folder, corner, args.work)
 
 
 def session(mode, corner, top_netlist, slice_netlist, spefs):
