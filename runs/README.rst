@@ -518,3 +518,33 @@ Other records
    * - signoff/fresh3_items.txt, signoff/own_checks_fresh3_figures.txt
      - the sign-off items and the own checks' lines of that run behind the
        README's figures
+   * - tree slew, released partitions
+     - corr_slice
+     - sign-off runs of the closure and the kit-update ECO, rebuilt at 0d76add
+     - +1.434 ps (closure sign-off)
+     - not read
+     - not read
+     - routed
+     - not read
+     - 974 tree buffers, 3,772 register clock pins
+     - clock_tree_slew.rst
+   * - tree repair on the routed partition
+     - corr_slice
+     - ECO route of 12 changed clock nets; stopped on markers
+     - not timed
+     - not timed
+     - not timed
+     - routed
+     - 11 to 31 signal nets with markers after two rounds
+     - 4 twin clock buffers
+     - clock_tree_slew.rst
+   * - tree repair after the clock tree
+     - corr_slice
+     - clock tree step; stopped by its own slew check
+     - -7.06 ps (placement estimate)
+     - not read
+     - +14.89 ps
+     - not routed
+     - not routed
+     - 5 twin clock buffers
+     - clock_tree_slew.rst

@@ -1,0 +1,140 @@
+Clock-tree slew and partition input slew
+========================================
+
+The partition's constraints limit the slew on the clock path to 90 ps
+(``set_max_transition 90 -clock_path``). Sign-off's clocks check reads
+register clock pins at TT only, against 60 ps, and its electrical check
+reads every pin against Liberty's 0.32 ns alone: with the limit in both
+sign-off modes' constraints, ``signoff run signoff/corr_slice.toml --only
+electrical`` on the released closure partition still gave 0 pins over and
+a worst slew of 0.3019 ns at SS against 0.32. The own check ``tree_slew``
+(``scripts/signoff/tree_slew.py``) therefore reads the slew at every pin of
+the clock network on the final layout, one session a corner and mode.
+
+Released closure partition
+--------------------------
+
+Run: ``tree_slew.py partition`` on the sign-off run of the released
+closure partition, rebuilt byte for byte at 0d76add (release 1.3's
+inputs) in a clone on this machine, with the constraints of a950496.
+Excerpt: ``runs/signoff/tree_slew_closure_released.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - worst at SS
+     - worst at TT
+     - worst at FF
+   * - buffers
+     - 974
+     - 121.74 ps
+     - 108.18 ps
+     - 107.12 ps
+   * - register clock pins
+     - 3,772
+     - 48.63 ps
+     - 41.67 ps
+     - 39.21 ps
+   * - clock gates
+     - 44
+     - 33.67 ps
+     - 24.82 ps
+     - 20.67 ps
+   * - inverters
+     - 174
+     - 51.19 ps
+     - 35.19 ps
+     - 26.55 ps
+   * - memory clock pins
+     - 4
+     - 28.36 ps
+     - 20.65 ps
+     - 16.67 ps
+   * - other cells (CKINVDC)
+     - 46
+     - 30.74 ps
+     - 21.67 ps
+     - 17.22 ps
+   * - port ``core_clk``
+     - 1
+     - 46.92 ps
+     - 31.12 ps
+     - 22.20 ps
+
+Both modes read the same figures. Fifteen pins are over 90 ps at SS, ten of
+them at TT and FF: the inputs of the level-4 buffers of the drain's row 0
+and row 1 trees. Each collect row's gated clock has a root BUFx8 that
+drives its 16 level-4 BUFx12f buffers directly. On row 0 that net has
+97 um of routed wire (40 um on M4, 55 um on M5) over a spread of about 22
+by 29 um; the root's output reads 86.0 ps at SS and its farthest loads
+121.7 ps. Estimated from placement, the same net reads 96.9 ps. Since the
+degradation along the wire is most of the figure, a larger root alone does
+not meet the limit: in a session on the sign-off layout, an SLVT twin of
+the root gave 113.3 ps, a BUFx12f 103.3 ps and a BUFx16f 96.4 ps, and each
+took the drain rows' clocks earlier and the setup slack from +1.434 ps to
+-6.6, -10.2 and -12.2 ps.
+
+The register clock pins stay at 48.63 ps, as the flow's repair leaves them;
+the tree builder's buffering stops at the root nets of the gated row
+clocks, and the flow repairs no clock net after the tree.
+
+Released kit-update partition
+-----------------------------
+
+Run: ``tree_slew.py partition`` on the sign-off run of the released
+kit-update partition (rebuilt at 0d76add; ``signoff run --release`` gave
+SIGNOFF PASS, 29 passed), constraints of a950496. Excerpt:
+``runs/signoff/tree_slew_kit_released.txt``. The ECO keeps the closure's
+tree and adds 10% of wire capacitance on M2 to M7: the same level-4 buffer
+inputs read 124.07 ps at SS, 110.06 ps at TT and 108.78 ps at FF, 21 pins
+over 90 ps at SS; register clock pins 51.04 ps at SS.
+
+Repairs tried, not adopted
+--------------------------
+
+Neither repair below reached a routed layout, and the flow is unchanged.
+Both misses stand in ``scripts/signoff/pending`` and in the README.
+
+1. On the routed closure partition, before its closing threshold-voltage
+   ECO: a session on the partition's own extraction gave each clock net
+   with an input pin over 75 ps at SS a twin of its driver for the half of
+   its loads farther from the driver, at their centre, with every other
+   cell held (the four drain rows' root nets: 85.5, 89.4, 93.1 and
+   121.7 ps; estimated worst after the twins 74.5 ps), and the kit-update
+   ECO's route step routed the 12 changed nets. The router left shorts and
+   spacing markers between these nets and unchanged nets in the drain's
+   rows, on M4 at x of about 51.8, 55.9, 59.8 and 67.8 um, through two
+   rounds of fresh guides: 31 signal nets with the tree's double-spacing
+   rule, 11 with the default rule, and 17 when the changed clock nets were
+   routed again as well. Each full route took about 10 minutes on 8
+   threads.
+2. In the flow, after the tree (the partition's post-tree hook), with a
+   target of 65 ps on the placement estimate: five twins (the four drain
+   rows' roots at 93.5 to 96.9 ps and one lane pipeline root at 66.1 ps).
+   The twins halve each root's load, so the drain rows' capture clocks came
+   11 to 12 ps earlier, and the repair after the tree ended at -7.06 ps of
+   setup at SS, every failing endpoint a drain row register (rows 0 to 3,
+   bits 20, 22 and 90), against +3.07 ps at the same point of the released
+   flow. A buffer ahead of each root and its twin restored the rows' mean
+   arrival to within 0.6 ps in a trial (BUFx3 or BUFx4f in LVT), but the
+   step's own check then found the four leaf nets of the register tree's
+   second level (``clknet_2_*__leaf_core_clk_regs``) at 72.6 to 84.6 ps
+   against the 65 ps target and the clock port's net at 107.5 ps, so no
+   buffer was kept and the step stopped. The clock port's net routed reads
+   46.9 ps at the port and at most 33.7 ps at its clock gates, so the
+   placement estimate overstates it; the leaf nets had not been judged
+   before the twins, and the cause of their reading was not found.
+
+Not run
+-------
+
+``tree_slew.py top`` reads each top flat with its partitions, the
+partitions' trees as the top drives them and every pin inside a partition
+that one of its inputs reaches, against the kit's 320 ps. No top layout
+was built on this machine in this work: the top's detailed route of the
+clone at 0d76add was ended by the kernel's out-of-memory killer at 19.8 GB
+beside the kit-update ECO's route and the first repair's route, and the top's closure takes about
+seven hours here. The top mode has not run on any layout, and its bad case
+(``tests/cases/tree_slew_partition_weak.tcl``) has not been seen to fail.

@@ -31,6 +31,12 @@ pass-accumulator register files in the south half.
 
 ## Status
 
+The figures below are those of release 1.3 unless a row names another
+run; the `tree_slew` rows come from the partitions rebuilt at 0d76add (the
+release's inputs) on this session's machine, with the constraints of
+a950496, which carry the partitions' clock-path limit in both sign-off
+modes and change no layout input.
+
 Release 1.3 (tag `release-1.3`) holds five configurations: the closure of
 each level under the original kit (`corr_slice`, `efate_corr`), the
 kit-update ECO of the closed layouts (`corr_slice_eco`, `efate_corr_eco`),
@@ -70,6 +76,8 @@ for the worst setup and hold paths.
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
 | slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
+| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | missed: buffer inputs 121.74 ps at SS, 108.18 at TT, 107.12 at FF, 15 pins over at SS; register clock pins 48.63 ps (tree_slew_closure_released, 0d76add build, a950496 constraints) | missed: 124.07 ps at SS, 21 pins over; register clock pins 51.04 ps (tree_slew_kit_released) | not run: no top layout built (runs/clock_tree_slew.rst) |
+| slew at the partitions' input pins (own check `tree_slew`, top read flat) | Liberty's 0.32 ns at every pin inside a partition that its inputs reach | not run | not run | not run |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | patched RTL; bench passes, with `test=interrupt` (efate_corr_irq_record, 88bc119) |
 | cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | 27,325 logic cells at the size check, 29,417 at synthesis of the patched RTL with the updated kit's don't-use list, 39,196 placed (efate_corr_irq_record, 88bc119) |
 | coverage / mutants | 90%; 26 of 30, 14 of 20 | lines and branches 100%; 29 of 30, 20 of 20, at both levels (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | the same at both levels (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | lines and branches 100%; 29 of 30, 20 of 20 on the patched RTL (efate_corr_irq_record, 88bc119) |
@@ -92,13 +100,27 @@ Closed:
 - the hand-off folders of both levels and all three builds, written and
   read back;
 - the project's own checks, each also failing on its bad input (51 passed
-  in the release run);
+  in the release run; the later `tree_slew` checks are open as below);
 - one `make signoff` from an empty build folder for all five
   configurations within six hours (5 h 47 min on the release run's
   machine, whose speed the run records).
 
 Open:
 
+- the partitions' clock trees miss the 90 ps clock-path limit of their own
+  constraints, which the own check `tree_slew` (added after release 1.3)
+  reads at every pin of the tree: the closure partition's drain-row root
+  nets give their level-4 buffer inputs 121.74 ps at SS (15 pins over), the
+  kit-update partition's 124.07 ps (21 pins); sign-off's electrical check
+  reads these pins only against Liberty's 0.32 ns. A twin-driver repair on
+  the routed partition failed to route clean, and the same repair after the
+  tree cost 7 ps of setup on the drain rows; neither is adopted, and both
+  misses stand in `scripts/signoff/pending`
+  ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst));
+- the tops' partition clock pins and the slew at every pin that a
+  partition input reaches are measured by `tree_slew` read flat, which has
+  not run: no top layout was built on this session's machine, so the
+  released tops have no figure for either;
 - the interrupt ECO's route stopped four times at DRT-1231 on the D pins
   of the released `fill_state` flops beside the new logic, which the route
   ripped up beside the new wires; routing those flops' small nets again
