@@ -175,7 +175,10 @@ a line of passed and failed steps. Through `.ci/run`, in a fresh clone with
 an empty HOME, it passed 13 steps on e748fe9 in 15 min 57 s, on the
 tagged commit of release 1.3 (3655d4c) in 14 min 13 s, and on cb3377b,
 after the specification's change, in 27 min 20 s on the fifth run's
-slower machine with that run's top post-route stage beside it.
+slower machine with that run's top post-route stage beside it. On 36c21c5,
+with the `tree_slew` checks and the partition constraints' clock-path
+limit in both modes, it passed 13 steps in about 18 minutes on this
+session's machine.
 
     make signoff
 
