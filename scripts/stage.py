@@ -6,12 +6,13 @@ their steps whatever the files' dates, so that a new checkout with old
 dates, or old results with a new checkout, can't fool it. This runner gives
 each target a stamp under build/stamps that records a key and the hashes of
 the target's outputs. The key is a hash of the committed inputs (every
-tracked file but the README, the run records, CI and the documents other
-than the specification), of the tools' versions and of the flow's own
-Makefile and platform configuration, of the target's name and of the stamps
-that it follows. A target whose stamp has the same key and whose outputs
-still hash the same is skipped; any other runs, and its stamp is written
-only once it has passed and its outputs exist.
+tracked file but the README, the run records, CI, the documents other
+than the specification and the own checks' list of open misses), of the
+tools' versions and of the flow's own Makefile and platform configuration,
+of the target's name and of the stamps that it follows. A target whose
+stamp has the same key and whose outputs still hash the same is skipped;
+any other runs, and its stamp is written only once it has passed and its
+outputs exist.
 
     stage.py run --after signoff-slice -- efate_corr-synth efate_corr-floorplan ...
     stage.py alias NAME --after A B ...    a stamp that stands for others
@@ -41,7 +42,7 @@ OUTPUTS = os.path.join(ROOT, "flow", "stage_outputs.txt")
 TIMES = os.path.join(ROOT, "build", "stage_times.txt")
 
 # tracked files that no build step reads
-NOT_INPUTS = ("README.md", "runs/", ".ci/", "doc/")
+NOT_INPUTS = ("README.md", "runs/", ".ci/", "doc/", "scripts/signoff/pending")
 INPUTS_TOO = ("doc/specification.rst",)
 
 TOOLS = [

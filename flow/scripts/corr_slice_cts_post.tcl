@@ -140,6 +140,9 @@ source [file join $::env(CORR_SLICE_CONSTRAINTS) corr_slice_flow.sdc]
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+source [file join $::env(CORR_SLICE_HOOKS) clock_path_limit.tcl]
+source [file join $::env(CORR_SLICE_HOOKS) corr_slice_cts_split.tcl]
+corr_slice_split_slow_nets [corr_slice_clock_path_limit]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

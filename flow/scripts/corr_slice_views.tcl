@@ -36,6 +36,9 @@ write_timing_model -library_name corr_slice_$corner $views/corr_slice_$corner.li
 
 source [file join [file dirname [info script]] view_checks.tcl]
 view_derated_checks $views/corr_slice_$corner.lib [delete_from_list [all_inputs] [get_ports core_clk]] 1
+source [file join [file dirname [info script]] clock_path_limit.tcl]
+view_pin_limits $views/corr_slice_$corner.lib core_clk [corr_slice_clock_path_limit] \
+  [view_library_limit $libraries($corner)]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/corr_slice.lef
   # supply pins at the top's landing points, as wide as its M6 landing straps

@@ -67,3 +67,50 @@ proc view_derated_checks {lib inputs required} {
   close $stream
   utl::info FLW 944 "views: $rewritten setup and hold values taken from the derated paths"
 }
+
+# write_timing_model gives the pins no slew limit, so that the level above
+# would judge neither an edge that reaches the partition nor one that leaves
+# it: each signal pin gets the limit that the partition holds its own pins
+# to, the clock-path limit on the clock pin and the library's default on
+# every other input and output
+proc view_pin_limits {lib clock clock_limit data_limit} {
+  set stream [open $lib]
+  set model [split [read $stream] \n]
+  close $stream
+  set stream [open $lib w]
+  set pin ""
+  set kind ""
+  set count 0
+  foreach line $model {
+    puts $stream $line
+    if {[regexp {^\s*(pin|bus)\("(.*)"\)} $line -> kind pin]} {
+    } elseif {[regexp {^(\s*)direction : (input|output);$} $line -> indent direction] && $kind eq "pin"} {
+      set limit [expr {$pin eq $clock ? $clock_limit : $data_limit}]
+      puts $stream "${indent}max_transition : $limit;"
+      incr count
+    }
+  }
+  close $stream
+  if {$count == 0} {
+    utl::error FLW 928 "views: no signal pin in $lib"
+  }
+  utl::info FLW 929 "views: $count signal pins limited, $clock to $clock_limit and the others to $data_limit"
+}
+
+# the library's default_max_transition, from the first of the corner's files
+# that sets one
+proc view_library_limit {files} {
+  foreach file $files {
+    if {[string match *.gz $file]} {
+      set text [exec gzip -dc $file]
+    } else {
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+    }
+    if {[regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+      return $limit
+    }
+  }
+  utl::error FLW 902 "views: no default_max_transition in the corner's libraries"
+}
