@@ -127,6 +127,96 @@ Both misses stand in ``scripts/signoff/pending`` and in the README.
    placement estimate overstates it; the leaf nets had not been judged
    before the twins, and the cause of their reading was not found.
 
+Repair in the flow
+------------------
+
+Run: the tree step of the partition flow at e1d0a24, first as a trial from
+the released closure's placement (a clone's ORFS ``do-cts``), then in
+``make signoff`` from an empty build folder in a clone of e1d0a24 (the
+run ``run27`` below). Excerpts: ``runs/signoff/cts_split_trial.txt`` and
+``runs/signoff/cts_split_bad.txt``.
+
+The post-tree hook now gives each clock net whose buffer loads read over
+the constraints' clock-path limit, at the slow corner's placement estimate,
+a level more (``flow/scripts/corr_slice_cts_split.tcl``): its loads are cut
+into four groups by place and each group gets a BUFx4 at its centre, before
+the repair after the tree. The four drain-row root nets are the only nets
+over the limit there (93.5, 93.6, 94.4 and 96.9 ps). Choice of the new
+buffer, from sessions on the released tree's database (``4_cts.odb``,
+placement estimate at SS, before any repair; the rows' mean register
+clock arrival before: 376.8 to 378.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - new buffer
+     - rows' mean clock arrival
+     - setup WNS
+     - worst net that it changed
+   * - none (released)
+     - 376.8 to 378.0 ps
+     - +3.07 ps
+     - (root nets 93.5 to 96.9 ps)
+   * - BUFx12f
+     - 368.3 to 369.4 ps
+     - -2.75 ps
+     - 38.1 ps (a root net)
+   * - BUFx8
+     - 374.3 to 375.5 ps
+     - +3.85 ps
+     - 28.1 ps
+   * - BUFx4
+     - 385.2 to 387.2 ps
+     - +10.19 ps
+     - 45.3 ps
+
+The larger buffers make the rows' clocks earlier, since the root then
+drives four inputs over a short net, and the paths into the rows lose
+setup; from the rows, setup has about 600 ps to spare and hold into them
+at least 28 ps (sign-off layout at SS). With the BUFx4 the tree step ended
+at +10.14 ps of setup and +14.89 ps of hold (released: +3.07 and +14.89),
+the root nets reading 23.4 to 26.2 ps and the new nets 42.2 to 45.3 ps.
+The run from an empty folder gave the same figures at the tree step, and
+global route's repair ended at -0.51 ps of setup with the 10 ps margin
+(released -12.73 ps), with no overflow.
+
+The step fails where a net that it changed is still over the limit. On a
+bad input, the same procedure with a 30 ps limit on the released tree,
+16 nets got a level and the step stopped at ``FLW-0927`` on a new net at
+37.5 ps.
+
+The partition's timing views now carry a ``max_transition`` on each signal
+pin: 90 ps on ``core_clk``, the library's 320 ps on the 128 other inputs
+and 56 outputs (``view_pin_limits`` in ``flow/scripts/view_checks.tcl``),
+so that the top's repairs and its electrical check judge every edge that
+reaches or leaves a partition. On the previous top's database at global
+route (clone at 0d76add), the placement estimate at SS read up to 562.4 ps
+at partition inputs (``partition[4].slice/scan_in[1]``; 455 to 485 ps on
+the next 25 pins) and 46.6 ps at the partitions' clock pins; with the
+limited views, ``repair_design`` on that database inserted 234 buffers on
+123 nets and left the worst partition input at 318.6 ps.
+
+Closure partition after the repair
+----------------------------------
+
+Run: ``make signoff`` from an empty build folder in a clone of e1d0a24
+(run27; build folder outside the clone, 8 flow threads, three targets at a
+time). The partition's closure gave SIGNOFF PASS (28 passed; lock, frozen,
+antenna, rebuilt, levels and faults not applicable): setup +5.254 ps at SS
+(released +1.434 ps), hold +2.431 ps at FF (released +2.46 ps), clock-pin
+slew 42.742 ps at TT, worst slew 0.2836 ns at SS, 47,596 placed cells at
+53.68% utilization. Excerpt: ``runs/signoff/corr_slice_run27.txt``.
+
+``tree_slew.py partition`` on that sign-off run passes at every corner and
+mode. At SS: 1,006 buffer pins, worst 74.64 ps (a register-tree leaf
+buffer's input, ``clkbuf_leaf_31_core_clk_regs/A``); 3,772 register clock
+pins, worst 49.59 ps; gates 32.01 ps; inverters 51.35 ps; memory clock pins
+28.37 ps; the port 46.95 ps. At TT the buffers read 61.72 ps and at FF
+57.22 ps. The bad case ``tree_slew_leaf_weak`` on the same run fails as it
+should: at SS the weakened buffer's output reads 106.94 ps and the
+register clock pins behind it up to 107.34 ps.
+Excerpt: ``runs/signoff/tree_slew_closure_run27.txt``.
+
 Not run
 -------
 
