@@ -75,8 +75,9 @@ target's outputs, which ``flow/stage_outputs.txt`` lists. The key is a hash
 of:
 
 - the committed files that the build reads, which are all tracked files but
-  ``README.md``, ``runs/``, ``.ci/`` and the documents other than the
-  specification;
+  ``README.md``, ``runs/``, ``.ci/``, the documents other than the
+  specification and the own checks' list of open misses
+  (``scripts/signoff/pending``, which only the checks' summary reads);
 - the versions of OpenROAD, Yosys, ``signoff``, Verilator, Icarus Verilog
   and KLayout;
 - the flow's Makefile and the ASAP7 platform configuration under

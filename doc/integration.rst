@@ -478,7 +478,12 @@ take the slow corner's clock-to-output and hide hold misses at the top.
      - content
    * - ``corr_slice_SS.lib``, ``corr_slice_TT.lib``, ``corr_slice_FF.lib``
      - timing models, each from its own session, with each input's setup and
-       hold taken again from the derated paths
+       hold taken again from the derated paths, and a slew limit on each
+       signal pin (``max_transition``): the partition's clock-path limit of
+       90 ps on ``core_clk`` and the kit's 320 ps on every other input and
+       output, which the top's repairs and its sign-off judge; the timing
+       arcs into the partition are scalar, taken at the partition's own
+       input slew
    * - ``corr_slice.lef``, ``corr_slice.v``, ``corr_slice.spef``
      - abstract with the signal pins on M5 at the north edge and the
        supply pins at the landing points, netlist with the scan chains, and

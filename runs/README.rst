@@ -490,34 +490,6 @@ give the tool's lines, the diagnosis and the fix.
      - partition drc and lvs pass, both builds
      - as the fourth run; stages 1.7 to 4.1 times as long
      - make_signoff_fresh.rst (Fifth run)
-
-Other records
--------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-   * - releases.rst
-     - the releases, their ``--release`` runs, and what each closed and
-       left open
-   * - mutants.rst
-     - the surviving mutants and the arguments for setting them aside
-   * - efate_corr_placed_labelled.png
-     - the placed top of the third run from an empty folder, with the
-       partitions, strips, fences, bus stages and spine clock buffers
-       labelled (``flow/scripts/top_picture_labelled.tcl``)
-   * - signoff/NAME_paths.txt
-     - the worst setup path at SS and the worst hold path at FF of each
-       configuration's sign-off in that run, from its timing reports
-       (``scripts/signoff/path_excerpt.py``)
-   * - signoff/make_signoff_release13_times.txt
-     - the machine's speed and each target's start, end and minutes in the
-       fourth run from an empty folder
-   * - signoff/fresh3_items.txt, signoff/own_checks_fresh3_figures.txt
-     - the sign-off items and the own checks' lines of that run behind the
-       README's figures
    * - tree slew, released partitions
      - corr_slice
      - sign-off runs of the closure and the kit-update ECO, rebuilt at 0d76add
@@ -548,3 +520,60 @@ Other records
      - not routed
      - 5 twin clock buffers
      - clock_tree_slew.rst
+   * - tree step with the split, trial from the released placement
+       (e1d0a24's hook)
+     - corr_slice
+     - clock tree step
+     - +10.14 ps (placement estimate)
+     - not read
+     - +14.89 ps
+     - not routed
+     - not routed
+     - 16 BUFx4 under the four drain-row roots
+     - clock_tree_slew.rst (Repair in the flow),
+       signoff/cts_split_trial.txt, signoff/cts_split_bad.txt
+   * - make signoff from an empty build folder (e1d0a24), run27
+     - both; partitions signed off, top in its post-route ECO at the
+       time of writing
+     - partition closure and kit-update ECO signed off; top routed
+     - partition +5.254 / +5.244 ps (signoff); top +8.85 ps after global
+       route (estimate)
+     - 0
+     - partition +2.431 / +3.218 ps (FF)
+     - 0
+     - partition drc and lvs pass, both builds
+     - 47,596 / 47,597 placed partition cells, 53.68%
+     - clock_tree_slew.rst, signoff/corr_slice_run27.txt,
+       signoff/corr_slice_eco_run27.txt, signoff/tree_slew_closure_run27.txt,
+       signoff/tree_slew_kit_run27.txt
+
+Other records
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - releases.rst
+     - the releases, their ``--release`` runs, and what each closed and
+       left open
+   * - mutants.rst
+     - the surviving mutants and the arguments for setting them aside
+   * - efate_corr_placed_labelled.png
+     - the placed top of the third run from an empty folder, with the
+       partitions, strips, fences, bus stages and spine clock buffers
+       labelled (``flow/scripts/top_picture_labelled.tcl``)
+   * - corr_slice_eco_clocks_run27.png
+     - the kit-update partition's clock tree in run27 (e1d0a24), the flow's
+       final clock picture with 48 colours
+   * - signoff/NAME_paths.txt
+     - the worst setup path at SS and the worst hold path at FF of each
+       configuration's sign-off in that run, from its timing reports
+       (``scripts/signoff/path_excerpt.py``)
+   * - signoff/make_signoff_release13_times.txt
+     - the machine's speed and each target's start, end and minutes in the
+       fourth run from an empty folder
+   * - signoff/fresh3_items.txt, signoff/own_checks_fresh3_figures.txt
+     - the sign-off items and the own checks' lines of that run behind the
+       README's figures

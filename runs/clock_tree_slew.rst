@@ -94,8 +94,9 @@ over 90 ps at SS; register clock pins 51.04 ps at SS.
 Repairs tried, not adopted
 --------------------------
 
-Neither repair below reached a routed layout, and the flow is unchanged.
-Both misses stand in ``scripts/signoff/pending`` and in the README.
+Neither repair below reached a routed layout or the flow. Both misses
+stood in ``scripts/signoff/pending`` and in the README until the repair in
+the flow below closed them.
 
 1. On the routed closure partition, before its closing threshold-voltage
    ECO: a session on the partition's own extraction gave each clock net
@@ -217,14 +218,74 @@ should: at SS the weakened buffer's output reads 106.94 ps and the
 register clock pins behind it up to 107.34 ps.
 Excerpt: ``runs/signoff/tree_slew_closure_run27.txt``.
 
+Kit-update partition after the repair
+-------------------------------------
+
+Run: the same ``make signoff`` (run27). The kit-update ECO of the rebuilt
+closure gave SIGNOFF PASS (29 passed; lock, antenna, rebuilt, levels and
+faults not applicable; frozen passed with no change of ports, pins, pin
+order, outline or logic): setup +5.244 ps at SS, hold +3.218 ps at FF,
+clock-pin slew 44.942 ps at TT, worst slew 0.2712 ns at SS. Its ECO took no
+clock twin and removed no clock delay stage (worst register clock-pin slew
+44.94 ps at TT in its own session). Excerpt:
+``runs/signoff/corr_slice_eco_run27.txt``.
+
+``tree_slew.py partition`` on that run passes at every corner and mode: at
+SS the buffers read 77.88 ps (the same leaf buffer's input), the register
+clock pins 51.99 ps and the port 48.90 ps; at TT 64.35 ps and 44.94 ps, at
+FF 59.62 ps and 42.47 ps. Excerpt: ``runs/signoff/tree_slew_kit_run27.txt``.
+
+The top at global route
+-----------------------
+
+Run: sessions on the top's global-route database (``5_1_grt.odb``) of the
+previous build (clone at 0d76add, views without pin limits) and of run27
+(views of e1d0a24), each with the partition's SS view and the kit's SS
+libraries, placement estimate at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - worst partition input
+     - partition clock pins
+     - worst partition output
+     - pins over their limit
+   * - previous (0d76add)
+     - 562.4 ps (``partition[4].slice/scan_in[1]``)
+     - 46.5 to 46.6 ps
+     - 173.9 ps
+     - not judged (no limit in the views)
+   * - run27 (e1d0a24)
+     - 204.0 ps (``partition[7].slice/pass_sin[7]``)
+     - 46.5 to 46.7 ps
+     - 172.2 ps
+     - none (``report_check_types -max_slew -violators``)
+
+The top's flow met the views' limits with its own repairs, which now see
+them. Their counts (``RSZ-0034``/``RSZ-0038``) are close to the previous
+build's, since most of their work is elsewhere: in global placement 3,765
+buffers on 1,594 nets and 1,262 on 677 (previous 3,727 on 1,590 and 1,467
+on 785), after placement 28 buffers on 14 nets (previous 1 on 1), and
+after global route 25 on 17 (previous 12 on 12). The top's repair after
+global route ended at +8.85 ps of setup at SS (previous build +5.24 ps)
+and +26.95 ps of hold. These are estimates before routing; the routed
+tops' figures come from their sign-off, which has not run yet (below).
+
 Not run
 -------
 
 ``tree_slew.py top`` reads each top flat with its partitions, the
 partitions' trees as the top drives them and every pin inside a partition
-that one of its inputs reaches, against the kit's 320 ps. No top layout
-was built on this machine in this work: the top's detailed route of the
-clone at 0d76add was ended by the kernel's out-of-memory killer at 19.8 GB
-beside the kit-update ECO's route and the first repair's route, and the top's closure takes about
-seven hours here. The top mode has not run on any layout, and its bad case
+that one of its inputs reaches, against the kit's 320 ps; with the limited
+views, sign-off's electrical check of each top now judges the partitions'
+pins as well. Neither has run on a top built from e1d0a24. In run27 the
+top's detailed route ended after 1 h 53 min, and its post-route ECO, which
+took 115 minutes on the release run's machine, was still running when this
+record was written; the top's sign-off, the kit-update and interrupt ECOs
+of the top, their sign-offs, the hand-off and the own checks' groups follow
+it. The previous build's top route was ended by the kernel's out-of-memory
+killer at 19.8 GB beside two partition routes; run27 ran nothing heavy
+beside the top's route but the kit-update ECO and the partition sign-offs
+(free memory stayed at 7 GB or more). The top mode's bad case
 (``tests/cases/tree_slew_partition_weak.tcl``) has not been seen to fail.

@@ -32,10 +32,15 @@ pass-accumulator register files in the south half.
 ## Status
 
 The figures below are those of release 1.3 unless a row names another
-run; the `tree_slew` rows come from the partitions rebuilt at 0d76add (the
-release's inputs) on this session's machine, with the constraints of
-a950496, which carry the partitions' clock-path limit in both sign-off
-modes and change no layout input.
+run. The flow at e1d0a24 changes two build inputs after the release: the
+partition's tree step gives a clock net over the 90 ps clock-path limit a
+level more, and the partition's timing views give every signal pin a slew
+limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
+signoff` from an empty build folder (run27, on this session's machine) has
+so far rebuilt and signed off both partitions, with the figures that the
+rows name as run27; its tops were still being built when these figures
+were taken, so every top figure is still release 1.3's
+([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst)).
 
 Release 1.3 (tag `release-1.3`) holds five configurations: the closure of
 each level under the original kit (`corr_slice`, `efate_corr`), the
@@ -60,7 +65,7 @@ for the worst setup and hold paths.
 
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
-| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8) | the kit-update partition, `corr_slice_eco`, unchanged |
+| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27) | the kit-update partition, `corr_slice_eco`, unchanged |
 | core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | the released SDC of each mode, then the ECO's for `irq`; sdc check passes (efate_corr_irq_record, 88bc119) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | `irq` 900 ps against the register domain's clock in both modes (ECO SDC); clocks, constrained and sdc pass (efate_corr_irq_record, 88bc119) |
@@ -76,8 +81,8 @@ for the worst setup and hold paths.
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
 | slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
-| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | missed: buffer inputs 121.74 ps at SS, 108.18 at TT, 107.12 at FF, 15 pins over at SS; register clock pins 48.63 ps (tree_slew_closure_released, 0d76add build, a950496 constraints) | missed: 124.07 ps at SS, 21 pins over; register clock pins 51.04 ps (tree_slew_kit_released) | not run: no top layout built (runs/clock_tree_slew.rst) |
-| slew at the partitions' input pins (own check `tree_slew`, top read flat) | Liberty's 0.32 ns at every pin inside a partition that its inputs reach | not run | not run | not run |
+| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27) | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27) | not run: no top built from e1d0a24 has reached sign-off |
+| slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | not measured on a routed top. Placement estimate at SS on the top's global-route database: release 1.3's inputs 562.4 ps at a partition input (views without limits); e1d0a24 204.0 ps, outputs 172.2 ps, clock pins 46.7 ps, none over (run27) | not run | not run |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | patched RTL; bench passes, with `test=interrupt` (efate_corr_irq_record, 88bc119) |
 | cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | 27,325 logic cells at the size check, 29,417 at synthesis of the patched RTL with the updated kit's don't-use list, 39,196 placed (efate_corr_irq_record, 88bc119) |
 | coverage / mutants | 90%; 26 of 30, 14 of 20 | lines and branches 100%; 29 of 30, 20 of 20, at both levels (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | the same at both levels (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | lines and branches 100%; 29 of 30, 20 of 20 on the patched RTL (efate_corr_irq_record, 88bc119) |
@@ -100,27 +105,28 @@ Closed:
 - the hand-off folders of both levels and all three builds, written and
   read back;
 - the project's own checks, each also failing on its bad input (51 passed
-  in the release run; the later `tree_slew` checks are open as below);
+  in the release run; of the later `tree_slew` checks, the partition
+  modes pass on both partitions of e1d0a24 and the top modes are open as
+  below);
 - one `make signoff` from an empty build folder for all five
   configurations within six hours (5 h 47 min on the release run's
   machine, whose speed the run records).
 
 Open:
 
-- the partitions' clock trees miss the 90 ps clock-path limit of their own
-  constraints, which the own check `tree_slew` (added after release 1.3)
-  reads at every pin of the tree: the closure partition's drain-row root
-  nets give their level-4 buffer inputs 121.74 ps at SS (15 pins over), the
-  kit-update partition's 124.07 ps (21 pins); sign-off's electrical check
-  reads these pins only against Liberty's 0.32 ns. A twin-driver repair on
-  the routed partition failed to route clean, and the same repair after the
-  tree cost 7 ps of setup on the drain rows; neither is adopted, and both
-  misses stand in `scripts/signoff/pending`
+- the build of e1d0a24 is not complete: its partitions meet the clock-path
+  limit (own check `tree_slew`) and signed off, but its tops, which now
+  buffer the edges into the partitions to the views' pin limits, have not
+  reached sign-off; the tops' flat `tree_slew` and sign-off's judgement
+  of the partitions' pins have therefore not run on any top, and the top
+  mode's bad case has not been seen to fail. Release 1.3's layouts keep
+  the misses that the table gives for it
   ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst));
-- the tops' partition clock pins and the slew at every pin that a
-  partition input reaches are measured by `tree_slew` read flat, which has
-  not run: no top layout was built on this session's machine, so the
-  released tops have no figure for either;
+- the partition's timing views give each input a scalar setup and hold,
+  taken at the partition's own input slew, so that the top's timing does
+  not see a slower edge at a partition pin inside the partition; the views'
+  320 ps pin limit bounds that edge, and only the own flat timing check
+  (`flat_timing`) reads the real slews through both levels;
 - the interrupt ECO's route stopped four times at DRT-1231 on the D pins
   of the released `fill_state` flops beside the new logic, which the route
   ripped up beside the new wires; routing those flops' small nets again
@@ -178,7 +184,9 @@ after the specification's change, in 27 min 20 s on the fifth run's
 slower machine with that run's top post-route stage beside it. On 36c21c5,
 with the `tree_slew` checks and the partition constraints' clock-path
 limit in both modes, it passed 13 steps in about 18 minutes on this
-session's machine.
+session's machine, and on 8a9e5d1, with the tree step's split and the
+views' pin limits, in about 29 minutes beside run27's top route and the
+kit-update partition's sign-off.
 
     make signoff
 
