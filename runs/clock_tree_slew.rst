@@ -272,6 +272,22 @@ global route ended at +8.85 ps of setup at SS (previous build +5.24 ps)
 and +26.95 ps of hold. These are estimates before routing; the routed
 tops' figures come from their sign-off, which has not run yet (below).
 
+Closure top of run27
+--------------------
+
+The top's post-route ECO ended and ``signoff run signoff/efate_corr.toml``
+gave SIGNOFF PASS (29 passed; lock, frozen, antenna, rebuilt and faults not
+applicable): setup +9.38 ps at SS, hold +7.51 ps at FF, and the electrical
+check, which now judges the partitions' pins against the views' limits,
+found 0 pins over at every corner and mode, worst 0.3181 ns at SS
+(``cube_bus/place11632/A``, a top pin). The own check ``tree_slew_top`` on
+this run failed at its start, before reading any pin: "the kit's Liberty
+files give 2 default slew limits, not one". The check reads the kit's
+limit from every Liberty file of the session, which now holds two values;
+the cause was not traced in this session, and the check stays failed.
+The top's kit-update and interrupt ECOs had not ended when the session
+closed.
+
 Not run
 -------
 

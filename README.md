@@ -114,6 +114,11 @@ Closed:
 
 Open:
 
+- in run27 the closure top gave SIGNOFF PASS (setup +9.38 ps, hold
+  +7.51 ps, worst slew 0.3181 ns with the partitions' pins judged), but the
+  own check `tree_slew_top` failed on it before reading a pin ("the kit's
+  Liberty files give 2 default slew limits, not one"), a defect of the
+  check that is not yet traced;
 - the build of e1d0a24 is not complete: its partitions meet the clock-path
   limit (own check `tree_slew`) and signed off, but its tops, which now
   buffer the edges into the partitions to the views' pin limits, have not
