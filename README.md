@@ -37,9 +37,9 @@ partition's tree step gives a clock net over the 90 ps clock-path limit a
 level more, and the partition's timing views give every signal pin a slew
 limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
 signoff` from an empty build folder (run27, on this session's machine) has
-so far rebuilt and signed off both partitions, with the figures that the
-rows name as run27; its tops were still being built when these figures
-were taken, so every top figure is still release 1.3's
+so far rebuilt and signed off both partitions and the closure top (see
+Open); its kit-update and interrupt tops were still being built when these
+figures were taken, so the table's top figures are still release 1.3's
 ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst)).
 
 Release 1.3 (tag `release-1.3`) holds five configurations: the closure of
@@ -120,11 +120,10 @@ Open:
   Liberty files give 2 default slew limits, not one"), a defect of the
   check that is not yet traced;
 - the build of e1d0a24 is not complete: its partitions meet the clock-path
-  limit (own check `tree_slew`) and signed off, but its tops, which now
-  buffer the edges into the partitions to the views' pin limits, have not
-  reached sign-off; the tops' flat `tree_slew` and sign-off's judgement
-  of the partitions' pins have therefore not run on any top, and the top
-  mode's bad case has not been seen to fail. Release 1.3's layouts keep
+  limit (own check `tree_slew`) and signed off, and so did its closure
+  top, but its kit-update and interrupt tops have not reached sign-off;
+  no top's flat `tree_slew` has given a figure, and the top mode's bad
+  case has not been seen to fail. Release 1.3's layouts keep
   the misses that the table gives for it
   ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst));
 - the partition's timing views give each input a scalar setup and hold,
