@@ -123,12 +123,14 @@ signoff-handoff: signoff-top-kit signoff-slice-kit signoff-top signoff-irq
 
 # the own checks in five groups, each as soon as its layouts and sign-off
 # runs exist: the scan shifts through the tops' chains read the final
-# databases and start before their sign-off runs
+# databases and start before their sign-off runs. The closure group's flat
+# sessions wait for the two top ECOs, since their routes' memory grows
+# after they start and left no room for the group beside them
 signoff-checks-closure-layout: signoff-top signoff-run-slice
 	$(call WAIT_MEMORY,12)
 	bash scripts/signoff_checks.sh --group closure-layout --out build/checks
 
-signoff-checks-closure: signoff-run-top signoff-run-slice
+signoff-checks-closure: signoff-run-top signoff-run-slice signoff-top-kit signoff-irq
 	$(call WAIT_MEMORY,12)
 	bash scripts/signoff_checks.sh --group closure --out build/checks
 

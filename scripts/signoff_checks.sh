@@ -58,6 +58,7 @@ kinds=()
 heavies=()
 sections=()
 commands=()
+expects=()
 section=closure
 next_heavy=0
 
@@ -71,11 +72,17 @@ heavy() {
 }
 
 register() {
+  local expect=
+  while [ "$2" = --expect ]; do
+    expect+=$3$'\n'
+    set -- "$1" "${@:4}"
+  done
   names+=("$2")
   kinds+=("$1")
   heavies+=("$next_heavy")
   sections+=("$section")
   commands+=("$(printf '%q ' "${@:3}")")
+  expects+=("$expect")
   next_heavy=0
 }
 
@@ -83,7 +90,9 @@ check() {
   register check "$@"
 }
 
-# a bad input must make its check fail, and fail by judging, not by crashing
+# a bad input must make its check fail, and fail by judging, not by crashing;
+# with --expect REGEX first (one or more), its log must show, for each, a
+# failed item that matches
 bad_case() {
   register bad "$@"
 }
@@ -137,14 +146,16 @@ heavy bad_case flat_timing_unannotated python3 scripts/signoff/flat_timing.py --
 # partition input reaches, on the sign-off runs' layouts and parasitics
 check tree_slew_partition python3 scripts/signoff/tree_slew.py partition --run build/signoff/corr_slice \
   --config signoff/corr_slice.toml --work "$out/tree_slew_partition"
-bad_case tree_slew_leaf_weak python3 scripts/signoff/tree_slew.py partition --run build/signoff/corr_slice \
-  --config signoff/corr_slice.toml --corners SS --edit tests/cases/tree_slew_leaf_weak.tcl \
-  --work "$out/tree_slew_leaf_weak"
+bad_case --expect '[0-9]+ buffer pins, worst .* limit 90 ps' tree_slew_leaf_weak \
+  python3 scripts/signoff/tree_slew.py partition --run build/signoff/corr_slice --config signoff/corr_slice.toml \
+  --corners SS --edit tests/cases/tree_slew_leaf_weak.tcl --work "$out/tree_slew_leaf_weak"
 heavy check tree_slew_top python3 scripts/signoff/tree_slew.py top --run build/signoff/efate_corr \
   --slice-run build/signoff/corr_slice --config signoff/efate_corr.toml --work "$out/tree_slew_top"
-heavy bad_case tree_slew_partition_weak python3 scripts/signoff/tree_slew.py top --run build/signoff/efate_corr \
-  --slice-run build/signoff/corr_slice --config signoff/efate_corr.toml --corners SS \
-  --edit tests/cases/tree_slew_partition_weak.tcl --work "$out/tree_slew_partition_weak"
+heavy bad_case --expect 'partitions: [0-9]+ buffer pins, worst .* limit 90 ps' \
+  --expect 'partition inputs, .* limit 320 ps' tree_slew_partition_weak \
+  python3 scripts/signoff/tree_slew.py top --run build/signoff/efate_corr --slice-run build/signoff/corr_slice \
+  --config signoff/efate_corr.toml --corners SS --edit tests/cases/tree_slew_partition_weak.tcl \
+  --work "$out/tree_slew_partition_weak"
 
 heavy check scan_shift_partition python3 scripts/signoff/scan_shift.py partition build/signoff/corr_slice/layout/final.v \
   --work "$out/scan_shift_partition"
@@ -273,6 +284,17 @@ listed() {
   grep -q "^efate_corr:own:$1[[:space:]]" scripts/signoff/pending 2>/dev/null
 }
 
+# the first expected failure of a bad case that its log does not show
+unmatched() {
+  local pattern
+  while IFS= read -r pattern; do
+    if [ -n "$pattern" ] && ! grep -E -q "^fail  .*($pattern)" "$2"; then
+      echo "$pattern"
+      return
+    fi
+  done <<<"${expects[$1]}"
+}
+
 verdict() {
   local name=${names[$1]} status=$2 seconds=$3
   local log=$logs/$name.log
@@ -288,6 +310,8 @@ verdict() {
     echo "FAIL  $name: the check passed on its bad input"
   elif grep -q "^FAIL .*crashed" "$log"; then
     echo "FAIL  $name: the check crashed on its bad input"
+  elif missed=$(unmatched "$1" "$log"); [ -n "$missed" ]; then
+    echo "FAIL  $name: no failed item on what the bad input breaks ($missed): $(tail -1 "$log")"
   else
     echo "pass  $name (failed as it should: $(tail -1 "$log"))"
   fi

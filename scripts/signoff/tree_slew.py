@@ -65,8 +65,10 @@ def clock_path_limit(config):
 
 
 def kit_limit(files):
-    # Liberty's default slew limit, which the kit's files share, in their time unit of 1 ps
-    found = set()
+    # the kit's slew limit, in its time unit of 1 ps: the strictest
+    # default_max_transition of its standard-cell Liberty files, 320 ps in all
+    # but the SIMPLE libraries, which give 4000; every pin is held to 320
+    found = collections.defaultdict(list)
     for path in files:
         if "asap7sc7p5t" not in os.path.basename(path):
             continue
@@ -77,10 +79,10 @@ def kit_limit(files):
         value = re.search(r"default_max_transition\s*:\s*([0-9.]+)", text)
         if not unit or unit.group(1) != "1ps" or not value:
             raise Failure(f"{path}: no default_max_transition in ps")
-        found.add(float(value.group(1)))
-    if len(found) != 1:
-        raise Failure(f"the kit's Liberty files give {len(found)} default slew limits, not one")
-    return found.pop()
+        found[float(value.group(1))].append(os.path.basename(path))
+    if not found:
+        raise Failure("no standard-cell Liberty file of the kit in the session")
+    return min(found), {value: len(names) for value, names in sorted(found.items())}
 
 
 def session(mode, corner, spefs):
@@ -185,7 +187,9 @@ def body():
                        f"({worst[2]}), no limit in the top's constraints")
 
         # every pin inside a partition that one of its inputs reaches
-        bound = kit_limit(result["libs"])
+        bound, defaults = kit_limit(result["libs"])
+        check.note(f"{label}: the kit's standard-cell Liberty files give default slew limits (ps: files) "
+                   f"{defaults}; the strictest, {bound:g} ps, is the limit")
         count = result["input_count"]
         if len(count) != 1 or int(count[0][0]) == 0:
             raise Failure(f"{label}: no partition input read (log {result['log']})")

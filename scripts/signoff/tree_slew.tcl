@@ -72,10 +72,12 @@ proc partition_input_report {partitions} {
       set driver_slew [expr {$driver eq "" ? 0.0 : [get_property [lindex $driver 0] slew_max]}]
       set loads 0
       foreach load [get_pins -quiet -of_objects $inside -filter "direction == input"] {
-        if {[get_property $load is_hierarchical] || ![string match $prefix/* [get_full_name $load]]} continue
+        # the prefix holds brackets, so it is compared as a string, not a pattern
+        set name [get_full_name $load]
+        if {[get_property $load is_hierarchical] || [string first $prefix/ $name] != 0} continue
         set master [get_property [get_cells -of_objects $load] ref_name]
         puts [format "input %s %s %.3f %s %s %s %.3f" $prefix [get_full_name $boundary] [get_property $load slew_max] \
-          [get_full_name $load] $master $driver_name $driver_slew]
+          $name $master $driver_name $driver_slew]
         incr loads
       }
       if {!$loads} {
