@@ -280,28 +280,88 @@ gave SIGNOFF PASS (29 passed; lock, frozen, antenna, rebuilt and faults not
 applicable): setup +9.38 ps at SS, hold +7.51 ps at FF, and the electrical
 check, which now judges the partitions' pins against the views' limits,
 found 0 pins over at every corner and mode, worst 0.3181 ns at SS
-(``cube_bus/place11632/A``, a top pin). The own check ``tree_slew_top`` on
-this run failed at its start, before reading any pin: "the kit's Liberty
-files give 2 default slew limits, not one". The check reads the kit's
-limit from every Liberty file of the session, which now holds two values;
-the cause was not traced in this session, and the check stays failed.
-The top's kit-update and interrupt ECOs had not ended when the session
-closed.
+(``cube_bus/place11632/A``, a top pin).
 
-Not run
--------
+The own check ``tree_slew_top`` as run27 built it (e1d0a24) failed on this
+run before reading a pin: "the kit's Liberty files give 2 default slew
+limits, not one". The SIMPLE libraries of the kit give a
+``default_max_transition`` of 4000 ps, the others 320 ps; the check took
+the top's session's Liberty list, in which both kinds stand. Once it took
+the strictest value, it found no pin inside any partition behind any of
+the 1,016 partition inputs, since it matched each load's name against its
+instance's name as a pattern, in which ``partition[7].slice`` stands for
+``partition7.slice``. Both are mended at b200c4c. The top mode's bad case
+had counted as failing on a crash of its own edit script, which read a
+variable of the session (``count``) as its dictionary; it now runs in a
+procedure of its own, and the check harness takes an expected failure for
+a bad case (``--expect``), which caught the bad case while the check still
+read no load (it failed on the clock tree alone).
 
-``tree_slew.py top`` reads each top flat with its partitions, the
-partitions' trees as the top drives them and every pin inside a partition
-that one of its inputs reaches, against the kit's 320 ps; with the limited
-views, sign-off's electrical check of each top now judges the partitions'
-pins as well. Neither has run on a top built from e1d0a24. In run27 the
-top's detailed route ended after 1 h 53 min, and its post-route ECO, which
-took 115 minutes on the release run's machine, was still running when this
-record was written; the top's sign-off, the kit-update and interrupt ECOs
-of the top, their sign-offs, the hand-off and the own checks' groups follow
-it. The previous build's top route was ended by the kernel's out-of-memory
-killer at 19.8 GB beside two partition routes; run27 ran nothing heavy
-beside the top's route but the kit-update ECO and the partition sign-offs
-(free memory stayed at 7 GB or more). The top mode's bad case
-(``tests/cases/tree_slew_partition_weak.tcl``) has not been seen to fail.
+The mended check (b200c4c) on run27's closure sign-off run, in a copy of the
+checkout with ``build/`` linked to run27's build folder
+(``scripts/signoff_checks.sh --out`` elsewhere): the partitions' trees pass
+at every corner and mode (buffers 74.64 ps at SS, 61.72 ps at TT, 57.22 ps
+at FF, register clock pins 49.59 ps at SS, the same as the partition run),
+and the partition inputs fail at SS in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst pin inside a partition behind an input
+     - pins over 320 ps
+   * - SS
+     - 341.60 ps at ``partition[7].slice/wire4548/A`` (``BUFx12f``) from
+       ``code_block[6]``, driven by ``place12330/Y`` at 146.07 ps
+     - 8 in each mode, all the first buffers of ``code_block[6]`` and
+       ``code_block[7]``
+   * - TT
+     - 319.70 ps at ``partition[6].slice/wire4547/A`` from
+       ``code_block[7]``
+     - none
+   * - FF
+     - 315.87 ps at the same pin
+     - none
+
+The bad case ``tree_slew_partition_weak`` fails as it should on both of its
+edits: the weakened leaf buffer of ``partition[0]`` at 106.94 ps (its
+register clock pins 107.53 ps), and the net given 150 fF more, which
+reaches ``partition[0].slice/hold9164/A`` behind ``chip_buffer`` at
+591.82 ps. The top's own tree has no limit in its constraints; its buffers
+read 115.06 ps at SS (``clock_branch_0/A``), its register clock pins
+46.34 ps. Excerpt: ``runs/signoff/tree_slew_top_run27.txt``.
+
+Cause
+~~~~~
+
+The pins over the limit are each the first cell of a partition input, 130
+um from its pin: ``code_block[6]`` enters at (1.06, 190.54) um on the
+north edge and reaches ``wire4548`` at (1.89, 61.83) um. The placer pulls
+an input's port buffer, or the buffer that its timing mode puts before it,
+towards the loads. The partition's sign-off drives the pin with a
+``BUFx4`` and no wire and reads 258.63 ps at ``wire4548/A`` at SS; the top
+judges the pin itself, which its sign-off session read at 167.94 ps
+against 320. Neither level holds the end of the partition's wire with the
+top's real edge at the pin; read flat, it is 341.60 ps.
+
+Limits on the views' pins below the kit's were tried and are not adopted.
+In the partition's view session at SS, ``code_block[6]``'s load read
+220.5 ps with a ``BUFx12f`` at the pin (12.2 ps there), 258.6 ps with a
+``BUFx4`` (107.5 ps), 319.4 ps with a ``BUFx2`` (210.1 ps) and 476.9 ps
+with an ``INVx1`` (413.7 ps), so a limit of about 195 ps at the pin
+would hold the load within 310 ps. The top's layout already meets such
+limits at the pins that fail: ``partition[7].slice/code_block[6]`` reads
+167.94 ps, ``partition[6].slice/code_block[7]`` 135.47 ps against about
+163 ps. Read flat, where the top's driver charges the whole net, the
+loads of the 15 worst inputs are about 19 to 48 ps slower than the view's
+ramp at the pin predicts (each taken along the view's slope near its
+limit, 0.6), so a view's limit cannot bound them without a margin of that
+size.
+
+Mend: from 270e854 the partition's flow moves each input's first buffer
+beside its pin after global placement
+(``flow/scripts/corr_slice_port_buffers.tcl``), before the resizer repairs
+the partition's nets. The net into the partition then ends at a buffer at
+the pin, and the long wire behind it is a net of the partition, driven by
+its own cell, which its sign-off judges. On run27's global placement
+database the step moved all 126 input buffers, the farthest by 130.0 um.
