@@ -1,3 +1,9 @@
+# Not in the flow. At 270e854 this was the partition's POST_GLOBAL_PLACE_TCL,
+# and the partition built with it failed sign-off: a moved buffer then drove
+# the whole wire to its register (code_block_q[7] at 413 ps at SS), and
+# setup missed by 53 ps (runs/clock_tree_slew.rst, Trial of input buffers
+# at the pins).
+#
 # After global placement: each input's first cell, its port buffer or a
 # buffer that the placer's timing mode put before it, goes beside its pin.
 # The placer pulls that buffer towards its loads, which left up to 130 um
@@ -58,4 +64,4 @@ proc corr_slice_port_buffers {} {
 }
 
 corr_slice_port_buffers
-source [file join [file dirname [info script]] corr_slice_global_connect.tcl]
+source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
