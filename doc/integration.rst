@@ -487,9 +487,7 @@ take the slow corner's clock-to-output and hide hold misses at the top.
    * - ``corr_slice.lef``, ``corr_slice.v``, ``corr_slice.spef``
      - abstract with the signal pins on M5 at the north edge and the
        supply pins at the landing points, netlist with the scan chains, and
-       parasitics; each data input's first cell is a buffer beside its pin,
-       so that a net of the top ends there and the wire behind it is the
-       partition's own net
+       parasitics
    * - ``corr_slice.sdc``
      - the views' constraints, with ``scan_en`` free and the clock port
        undriven, since the timing model would count a driver into every arc

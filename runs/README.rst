@@ -533,19 +533,33 @@ give the tool's lines, the diagnosis and the fix.
      - clock_tree_slew.rst (Repair in the flow),
        signoff/cts_split_trial.txt, signoff/cts_split_bad.txt
    * - make signoff from an empty build folder (e1d0a24), run27
-     - both; partitions signed off, top in its post-route ECO at the
-       time of writing
-     - partition closure and kit-update ECO signed off; top routed
-     - partition +5.254 / +5.244 ps (signoff); top +8.85 ps after global
-       route (estimate)
+     - both; partitions, closure top and kit-update top signed off;
+       interrupt ECO not built
+     - signoff of four configurations; own check ``tree_slew`` on both tops
+     - partition +5.254 / +5.244 ps, top +9.38 / +10.49 ps (signoff)
      - 0
-     - partition +2.431 / +3.218 ps (FF)
+     - partition +2.431 / +3.218 ps, top +7.51 / +3.941 ps (FF)
      - 0
-     - partition drc and lvs pass, both builds
-     - 47,596 / 47,597 placed partition cells, 53.68%
+     - drc and lvs pass, all four
+     - 47,596 / 47,597 placed partition cells, 53.68%; partition inputs
+       read flat over 320 ps at SS: closure top 341.60 ps (8 pins), kit-update
+       top 358.87 ps (2 pins)
      - clock_tree_slew.rst, signoff/corr_slice_run27.txt,
-       signoff/corr_slice_eco_run27.txt, signoff/tree_slew_closure_run27.txt,
-       signoff/tree_slew_kit_run27.txt
+       signoff/corr_slice_eco_run27.txt, signoff/efate_corr_run27.txt,
+       signoff/efate_corr_eco_run27.txt, signoff/tree_slew_closure_run27.txt,
+       signoff/tree_slew_kit_run27.txt, signoff/tree_slew_top_run27.txt,
+       signoff/tree_slew_top_kit_run27.txt
+   * - partition with input buffers at the pins (270e854), t28
+     - corr_slice
+     - signoff
+     - -53.5 ps (signoff)
+     - -0.177 ns (7 endpoints)
+     - +1.815 ps (FF)
+     - 0
+     - drc and lvs pass; slew 413.4 ps at ``code_block_q[7]/D``, 14 pins
+       over at SS
+     - not adopted
+     - clock_tree_slew.rst (Trial of input buffers at the pins)
 
 Other records
 -------------

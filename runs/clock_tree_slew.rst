@@ -358,10 +358,63 @@ ramp at the pin predicts (each taken along the view's slope near its
 limit, 0.6), so a view's limit cannot bound them without a margin of that
 size.
 
-Mend: from 270e854 the partition's flow moves each input's first buffer
-beside its pin after global placement
-(``flow/scripts/corr_slice_port_buffers.tcl``), before the resizer repairs
-the partition's nets. The net into the partition then ends at a buffer at
-the pin, and the long wire behind it is a net of the partition, driven by
-its own cell, which its sign-off judges. On run27's global placement
-database the step moved all 126 input buffers, the farthest by 130.0 um.
+Trial of input buffers at the pins
+----------------------------------
+
+Run: t28, ``make signoff-run-slice`` in a clone of 270e854 with an empty
+build folder (8 flow threads, beside run27's kit-update top sign-off). At
+270e854 the partition's ``POST_GLOBAL_PLACE_TCL`` moved each input's first
+cell, its port buffer or a buffer that the placer's timing mode had put
+before it, beside its pin (all 126, the farthest by 130.0 um), before the
+resizer's repair. Every data input's first cell then stood within 4.7 um
+of its pin, and with the sign-off's ``BUFx4`` at the pin the worst of them
+read 16.4 ps at SS (258.63 ps at ``wire4548/A`` in run27).
+
+The partition failed sign-off (24 passed; slack, clocks, electrical and
+record failed). The moved buffers now drove the whole wire to their
+registers, which the resizer did not split: ``wire4547`` (``BUFx12f``),
+moved to (1.19, 188.46) um, drove ``code_block_q[7]$_DFF_P_/D`` at (1.51,
+24.03) um at 413.4 ps at SS (14 pins over at SS, 19 at TT and FF); setup
+missed by 53.5 ps at SS (7 endpoints, ``control.coefficients[27]`` to
+``interpolate/product[0][143]``), and one register clock pin read 68.9 ps
+at TT against 60. The flow went back to e1d0a24's hooks at ac82eb7, and the
+hook stays in ``flow/trials/corr_slice_port_buffers.tcl``, outside the
+build. A mend that moves the buffers must also repair the wire that they
+then drive, and keep the partition's timing; neither was tried.
+
+Kit-update top of run27
+-----------------------
+
+Run: the same ``make signoff`` (run27). The kernel's out-of-memory killer
+stopped the top's kit-update ECO in its detailed route (22.3 GB) while the
+closure group's flat checks ran beside it, which stopped ``make signoff``;
+``make signoff-top-kit`` and then ``make signoff-run-top-kit`` in the same
+clone and build folder resumed it from its stamps. Since b200c4c the
+closure group waits for both top ECOs. ``signoff run signoff/efate_corr_eco.toml`` gave SIGNOFF PASS
+(30 passed; lock, antenna, rebuilt and faults not applicable): setup
++10.49 ps at SS, hold +3.941 ps at FF, worst slew 0.3109 ns at SS with the
+partitions' pins judged against the views' limits, 0 pins over. Excerpt:
+``runs/signoff/efate_corr_eco_run27.txt`` (the closure top's is
+``runs/signoff/efate_corr_run27.txt``).
+
+The mended ``tree_slew.py top`` (b200c4c) on that run and the kit-update
+partition's: the partitions' trees pass (buffers 77.88 ps at SS, 64.35 ps
+at TT, 59.62 ps at FF; register clock pins 51.99 ps at SS), and the
+partition inputs fail at SS and TT in both modes, 2 pins each, the first
+buffers of ``code_block[6]`` in ``partition[3]`` and ``partition[7]``,
+which ``place12330`` drives: 358.87 ps at SS (the driver's output 154.72
+ps), 331.57 ps at TT, 319.12 ps at FF (passes). Excerpt:
+``runs/signoff/tree_slew_top_kit_run27.txt``.
+
+Not run
+-------
+
+The interrupt ECO of run27's kit-update top was started and stopped in its
+route, to leave memory for the partition's trial beside it, so no
+interrupt top was built from e1d0a24 and ``tree_slew_irq`` has not run.
+The interrupt ECO changes no cell on the nets into the partitions (it adds
+its cells beside the register file and locks every other cell), so its top
+keeps the kit-update top's partition inputs; this is reasoned, not
+measured. No repair of the partition inputs has been built: the miss
+stands on both run27 tops and is listed in ``scripts/signoff/pending``.
+

@@ -32,14 +32,19 @@ pass-accumulator register files in the south half.
 ## Status
 
 The figures below are those of release 1.3 unless a row names another
-run. The flow at e1d0a24 changes two build inputs after the release: the
+run. The flow at e1d0a24 changed two build inputs after the release: the
 partition's tree step gives a clock net over the 90 ps clock-path limit a
 level more, and the partition's timing views give every signal pin a slew
 limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
-signoff` from an empty build folder (run27, on this session's machine) has
-so far rebuilt and signed off both partitions and the closure top (see
-Open); its kit-update and interrupt tops were still being built when these
-figures were taken, so the table's top figures are still release 1.3's
+signoff` from an empty build folder (run27) rebuilt and signed off both
+partitions, the closure top and the kit-update top; the interrupt ECO was
+not rebuilt (see Open). From e1d0a24 to ac82eb7 only the own checks, the
+order of `make signoff`'s parts and a trial hook outside the build
+changed, so run27's layouts are those that the flow builds now; the
+`tree_slew` figures come from the checks of b200c4c run on run27's
+sign-off folders. The
+own check `tree_slew` read flat on run27's tops finds partition inputs over
+the kit's slew limit at SS, a miss that the layouts keep
 ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst)).
 
 Release 1.3 (tag `release-1.3`) holds five configurations: the closure of
@@ -66,7 +71,7 @@ for the worst setup and hold paths.
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
 | core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27) | the kit-update partition, `corr_slice_eco`, unchanged |
-| core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
+| core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8); e1d0a24: setup +9.38 ps, hold +7.51 ps, SIGNOFF PASS (efate_corr_run27, run27) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8); e1d0a24: setup +10.49 ps, hold +3.941 ps, SIGNOFF PASS (efate_corr_eco_run27, run27) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | the released SDC of each mode, then the ECO's for `irq`; sdc check passes (efate_corr_irq_record, 88bc119) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | `irq` 900 ps against the register domain's clock in both modes (ECO SDC); clocks, constrained and sdc pass (efate_corr_irq_record, 88bc119) |
 | bus port skew | 50 ps | 38.055 ps at SS (efate_corr_fresh3, 3ae8fa8) | 35.03 ps at SS (efate_corr_eco_fresh3, 3ae8fa8) | 35.257 ps at SS (efate_corr_irq_record, 88bc119) |
@@ -81,8 +86,8 @@ for the worst setup and hold paths.
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
 | slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
-| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27) | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27) | not run: no top built from e1d0a24 has reached sign-off |
-| slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | not measured on a routed top. Placement estimate at SS on the top's global-route database: release 1.3's inputs 562.4 ps at a partition input (views without limits); e1d0a24 204.0 ps, outputs 172.2 ps, clock pins 46.7 ps, none over (run27) | not run | not run |
+| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27), the same read flat in the closure top (tree_slew_top_run27) | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27), the same read flat in the kit-update top (tree_slew_top_kit_run27) | not run: no interrupt top built from e1d0a24 |
+| slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat, every pin inside a partition behind an input) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | e1d0a24: sign-off 0 pins over the views' limits, worst slew 0.3181 ns (efate_corr_run27); read flat **missed** at SS: 341.60 ps at `partition[7].slice/wire4548/A` behind `code_block[6]`, 8 pins over in each mode; TT 319.70 ps, FF 315.87 ps (tree_slew_top_run27, run27) | e1d0a24: sign-off 0 pins over, worst 0.3109 ns (efate_corr_eco_run27); read flat **missed**: 358.87 ps at SS and 331.57 ps at TT at the same pin, 2 pins over in each; FF 319.12 ps (tree_slew_top_kit_run27, run27) | not run |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | patched RTL; bench passes, with `test=interrupt` (efate_corr_irq_record, 88bc119) |
 | cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | 27,325 logic cells at the size check, 29,417 at synthesis of the patched RTL with the updated kit's don't-use list, 39,196 placed (efate_corr_irq_record, 88bc119) |
 | coverage / mutants | 90%; 26 of 30, 14 of 20 | lines and branches 100%; 29 of 30, 20 of 20, at both levels (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | the same at both levels (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | lines and branches 100%; 29 of 30, 20 of 20 on the patched RTL (efate_corr_irq_record, 88bc119) |
@@ -106,7 +111,8 @@ Closed:
   read back;
 - the project's own checks, each also failing on its bad input (51 passed
   in the release run; of the later `tree_slew` checks, the partition
-  modes pass on both partitions of e1d0a24 and the top modes are open as
+  modes pass on both partitions of e1d0a24, and the top modes read the
+  partitions' trees within 90 ps but miss at the partition inputs, as
   below);
 - one `make signoff` from an empty build folder for all five
   configurations within six hours (5 h 47 min on the release run's
@@ -114,18 +120,29 @@ Closed:
 
 Open:
 
-- in run27 the closure top gave SIGNOFF PASS (setup +9.38 ps, hold
-  +7.51 ps, worst slew 0.3181 ns with the partitions' pins judged), but the
-  own check `tree_slew_top` failed on it before reading a pin ("the kit's
-  Liberty files give 2 default slew limits, not one"), a defect of the
-  check that is not yet traced;
-- the build of e1d0a24 is not complete: its partitions meet the clock-path
-  limit (own check `tree_slew`) and signed off, and so did its closure
-  top, but its kit-update and interrupt tops have not reached sign-off;
-  no top's flat `tree_slew` has given a figure, and the top mode's bad
-  case has not been seen to fail. Release 1.3's layouts keep
-  the misses that the table gives for it
+- partition input slew, a miss on both tops of the current flow (run27):
+  read flat (own check `tree_slew`), the first buffers of some
+  `code_block` bits, which the placer pulled 130 um inside the partition
+  from their pins, reach 341.60 ps at SS on the closure top (8 pins) and
+  358.87 ps at SS and 331.57 ps at TT on the kit-update top (2 pins),
+  against 320. Neither level's sign-off sees them: the partition drives
+  its pins with an ideal `BUFx4` and the top judges only the pins, which
+  are within their limits. Limits below 320 on the views' pins were
+  measured and set aside (the flat loads ran 19 to 48 ps slower than the
+  views predict), and a partition with each input's first buffer moved
+  to its pin failed its own sign-off (270e854, t28: slew 413 ps behind a
+  moved buffer, setup -53.5 ps); no repair is built. The three top checks
+  stand in `scripts/signoff/pending`
   ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst));
+- the interrupt ECO was not rebuilt from e1d0a24 (stopped in its route to
+  leave memory for the partition's trial), so its sign-off and its flat
+  `tree_slew` have not run on the current flow; the table's interrupt
+  column is release 1.3's. Release 1.3's layouts keep the misses that the
+  table gives for them;
+- the top mode's bad case of `tree_slew` fails on both of its edits (a
+  weakened leaf buffer at 106.94 ps, an input net with 150 fF more at
+  591.82 ps), but on a top whose own inputs already miss; it has not been
+  seen against a top that passes;
 - the partition's timing views give each input a scalar setup and hold,
   taken at the partition's own input slew, so that the top's timing does
   not see a slower edge at a partition pin inside the partition; the views'
