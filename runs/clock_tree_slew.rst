@@ -379,8 +379,13 @@ missed by 53.5 ps at SS (7 endpoints, ``control.coefficients[27]`` to
 ``interpolate/product[0][143]``), and one register clock pin read 68.9 ps
 at TT against 60. The flow went back to e1d0a24's hooks at ac82eb7, and the
 hook stays in ``flow/trials/corr_slice_port_buffers.tcl``, outside the
-build. A mend that moves the buffers must also repair the wire that they
-then drive, and keep the partition's timing; neither was tried.
+build. The resizer's repair after the move (``3_4_place_resized``) changed no
+cell: 46,094 instances before and after, as in run27, so on its placement
+estimate the 164 um wire behind the moved ``BUFx12f`` was within the
+limits that sign-off's extracted wire broke. A mend that moves the buffers
+must also repair the wire that they then drive (a length bound, or the
+repair on the routed estimate), and keep the partition's timing; neither
+was tried.
 
 Kit-update top of run27
 -----------------------
