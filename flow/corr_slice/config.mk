@@ -52,7 +52,7 @@ export POST_FLOORPLAN_TCL = $(CORR_SLICE_HOOKS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CORR_SLICE_HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export PRE_IO_PLACEMENT_TCL = $(CORR_SLICE_HOOKS)/corr_slice_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CORR_SLICE_HOOKS)/corr_slice_global_connect.tcl
 

@@ -40,6 +40,9 @@ source [file join [file dirname [info script]] clock_path_limit.tcl]
 view_pin_limits $views/corr_slice_$corner.lib core_clk [corr_slice_clock_path_limit] \
   [view_library_limit $libraries($corner)]
 if {$corner eq "SS"} {
+  # every input's first cell still beside its pin on the final layout
+  source [file join [file dirname [info script]] corr_slice_pin_buffers.tcl]
+  corr_slice_pin_buffers_check
   write_abstract_lef -bloat_occupied_layers $views/corr_slice.lef
   # supply pins at the top's landing points, as wide as its M6 landing straps
   set here [file dirname [info script]]
