@@ -8,9 +8,11 @@
 # towards their loads, so here every input whose port buffer lies farther
 # than corr_slice_pin_reach from its pin gets a buffer at the pin in front of
 # it; the wire from there is the partition's own net, which its repair and
-# sign-off see. Each input's net from the pin to its first cell and that
-# cell are then held don't-touch, so that no later repair puts a cell or a
-# wire between them. The clock input has its own tree and is left out.
+# sign-off see. Each input's net from the pin to its first cell is then held
+# don't-touch, so that no later repair puts a cell between them or takes the
+# first cell out (a held net keeps its buffers from remove_buffers too). The
+# cells stay free for sizing and for the ECOs' flavour swaps, which odb
+# refuses on a don't-touch instance. The clock input has its own tree and is left out.
 # corr_slice_pin_buffers_check fails the flow where an input's first cell
 # has left its pin's reach.
 
@@ -86,9 +88,8 @@ proc corr_slice_pin_buffers {} {
       incr inserted
     }
   }
-  # the net from each pin to its first cell, and that cell, stay as they are
+  # the net from each pin to its first cell stays as it is
   set nets {}
-  set cells {}
   foreach input [corr_slice_input_loads] {
     lassign $input bterm net load distance
     if {$distance > [corr_slice_pin_reach]} {
@@ -96,12 +97,10 @@ proc corr_slice_pin_buffers {} {
         [[$load getInst] getName] is [format %.1f $distance] um from its pin after insertion"
     }
     lappend nets [get_nets [$net getName]]
-    lappend cells [get_cells [[$load getInst] getName]]
   }
   set_dont_touch $nets
-  set_dont_touch $cells
   utl::info FLW 909 "pin buffers: $inserted inputs took a buffer at their pin (the farthest first cell\
-    was [format %.1f $farthest] um away); [llength $nets] input nets and first cells held don't-touch"
+    was [format %.1f $farthest] um away); [llength $nets] input nets held don't-touch"
 }
 
 # on a later database: every input's first cell within reach of its pin
