@@ -131,6 +131,50 @@ foreach net [$block getNets] {
 }
 utl::info FLW 935 "cts: $moved leaf buffers moved to their sinks"
 
+# the tree builder can hang a register on an inner net of the tree, one
+# that drives the next level's buffers, and with them the memories' clock
+# buffers, across the branch: built for buffer inputs, such a net reached
+# collect/index[0] 53 um from its driver at 68.5 ps at TT, against the
+# register clock pins' 60 ps. Each register on a net that also drives two
+# or more buffers gets a BUFx4 of its own beside it, which puts it at the
+# leaves' depth; the repair below sees its new latency, and the placer
+# legalizes the buffer
+set leaf_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set hung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffer_driven 0
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set buffer_driven [string match BUF* $master]
+    } elseif {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[string match SDFH* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffer_driven || $buffers < 2} continue
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $leaf_buffer "clkbuf_register_$hung"]
+    set leaf [odb::dbNet_create $block "clknet_register_$hung"]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 914 "cts: [$inst getName] on [$net getName] with $buffers buffers takes clkbuf_register_$hung"
+    incr hung
+  }
+}
+utl::info FLW 915 "cts: $hung registers on inner tree nets took a leaf buffer"
+
 source [file join $::env(CORR_SLICE_HOOKS) corr_slice_global_connect.tcl]
 
 # port budgets count from the built tree's mean arrival, so the SDC is
