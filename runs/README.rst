@@ -560,6 +560,44 @@ give the tool's lines, the diagnosis and the fix.
        over at SS
      - not adopted
      - clock_tree_slew.rst (Trial of input buffers at the pins)
+   * - partition with pin buffers before its port buffers, make signoff
+       from an empty build folder (b6786ec), run29, first attempt
+     - corr_slice
+     - closure ECO
+     - not reached
+     - not read
+     - not reached
+     - not reached
+     - stopped at ``ODB-0368``: the ECO's flavour swap on a don't-touch pin
+       buffer
+     - 19 pin buffers; every first cell within 17.8 um of its pin at
+       global route
+     - clock_tree_slew.rst (Repair in the partition)
+   * - the same with only the input nets held (381e68c), run29, second
+       attempt
+     - corr_slice
+     - signoff
+     - pass (signoff; figures not kept)
+     - 0
+     - pass
+     - 0
+     - clocks failed: ``collect/index[0]`` clock pin 68.538 ps at TT
+       against 60; every other check passed
+     - the register hung on a level-2 tree net, 53.1 um from its driver
+     - clock_tree_slew.rst (Repair in the partition)
+   * - the same with a leaf for a register on an inner tree net (c36bdee),
+       run29
+     - corr_slice (the rest still building)
+     - signoff
+     - +7.276 ps (signoff)
+     - 0
+     - +1.131 ps (FF)
+     - 0
+     - drc and lvs pass; SIGNOFF PASS, 28 passed
+     - 47,575 placed cells, 53.65%; register clock pins 38.783 ps at TT;
+       worst slew 0.2636 ns
+     - clock_tree_slew.rst (Repair in the partition),
+       signoff/corr_slice_run29.txt
 
 Other records
 -------------

@@ -411,8 +411,72 @@ which ``place12330`` drives: 358.87 ps at SS (the driver's output 154.72
 ps), 331.57 ps at TT, 319.12 ps at FF (passes). Excerpt:
 ``runs/signoff/tree_slew_top_kit_run27.txt``.
 
+Repair in the partition: each input's first cell at its pin
+----------------------------------------------------------
+
+Flow at c36bdee: the partition's ``POST_GLOBAL_PLACE_TCL``
+(``flow/scripts/corr_slice_pin_buffers.tcl``) puts a ``BUFx6f`` at the pin
+of every input whose port buffer the placer left more than 20 um inside,
+in front of that buffer, which stays where the placer put it; the net from
+each of the 126 signal inputs to its first cell is then held don't-touch,
+so that no later repair puts a cell between them or takes the first cell
+out. The wire from the pin buffer on is the partition's own net, which its
+repair and sign-off see with a real driver; the top's edge ends at the pin
+buffer's input, beside the pin, which the views' 320 ps limit judges. The
+partition's views fail the flow where an input's first cell has left its
+pin's reach: on run27's final partition that check fails as it should, with
+16 inputs whose first cell lies 42.3 to 131.2 um from the pin.
+
+Unlike the trial above, no buffer moves: the wire behind the pin buffer is
+the one that run27's partition signed off with an ideal ``BUFx4`` at the
+pin (258.63 ps at ``wire4548/A`` at SS).
+
+Run: run29, ``make signoff`` from an empty build folder in a clone, three
+times:
+
+- at b6786ec the first cells were held don't-touch as well, and the
+  closure ECO's flavour swaps stopped on a pin buffer (``ODB-0368``, odb
+  gives no new master to a don't-touch instance). The placement had given
+  19 inputs a pin buffer (their port buffers up to 131.2 um away), and at
+  global route every first cell stood within 17.8 um of its pin. In a session on that
+  build's global-route database, a held input net alone kept all 19 pin
+  buffers from ``remove_buffers``, while a port buffer on a free net was
+  removed; since 381e68c only the nets are held.
+- at 381e68c the placement gave the same 19 pin buffers, the views' check
+  found every first cell within 17.8 um of its pin on the final layout,
+  and the partition's sign-off failed one item: clocks, a register clock
+  pin at 68.538 ps at TT in both modes against 60
+  (``collect/index[0]$_SDFFE_PP0P_/CLK``, 1 of 3,764 pins); every other
+  item passed, slack among them. The tree builder had hung that register
+  on a level-2 net of the tree with 13 buffers, four of them the memories'
+  clock buffers, 53.1 um from its driver; run27's tree had no register on
+  such a net. Since c36bdee the post-tree hook gives each register on a
+  net that drives two or more buffers a ``BUFx4`` leaf of its own
+  (``FLW-0914``).
+- at c36bdee the tree step gave ``collect/index[0]`` its leaf
+  (``clkbuf_register_0``, the only register on such a net), and the
+  partition's closure gave SIGNOFF PASS (28 passed; lock, frozen, antenna,
+  rebuilt, levels and faults not applicable): setup +7.276 ps at SS
+  (run27 +5.254 ps), hold +1.131 ps at FF on ``pass_cos[11]`` to
+  ``pass_cos_q[11]`` (run27 +2.431 ps), register clock pins 38.783 ps at
+  TT, worst slew 0.2636 ns at SS (run27 0.2836 ns at ``wire4547/A``),
+  47,575 placed cells at 53.65% utilization. The views' check found every
+  first cell within 17.8 um of its pin. Excerpt:
+  ``runs/signoff/corr_slice_run29.txt``.
+
+The hold margin on the inputs is thinner than before: the held input nets
+take no hold buffer in front of the first cell, so the repair puts it
+behind. The tops of c36bdee, and with them the flat reading of the
+partition inputs, were still building when this record was written; the
+figures above for the tops are run27's, of the previous flow.
+
+
 Not run
 -------
+
+On the flow of c36bdee, run29 had built and signed off the closure
+partition when this was written; its kit-update partition, both tops, the
+interrupt ECO and every top-mode ``tree_slew`` were still to run.
 
 The interrupt ECO of run27's kit-update top was started and stopped in its
 route, to leave memory for the partition's trial beside it, so no
@@ -420,6 +484,6 @@ interrupt top was built from e1d0a24 and ``tree_slew_irq`` has not run.
 The interrupt ECO changes no cell on the nets into the partitions (it adds
 its cells beside the register file and locks every other cell), so its top
 keeps the kit-update top's partition inputs; this is reasoned, not
-measured. No repair of the partition inputs has been built: the miss
+measured. The repair of c36bdee has not yet reached a top: the miss
 stands on both run27 tops and is listed in ``scripts/signoff/pending``.
 

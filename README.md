@@ -32,7 +32,15 @@ pass-accumulator register files in the south half.
 ## Status
 
 The figures below are those of release 1.3 unless a row names another
-run. The flow at e1d0a24 changed two build inputs after the release: the
+run. The flow at c36bdee mends the partition-input miss below in the
+partition: each input's first cell stands beside its pin (a `BUFx6f` at
+the pin where the placer pulled the port buffer more than 20 um inside,
+19 of 126 inputs), and the net to it is held don't-touch. Its `make
+signoff` from an empty build folder (run29) has signed off the closure
+partition (setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS; the table's
+corr_slice_run29); its kit-update partition, both tops, the interrupt ECO
+and the top checks had not run when these figures were taken, so every
+top figure below is of the previous flow. The flow at e1d0a24 changed two build inputs after the release: the
 partition's tree step gives a clock net over the 90 ps clock-path limit a
 level more, and the partition's timing views give every signal pin a slew
 limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
@@ -40,7 +48,8 @@ signoff` from an empty build folder (run27) rebuilt and signed off both
 partitions, the closure top and the kit-update top; the interrupt ECO was
 not rebuilt (see Open). From e1d0a24 to ac82eb7 only the own checks, the
 order of `make signoff`'s parts and a trial hook outside the build
-changed, so run27's layouts are those that the flow builds now; the
+changed, so run27's layouts are those of the flow up to ac82eb7 (the
+flow at c36bdee changes the partition's placement and tree); the
 `tree_slew` figures come from the checks of b200c4c run on run27's
 sign-off folders. The
 own check `tree_slew` read flat on run27's tops finds partition inputs over
@@ -70,7 +79,7 @@ for the worst setup and hold paths.
 
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
-| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27) | the kit-update partition, `corr_slice_eco`, unchanged |
+| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27); c36bdee: setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS (corr_slice_run29, run29) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27) | the kit-update partition, `corr_slice_eco`, unchanged |
 | core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8); e1d0a24: setup +9.38 ps, hold +7.51 ps, SIGNOFF PASS (efate_corr_run27, run27) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8); e1d0a24: setup +10.49 ps, hold +3.941 ps, SIGNOFF PASS (efate_corr_eco_run27, run27) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | the released SDC of each mode, then the ECO's for `irq`; sdc check passes (efate_corr_irq_record, 88bc119) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | `irq` 900 ps against the register domain's clock in both modes (ECO SDC); clocks, constrained and sdc pass (efate_corr_irq_record, 88bc119) |
@@ -131,9 +140,15 @@ Open:
   measured and set aside (the flat loads ran 19 to 48 ps slower than the
   views predict), and a partition with each input's first buffer moved
   to its pin failed its own sign-off (270e854, t28: slew 413 ps behind a
-  moved buffer, setup -53.5 ps); no repair is built. The three top checks
+  moved buffer, setup -53.5 ps). The repair at c36bdee keeps the buffer
+  where the placer put it and adds one at the pin; its closure partition
+  signs off (run29), and its tops, which would show whether the flat
+  reading now passes, have not been built yet. The three top checks
   stand in `scripts/signoff/pending`
   ([runs/clock_tree_slew.rst](runs/clock_tree_slew.rst));
+- the partition's hold margin at c36bdee is +1.131 ps at FF, on an input
+  (`pass_cos[11]`), since the held input nets take no hold buffer ahead of
+  their first cell;
 - the interrupt ECO was not rebuilt from e1d0a24 (stopped in its route to
   leave memory for the partition's trial), so its sign-off and its flat
   `tree_slew` have not run on the current flow; the table's interrupt
