@@ -117,8 +117,9 @@ efate_corr-clock-report:
 	done
 
 # repair with the routed parasitics, one corner a session: slew,
-# capacitance and setup at SS, hold at FF in the mission and then the shift
-# mode, and setup and then hold at SS with the hold buffers kept. The hold
+# capacitance and setup at SS, slew and capacitance at FF with a 10% slew
+# margin and hold at FF in the mission mode, hold at FF in the shift mode,
+# and setup and then hold at SS with the hold buffers kept. The hold
 # margin covers the step from the sessions' estimates to the routed result
 # (up to 7.6 ps at FF, with the register roots' swap). The changed nets
 # are routed again, and the result takes the place of 5_route for the final
@@ -147,9 +148,10 @@ efate_corr-eco:
 	  EFATE_CORR_ECO_DESIGN=1 EFATE_CORR_ECO_HOLD=0
 	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_2_eco_hold CORNERS=fast HOLD_SLACK_MARGIN=10 \
 	  EFATE_CORR_ECO_FROM=5_4_1_eco_setup EFATE_CORR_ECO_TO=5_4_2_eco_hold EFATE_CORR_ECO_MODE=func \
-	  EFATE_CORR_ECO_SLACK=5_4_1_eco_setup
+	  EFATE_CORR_ECO_SLACK=5_4_1_eco_setup EFATE_CORR_ECO_DESIGN=1 EFATE_CORR_ECO_FAST_SLEW_MARGIN=10
 	$(EFATE_CORR_ECO_RUN)/top_eco_hold.tcl RUN_LOG_NAME_STEM=5_4_3_eco_hold_shift CORNERS=fast HOLD_SLACK_MARGIN=10 \
-	  EFATE_CORR_ECO_FROM=5_4_2_eco_hold EFATE_CORR_ECO_TO=5_4_3_eco_hold_shift EFATE_CORR_ECO_MODE=shift
+	  EFATE_CORR_ECO_FROM=5_4_2_eco_hold EFATE_CORR_ECO_TO=5_4_3_eco_hold_shift EFATE_CORR_ECO_MODE=shift \
+	  EFATE_CORR_ECO_DESIGN=0
 	$(EFATE_CORR_ECO_RUN)/top_eco_setup.tcl RUN_LOG_NAME_STEM=5_4_4_eco_setup CORNERS=slow HOLD_SLACK_MARGIN=10 \
 	  EFATE_CORR_ECO_FROM=5_4_3_eco_hold_shift EFATE_CORR_ECO_PARASITICS=5_4_3_eco_hold_shift \
 	  EFATE_CORR_ECO_TO=5_4_4_eco_setup EFATE_CORR_ECO_DESIGN=0 EFATE_CORR_ECO_HOLD=1

@@ -26,6 +26,20 @@ utl::info FLW 997 [format "eco: setup margin %.1f ps in %s" $setup_margin $mode]
 
 set places [top_eco_places]
 set pins [top_eco_pins]
+
+# slew and capacitance at this corner too, ahead of hold: the fast
+# corner's pin capacitances are 17 to 19% above the slow corner's, so on
+# a net whose slew is mostly its wire's the far pins read more slew at FF
+# than at SS. The margin covers the step from this session's parasitics to
+# the routed result's, which read up to 9% more slew on a broadcast driver
+# at SS (top_eco_setup.tcl); scan_en is freed as in the slow corner's
+# session
+if {$::env(EFATE_CORR_ECO_DESIGN)} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(EFATE_CORR_ECO_FAST_SLEW_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+}
+set design_added [top_eco_added $places]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 
 top_eco_legalize $places
@@ -34,13 +48,8 @@ report_tns -min
 report_worst_slack -max
 report_tns -max
 
-set added 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $places [$inst getName]]} {
-    incr added
-  }
-}
-utl::info FLW 993 "eco: $added hold buffers"
+utl::info FLW 993 "eco: $design_added buffers for slew and capacitance,\
+  [expr {[top_eco_added $places] - $design_added}] hold buffers"
 top_eco_touched $pins $results/$from.nets $results/$to.nets
 top_eco_spef_without $results/$from.spef $results/$to.spef $results/$to.nets
 top_eco_write $to.odb

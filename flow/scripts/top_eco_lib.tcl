@@ -158,6 +158,17 @@ proc top_eco_places {} {
   return $places
 }
 
+# the cells that this session added
+proc top_eco_added {places} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $places [$inst getName]]} {
+      incr added
+    }
+  }
+  return $added
+}
+
 # new and resized cells move, every other cell is held where it is
 proc top_eco_legalize {places} {
   set held {}
