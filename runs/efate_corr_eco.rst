@@ -3,12 +3,14 @@ Top post-route repair
 
 The stage ``efate_corr-eco`` repairs the routed top with its extracted
 parasitics. It extracts ``5_3_fillcell.odb`` once with the kit's rules and
-then runs five sessions of one corner each. The first repairs slew,
-capacitance and setup at SS with the mission constraints. Hold is then
-repaired at FF, first in the mission mode and then in the shift mode, each
-with its own constraints. A last session at SS repairs setup again and keeps
-the hold buffers. The changed nets are routed again, and ``5_4_eco.odb``
-replaces ``5_route.odb`` for the final step.
+then runs sessions of one corner each. The first repairs slew,
+capacitance and setup at SS with the mission constraints. The second
+repairs slew and capacitance at FF with a slew margin of 10% (since
+a5a65b7), then hold at FF in the mission mode; the third repairs hold at FF
+in the shift mode, each with its own constraints. A last session at SS
+repairs setup again and keeps the hold buffers. The changed nets are routed
+again, and ``5_4_eco.odb`` replaces ``5_route.odb`` for the final step.
+The run below predates the repair at FF.
 
 Each session reads the SPEF without the nets that earlier sessions changed,
 and estimates those nets from placement. Every session writes the list of
@@ -273,3 +275,32 @@ What failed or went unchecked
   ``5_3_fillcell.odb``. It has no case in the project's tests yet.
 - The repair sessions ran a second time in a variant of their own
   (``eco3``) and wrote the same lists and SPEFs, in 4 min 2 s and 1.8 GiB.
+
+Slew at the fast corner
+-----------------------
+
+A ``make signoff`` of 4402a34 failed the closure top's electrical check at
+FF in both modes, with SS and TT within the limit: 12 pins over 0.32 ns,
+worst ``code_generator/_3182_/A`` at 0.3252 ns and ``_3248_/A`` at
+0.3251 ns. Both are the A pins of ``NAND2x1`` cells of the code
+generator's 64:1 block select, whose B pins take code bits (``code[878]``,
+``code[842]``) from the register file. After placement (run30, 4402a34, placement
+parasitics) the two pins share the repaired net ``net12746`` and read
+164.8 ps at FF against 175.6 ps at SS.
+
+Every ``repair_design`` of the top ran in a session of the slow corner.
+The fast corner's pin capacitances are 17 to 19% above the slow corner's
+(``INVx2`` A 1.320 against 1.109 fF, ``NAND2x1`` A 1.079 against 0.925,
+``DFFHQNx1`` D 0.621 against 0.525), while its drive is about twice as
+strong, so where a net's slew is mostly its wire's the far pins read more
+at FF than at SS. run27's closure top already read its worst slew at FF
+above TT (``register_file/_24011_/D``, 0.2977 against 0.2924 ns), and its
+kit-update top 0.308 ns at FF.
+
+Since a5a65b7 the mission-mode hold session at FF first runs
+``repair_design -slew_margin 10`` with ``scan_en`` free, as the SS
+session does. The margin covers the step from the session's parasitics
+to the routed result's. In a session on run30's tree database at FF with
+placement parasitics and hold repair left out, the block found one net
+over 288 ps and added one buffer. The stage with the repair has not run on
+a routed top, and its sign-off has not run.

@@ -38,9 +38,17 @@ the pin where the placer pulled the port buffer more than 20 um inside,
 19 of 126 inputs), and the net to it is held don't-touch. Its `make
 signoff` from an empty build folder (run29) has signed off the closure
 partition (setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS; the table's
-corr_slice_run29); its kit-update partition, both tops, the interrupt ECO
-and the top checks had not run when these figures were taken, so every
-top figure below is of the previous flow. The flow at e1d0a24 changed two build inputs after the release: the
+corr_slice_run29). A `make signoff` of 4402a34 (the flow of c36bdee) from
+a clean checkout failed the closure top's sign-off on its electrical check
+at FF in both modes: 12 pins over the 0.32 ns slew limit, worst
+`code_generator/_3182_/A` at 0.3252 ns, with SS and TT within the limit;
+its kit-update top and interrupt ECO were not signed off. The top's
+repairs judged slew at SS alone, and the fast corner's pin capacitances
+are 17 to 19% above the slow corner's, so a net whose slew is mostly its
+wire's reads more at its far pins at FF. Since a5a65b7 the post-route
+stage's mission-mode hold session at FF first repairs slew and capacitance
+at FF with a 10% slew margin; that flow has not been built through the
+post-route stage yet, so every top figure below is of the previous flow. The flow at e1d0a24 changed two build inputs after the release: the
 partition's tree step gives a clock net over the 90 ps clock-path limit a
 level more, and the partition's timing views give every signal pin a slew
 limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
@@ -93,7 +101,7 @@ for the worst setup and hold paths.
 | channels between partitions | 10 um or less | 9.936 um, spine 9.990 um (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged; top outline, pins but `irq`, macros and supply wires unchanged (irq_frozen, own_checks_irq, 88bc119) |
 | static IR drop, VDD / VSS | 1% partition, 2% top, 3% per rail | partition 0.786% / 0.658% (corr_slice_fresh3, 3ae8fa8); top 1.004% / 1.163% (efate_corr_fresh3, 3ae8fa8) | partition 0.786% / 0.658% (corr_slice_eco_fresh3, 3ae8fa8); top 1.011% / 1.194% (efate_corr_eco_fresh3, 3ae8fa8) | top 1.011% / 1.194%; with the partition 1.798% / 1.851% (ir_sum_signoff_irq) (efate_corr_irq_record, 88bc119) |
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
-| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8) | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
+| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8); c36bdee: partition 0.2636 ns (corr_slice_run29, run29); top **missed** at FF in both modes, 12 pins over, worst 0.3252 ns at `code_generator/_3182_/A` (`make signoff` of 4402a34); the repair at FF of a5a65b7 not yet built | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
 | clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27), the same read flat in the closure top (tree_slew_top_run27) | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27), the same read flat in the kit-update top (tree_slew_top_kit_run27) | not run: no interrupt top built from e1d0a24 |
 | slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat, every pin inside a partition behind an input) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | e1d0a24: sign-off 0 pins over the views' limits, worst slew 0.3181 ns (efate_corr_run27); read flat **missed** at SS: 341.60 ps at `partition[7].slice/wire4548/A` behind `code_block[6]`, 8 pins over in each mode; TT 319.70 ps, FF 315.87 ps (tree_slew_top_run27, run27) | e1d0a24: sign-off 0 pins over, worst 0.3109 ns (efate_corr_eco_run27); read flat **missed**: 358.87 ps at SS and 331.57 ps at TT at the same pin, 2 pins over in each; FF 319.12 ps (tree_slew_top_kit_run27, run27) | not run |
@@ -129,6 +137,14 @@ Closed:
 
 Open:
 
+- slew at FF on the closure top: 12 pins over 0.32 ns in both modes,
+  worst `code_generator/_3182_/A` at 0.3252 ns, in the `make signoff` of
+  4402a34, the only failure of its closure top's sign-off. The post-route
+  stage repairs slew at FF since a5a65b7, which has not run through that
+  stage; whether the kit-update and interrupt tops of the current flow
+  meet the limit at FF is not known, since their sign-offs did not run.
+  A full build takes about three times as long a stage on this session's
+  machine as on the release run's (partition route 42 min against 12.6);
 - partition input slew, a miss on both tops of the current flow (run27):
   read flat (own check `tree_slew`), the first buffers of some
   `code_block` bits, which the placer pulled 130 um inside the partition
