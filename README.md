@@ -31,6 +31,18 @@ pass-accumulator register files in the south half.
 
 ## Status
 
+The design is not signed off. The design is signed off when one `make
+signoff` from a clean checkout gives SIGNOFF PASS at every level and the
+project's own checks pass, and no such run of the current flow has ended:
+its closure top failed sign-off on slew at FF (below), its kit-update
+partition and tops have not been signed off, and its tops have no
+`tree_slew` figure. The layouts that exist keep misses of their own:
+release 1.3's partitions miss the 90 ps clock-tree slew limit, and
+run27's tops miss the kit's 320 ps slew limit behind partition inputs,
+read flat (the table's `tree_slew` rows). Every miss is listed under Open
+and, where a check of `make signoff` fails on it, in
+`scripts/signoff/pending`.
+
 The figures below are those of release 1.3 unless a row names another
 run. The flow at c36bdee mends the partition-input miss below in the
 partition: each input's first cell stands beside its pin (a `BUFx6f` at
@@ -116,10 +128,14 @@ surviving mutants and the reasons for setting them aside are in
 
 Closed:
 
-- both levels to GDS under the original kit, each with SIGNOFF PASS;
+- both levels to GDS under the original kit, each with SIGNOFF PASS from
+  the sign-off command (release 1.3; its partitions keep the clock-tree
+  slew misses of the table, so these layouts are not signed off);
 - the kit-update ECO of both levels on the closed layouts, each with
-  SIGNOFF PASS;
-- the interrupt ECO of the kit-update top, with SIGNOFF PASS, its
+  SIGNOFF PASS from the sign-off command (release 1.3, with the same
+  misses);
+- the interrupt ECO of the kit-update top, with SIGNOFF PASS from the
+  sign-off command (release 1.3, whose partitions keep the same misses), its
   hand-off folder written and read back, and its own checks passed, the
   scan shift through all six chains among them;
 - the top's supply from the SoC's bumps, with the partition's abstract
