@@ -598,6 +598,21 @@ give the tool's lines, the diagnosis and the fix.
        worst slew 0.2636 ns
      - clock_tree_slew.rst (Repair in the partition),
        signoff/corr_slice_run29.txt
+   * - make signoff from an empty build folder in a clone of 2d5bfad (the
+       partition flow of c36bdee, the top's repair at FF of a5a65b7), run32
+     - both partitions (the tops still building at the session's end)
+     - signoff
+     - +7.276 / +5.463 ps (signoff)
+     - 0
+     - +1.131 / +3.245 ps (FF)
+     - 0
+     - drc and lvs pass; SIGNOFF PASS, 29 and 30 passed; the closure's
+       cited figures equal to run29's
+     - 47,575 placed cells, 53.65% (both); own check ``tree_slew``
+       (partition mode) passes on both: buffers 76.28 / 79.87 ps at SS
+     - clock_tree_slew.rst (Repair in the partition),
+       signoff/corr_slice_run32.txt, signoff/corr_slice_eco_run32.txt,
+       signoff/tree_slew_closure_run32.txt, signoff/tree_slew_kit_run32.txt
 
 Other records
 -------------

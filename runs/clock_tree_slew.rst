@@ -412,7 +412,7 @@ ps), 331.57 ps at TT, 319.12 ps at FF (passes). Excerpt:
 ``runs/signoff/tree_slew_top_kit_run27.txt``.
 
 Repair in the partition: each input's first cell at its pin
-----------------------------------------------------------
+-----------------------------------------------------------
 
 Flow at c36bdee: the partition's ``POST_GLOBAL_PLACE_TCL``
 (``flow/scripts/corr_slice_pin_buffers.tcl``) puts a ``BUFx6f`` at the pin
@@ -466,17 +466,43 @@ times:
 
 The hold margin on the inputs is thinner than before: the held input nets
 take no hold buffer in front of the first cell, so the repair puts it
-behind. The tops of c36bdee, and with them the flat reading of the
-partition inputs, were still building when this record was written; the
-figures above for the tops are run27's, of the previous flow.
+behind.
+
+Run32, ``make signoff`` from an empty build folder in a clone of 2d5bfad
+(the partition flow of c36bdee; a5a65b7 changed only the top's post-route
+stage), built and signed off both partitions:
+
+- the closure partition gave SIGNOFF PASS (29 passed, lock among them;
+  frozen, antenna, rebuilt, levels and faults not applicable) with every
+  item that run29's excerpt cites equal to run29's, setup +7.276 ps and
+  hold +1.131 ps among them (``runs/signoff/corr_slice_run32.txt``). The
+  own check ``tree_slew``, partition mode, run on that sign-off folder
+  passes: buffer inputs 76.28 ps at SS, 62.47 ps at TT and 57.33 ps at FF
+  (``clkbuf_leaf_31_core_clk_regs/A``), register clock pins 45.94 ps at
+  SS, the same in both modes (``runs/signoff/tree_slew_closure_run32.txt``);
+- the kit-update partition gave SIGNOFF PASS (30 passed): setup
+  +5.463 ps, hold +3.245 ps at FF on ``pass_cos[11]``, worst slew
+  0.2766 ns, register clock pins 41.098 ps at TT
+  (``runs/signoff/corr_slice_eco_run32.txt``); ``tree_slew`` passes:
+  buffer inputs 79.87 ps at SS, 65.38 ps at TT and 59.97 ps at FF, register
+  clock pins 48.66 ps at SS (``runs/signoff/tree_slew_kit_run32.txt``).
+
+Both ``tree_slew`` figures were read by running the check by hand on the
+run's two partition sign-off folders while the tops were building; the
+run's own check group, which runs the same checks with their bad cases,
+waits for the tops and had not run when this was written. The tops of
+this flow, and with them the flat reading of the partition inputs, were
+still building (the closure top in its detailed route, five hours from the
+start), so the figures above for the tops are run27's, of the previous
+flow.
 
 
 Not run
 -------
 
-On the flow of c36bdee, run29 had built and signed off the closure
-partition when this was written; its kit-update partition, both tops, the
-interrupt ECO and every top-mode ``tree_slew`` were still to run.
+On the flow of c36bdee, run29 and run32 have built and signed off both
+partitions; both tops, the interrupt ECO and every top-mode ``tree_slew``
+are still to run.
 
 The interrupt ECO of run27's kit-update top was started and stopped in its
 route, to leave memory for the partition's trial beside it, so no

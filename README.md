@@ -34,9 +34,9 @@ pass-accumulator register files in the south half.
 The design is not signed off. The design is signed off when one `make
 signoff` from a clean checkout gives SIGNOFF PASS at every level and the
 project's own checks pass, and no such run of the current flow has ended:
-its closure top failed sign-off on slew at FF (below), its kit-update
-partition and tops have not been signed off, and its tops have no
-`tree_slew` figure. The layouts that exist keep misses of their own:
+both its partitions sign off (run32), but its closure top failed
+sign-off on slew at FF (below), its tops with the repair at FF have not
+been built to the end, and its tops have no `tree_slew` figure. The layouts that exist keep misses of their own:
 release 1.3's partitions miss the 90 ps clock-tree slew limit, and
 run27's tops miss the kit's 320 ps slew limit behind partition inputs,
 read flat (the table's `tree_slew` rows). Every miss is listed under Open
@@ -50,7 +50,13 @@ the pin where the placer pulled the port buffer more than 20 um inside,
 19 of 126 inputs), and the net to it is held don't-touch. Its `make
 signoff` from an empty build folder (run29) has signed off the closure
 partition (setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS; the table's
-corr_slice_run29). A `make signoff` of 4402a34 (the flow of c36bdee) from
+corr_slice_run29), and a `make signoff` of 2d5bfad (the same partition
+flow with the top's repair at FF, run32) signed it off again with every
+cited figure equal (corr_slice_run32) and its tree within the 90 ps
+clock-path limit (tree_slew_closure_run32); the same run signed off the
+kit-update partition of this flow (setup +5.463 ps, hold +3.245 ps,
+SIGNOFF PASS; corr_slice_eco_run32), its tree also within 90 ps
+(tree_slew_kit_run32). A `make signoff` of 4402a34 (the flow of c36bdee) from
 a clean checkout failed the closure top's sign-off on its electrical check
 at FF in both modes: 12 pins over the 0.32 ns slew limit, worst
 `code_generator/_3182_/A` at 0.3252 ns, with SS and TT within the limit;
@@ -99,7 +105,7 @@ for the worst setup and hold paths.
 
 | target (specification) | limit | closure | kit-update ECO | interrupt ECO |
 |---|---|---|---|---|
-| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27); c36bdee: setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS (corr_slice_run29, run29) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27) | the kit-update partition, `corr_slice_eco`, unchanged |
+| core clock, partition | 909 ps; setup at SS, hold at FF, both modes | setup +1.434 ps, hold +2.46 ps (corr_slice_fresh3, 3ae8fa8); e1d0a24: setup +5.254 ps, hold +2.431 ps, SIGNOFF PASS (corr_slice_run27, run27); c36bdee: setup +7.276 ps, hold +1.131 ps, SIGNOFF PASS (corr_slice_run29, run29), the same at 2d5bfad (corr_slice_run32, run32) | setup +5.167 ps, hold +3.256 ps (corr_slice_eco_fresh3, 3ae8fa8); e1d0a24: setup +5.244 ps, hold +3.218 ps, SIGNOFF PASS (corr_slice_eco_run27, run27); 2d5bfad (flow of c36bdee): setup +5.463 ps, hold +3.245 ps, SIGNOFF PASS (corr_slice_eco_run32, run32) | the kit-update partition, `corr_slice_eco`, unchanged |
 | core clock, top | 909 ps; setup at SS, hold at FF, both modes | setup +12.3 ps, hold +5.912 ps (efate_corr_fresh3, 3ae8fa8); e1d0a24: setup +9.38 ps, hold +7.51 ps, SIGNOFF PASS (efate_corr_run27, run27) | setup +6.571 ps, hold +3.328 ps (efate_corr_eco_fresh3, 3ae8fa8); e1d0a24: setup +10.49 ps, hold +3.941 ps, SIGNOFF PASS (efate_corr_eco_run27, run27) | setup +6.542 ps at SS, hold +3.533 ps at FF; met in both modes at every corner (efate_corr_irq_record, 88bc119) |
 | setup / hold uncertainty | 30 / 8 ps | in every SDC of both levels; sdc check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | the released SDC of each mode, then the ECO's for `irq`; sdc check passes (efate_corr_irq_record, 88bc119) |
 | port budgets | chip 410, result 360, AXI 900, bus 400 ps | in the SDC from the mean clock arrival; clocks check passes (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | same SDC (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | `irq` 900 ps against the register domain's clock in both modes (ECO SDC); clocks, constrained and sdc pass (efate_corr_irq_record, 88bc119) |
@@ -113,9 +119,9 @@ for the worst setup and hold paths.
 | channels between partitions | 10 um or less | 9.936 um, spine 9.990 um (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged; top outline, pins but `irq`, macros and supply wires unchanged (irq_frozen, own_checks_irq, 88bc119) |
 | static IR drop, VDD / VSS | 1% partition, 2% top, 3% per rail | partition 0.786% / 0.658% (corr_slice_fresh3, 3ae8fa8); top 1.004% / 1.163% (efate_corr_fresh3, 3ae8fa8) | partition 0.786% / 0.658% (corr_slice_eco_fresh3, 3ae8fa8); top 1.011% / 1.194% (efate_corr_eco_fresh3, 3ae8fa8) | top 1.011% / 1.194%; with the partition 1.798% / 1.851% (ir_sum_signoff_irq) (efate_corr_irq_record, 88bc119) |
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
-| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8); c36bdee: partition 0.2636 ns (corr_slice_run29, run29); top **missed** at FF in both modes, 12 pins over, worst 0.3252 ns at `code_generator/_3182_/A` (`make signoff` of 4402a34); the repair at FF of a5a65b7 not yet built | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
+| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8); c36bdee: partition 0.2636 ns (corr_slice_run29, run29; the same at 2d5bfad, corr_slice_run32, run32); top **missed** at FF in both modes, 12 pins over, worst 0.3252 ns at `code_generator/_3182_/A` (`make signoff` of 4402a34); the repair at FF of a5a65b7 not yet built | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8), 2d5bfad 0.2766 ns (corr_slice_eco_run32, run32); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
-| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27), the same read flat in the closure top (tree_slew_top_run27) | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27), the same read flat in the kit-update top (tree_slew_top_kit_run27) | not run: no interrupt top built from e1d0a24 |
+| clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27), the same read flat in the closure top (tree_slew_top_run27); 2d5bfad met: buffers 76.28 ps at SS, 62.47 at TT, 57.33 at FF, register clock pins 45.94 ps at SS, in both modes (tree_slew_closure_run32, run32); its top not yet measured | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27), the same read flat in the kit-update top (tree_slew_top_kit_run27); 2d5bfad met: buffers 79.87 ps at SS, 65.38 at TT, 59.97 at FF, register clock pins 48.66 ps at SS, in both modes (tree_slew_kit_run32, run32); its top not yet measured | not run: no interrupt top built from e1d0a24 |
 | slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat, every pin inside a partition behind an input) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | e1d0a24: sign-off 0 pins over the views' limits, worst slew 0.3181 ns (efate_corr_run27); read flat **missed** at SS: 341.60 ps at `partition[7].slice/wire4548/A` behind `code_block[6]`, 8 pins over in each mode; TT 319.70 ps, FF 315.87 ps (tree_slew_top_run27, run27) | e1d0a24: sign-off 0 pins over, worst 0.3109 ns (efate_corr_eco_run27); read flat **missed**: 358.87 ps at SS and 331.57 ps at TT at the same pin, 2 pins over in each; FF 319.12 ps (tree_slew_top_kit_run27, run27) | not run |
 | bus stages / accumulate loop | exactly 3 / one cycle | 3 stages (bench `test=bus`), one cycle (register file return assertion in every bench run); bench passes (efate_corr_fresh3, 3ae8fa8) | same RTL; bench passes (efate_corr_eco_fresh3, 3ae8fa8) | patched RTL; bench passes, with `test=interrupt` (efate_corr_irq_record, 88bc119) |
 | cells | partition 48,000, top 26,000 (locked plan) | size check 41,083 and 27,600 cells, buffers and ties aside; 43,763 and 31,215 at synthesis; 47,774 and 39,130 placed (corr_slice_fresh3 and efate_corr_fresh3, 3ae8fa8) | size check 41,083 and 27,600; 47,775 and 39,127 placed (corr_slice_eco_fresh3 and efate_corr_eco_fresh3, 3ae8fa8) | 27,325 logic cells at the size check, 29,417 at synthesis of the patched RTL with the updated kit's don't-use list, 39,196 placed (efate_corr_irq_record, 88bc119) |
@@ -159,8 +165,12 @@ Open:
   stage repairs slew at FF since a5a65b7, which has not run through that
   stage; whether the kit-update and interrupt tops of the current flow
   meet the limit at FF is not known, since their sign-offs did not run.
-  A full build takes about three times as long a stage on this session's
-  machine as on the release run's (partition route 42 min against 12.6);
+  A `make signoff` from an empty build folder at 2d5bfad (run32), on a
+  machine where the flow's stages take about three to four times as long
+  as on the release run's (partition route 48.9 min against 12.6, top
+  placement 25.5 against 7.5), signed off both partitions in 4 h 35 min
+  and had the closure top in its detailed route five hours from its start,
+  so the repair at FF has still not run;
 - partition input slew, a miss on both tops of the current flow (run27):
   read flat (own check `tree_slew`), the first buffers of some
   `code_block` bits, which the placer pulled 130 um inside the partition
