@@ -118,7 +118,8 @@ efate_corr-clock-report:
 
 # repair with the routed parasitics, one corner a session: slew,
 # capacitance and setup at SS, slew and capacitance at FF with a 10% slew
-# margin and hold at FF in the mission mode, hold at FF in the shift mode,
+# margin (the loads that repair_design leaves over it split off behind a
+# buffer) and hold at FF in the mission mode, hold at FF in the shift mode,
 # and setup and then hold at SS with the hold buffers kept. The hold
 # margin covers the step from the sessions' estimates to the routed result
 # (up to 7.6 ps at FF, with the register roots' swap). The changed nets

@@ -297,10 +297,29 @@ at FF than at SS. run27's closure top already read its worst slew at FF
 above TT (``register_file/_24011_/D``, 0.2977 against 0.2924 ns), and its
 kit-update top 0.308 ns at FF.
 
-Since a5a65b7 the mission-mode hold session at FF first runs
-``repair_design -slew_margin 10`` with ``scan_en`` free, as the SS
-session does. The margin covers the step from the session's parasitics
-to the routed result's. In a session on run30's tree database at FF with
-placement parasitics and hold repair left out, the block found one net
-over 288 ps and added one buffer. The stage with the repair has not run on
-a routed top, and its sign-off has not run.
+The mission-mode hold session at FF first runs ``repair_design
+-slew_margin 10`` with ``scan_en`` free, as the SS session does; the
+margin covers the step from the session's parasitics to the routed
+result's. In run32 (``make signoff`` from an empty build folder at
+2d5bfad) that repair found the two nets over 288 ps and changed nothing:
+its report gives 2 nets repaired with 0 buffers and 0 resized cells, and
+the session's log ``eco: 0 buffers for slew and capacitance, 1330 hold
+buffers``. Read by hand on that session's input (``5_4_1_eco_setup``,
+its extraction with the 4 changed nets estimated, FF, func), 14 pins are
+over 0.32 ns: 13 loads of ``code_generator/net12746`` (84 loads, worst
+``_3182_/A`` at 0.3259 ns) and one of ``sequencer/parameters/net12534``
+(87 loads, 0.3201 ns), each net driven by a ``BUFx10`` placement buffer.
+The likely cause, not confirmed in the resizer's code: ``repair_design``
+finds the violation on the extracted wires but buffers by its own
+estimate of the wire, which stays within the limit.
+
+The session now splits each net whose loads still read over 288 ps
+after that repair: those loads go behind one new buffer of the driver's cell at
+their centre (``top_eco_split_slew``, ``FLW-0916``). Run by hand on the
+same input, with the new nets estimated from placement and the rest
+extracted, it put 43 loads of ``net12746`` and 40 of ``net12534`` behind
+a ``BUFx10`` each, at their centres after legalization, and the worst
+slew at FF fell to 287.8 ps (``register_file/_22612_/C``), with no pin
+over the limit. That split has not yet run in the stage, through the
+route or in a sign-off; run32 went on with the flow of 2d5bfad, without
+it.

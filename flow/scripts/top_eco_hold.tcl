@@ -33,10 +33,13 @@ set pins [top_eco_pins]
 # than at SS. The margin covers the step from this session's parasitics to
 # the routed result's, which read up to 9% more slew on a broadcast driver
 # at SS (top_eco_setup.tcl); scan_en is freed as in the slow corner's
-# session
+# session. repair_design leaves a net whose wire its own estimate judges
+# within the limit, so the loads still over it then go behind a buffer
 if {$::env(EFATE_CORR_ECO_DESIGN)} {
+  set margin $::env(EFATE_CORR_ECO_FAST_SLEW_MARGIN)
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $::env(EFATE_CORR_ECO_FAST_SLEW_MARGIN) -verbose
+  repair_design -slew_margin $margin -verbose
+  top_eco_split_slew [expr {$margin / 100.0}]
   set_case_analysis 0 [get_ports scan_en]
 }
 set design_added [top_eco_added $places]

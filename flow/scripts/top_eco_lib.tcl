@@ -108,6 +108,55 @@ proc top_eco_size_slew {margin} {
   }
 }
 
+# repair_design finds a net whose loads read over the limit on the
+# extracted wires and leaves it, likely since its own estimate of the
+# net's wire stays within the limit: at FF two broadcast nets of about 85
+# loads, each from a BUFx10, read up to 326 ps at their far loads and were
+# left with no buffer and no resize. Here the loads over
+# the limit less the margin go behind one new buffer of the driver's cell at
+# their centre
+proc top_eco_split_slew {margin} {
+  set limit [expr {320.0 * (1.0 - $margin)}]
+  set block [ord::get_db_block]
+  set over [dict create]
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit || [get_property $pin is_hierarchical]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict lappend over [get_full_name $net] $pin
+  }
+  set split 0
+  dict for {name loads} $over {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set cell BUFx10_ASAP7_75t_L
+    if {[llength $drivers] == 1 && ![get_property $drivers is_hierarchical]} {
+      set master [get_property [get_cells -of_objects $drivers] ref_name]
+      if {[string match BUF* $master]} {
+        set cell $master
+      }
+    }
+    set xs 0
+    set ys 0
+    foreach pin $loads {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set count [llength $loads]
+    set x [ord::dbu_to_microns [expr {$xs / $count}]]
+    set y [ord::dbu_to_microns [expr {$ys / $count}]]
+    # insert_buffer appends a number to each name, which keeps them unique
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_ -net_name eco_split_net_
+    utl::info FLW 916 [format "eco: %s split, %d loads over %.0f ps behind a new %s at %.1f %.1f" \
+      $name $count $limit $cell $x $y]
+    incr split
+  }
+  utl::info FLW 917 "eco: $split nets with loads over [format %.0f $limit] ps split"
+}
+
 proc top_eco_output_slew {inst} {
   set slew 0.0
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {

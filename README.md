@@ -63,10 +63,13 @@ at FF in both modes: 12 pins over the 0.32 ns slew limit, worst
 its kit-update top and interrupt ECO were not signed off. The top's
 repairs judged slew at SS alone, and the fast corner's pin capacitances
 are 17 to 19% above the slow corner's, so a net whose slew is mostly its
-wire's reads more at its far pins at FF. Since a5a65b7 the post-route
-stage's mission-mode hold session at FF first repairs slew and capacitance
-at FF with a 10% slew margin; that flow has not been built through the
-post-route stage yet, so every top figure below is of the previous flow. The flow at e1d0a24 changed two build inputs after the release: the
+wire's reads more at its far pins at FF. The post-route stage's
+mission-mode hold session at FF first repairs slew and capacitance at FF
+with a 10% slew margin (since a5a65b7), which in run32 left the two nets
+over it unchanged, and then splits off the loads still over it behind a
+buffer (the current flow), which was run by hand on run32's database
+only; the current flow has not been built through the post-route stage,
+so every top figure below is of the previous flow. The flow at e1d0a24 changed two build inputs after the release: the
 partition's tree step gives a clock net over the 90 ps clock-path limit a
 level more, and the partition's timing views give every signal pin a slew
 limit (90 ps on `core_clk`, the kit's 320 ps elsewhere). Its `make
@@ -119,7 +122,7 @@ for the worst setup and hold paths.
 | channels between partitions | 10 um or less | 9.936 um, spine 9.990 um (own_checks_fresh3, 3ae8fa8) | unchanged (frozen) | unchanged; top outline, pins but `irq`, macros and supply wires unchanged (irq_frozen, own_checks_irq, 88bc119) |
 | static IR drop, VDD / VSS | 1% partition, 2% top, 3% per rail | partition 0.786% / 0.658% (corr_slice_fresh3, 3ae8fa8); top 1.004% / 1.163% (efate_corr_fresh3, 3ae8fa8) | partition 0.786% / 0.658% (corr_slice_eco_fresh3, 3ae8fa8); top 1.011% / 1.194% (efate_corr_eco_fresh3, 3ae8fa8) | top 1.011% / 1.194%; with the partition 1.798% / 1.851% (ir_sum_signoff_irq) (efate_corr_irq_record, 88bc119) |
 | power, estimate at TT | workload | partition 50.102 mW (corr_slice_fresh3, 3ae8fa8); top 409.82 mW (efate_corr_fresh3, 3ae8fa8) | partition 50.312 mW (corr_slice_eco_fresh3, 3ae8fa8); top 411.58 mW (efate_corr_eco_fresh3, 3ae8fa8) | top 411.59 mW (efate_corr_irq_record, 88bc119) |
-| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8); c36bdee: partition 0.2636 ns (corr_slice_run29, run29; the same at 2d5bfad, corr_slice_run32, run32); top **missed** at FF in both modes, 12 pins over, worst 0.3252 ns at `code_generator/_3182_/A` (`make signoff` of 4402a34); the repair at FF of a5a65b7 not yet built | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8), 2d5bfad 0.2766 ns (corr_slice_eco_run32, run32); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
+| slew and load | Liberty's limits, slew 0.32 ns | met; worst slew partition 0.3019 ns (corr_slice_fresh3, 3ae8fa8); top 0.3146 ns (efate_corr_fresh3, 3ae8fa8); c36bdee: partition 0.2636 ns (corr_slice_run29, run29; the same at 2d5bfad, corr_slice_run32, run32); top **missed** at FF in both modes, 12 pins over, worst 0.3252 ns at `code_generator/_3182_/A` (`make signoff` of 4402a34); the repair at FF of a5a65b7 left the two nets over the limit (run32), and the split of their loads since then is not yet built | met; partition 0.2986 ns (corr_slice_eco_fresh3, 3ae8fa8), 2d5bfad 0.2766 ns (corr_slice_eco_run32, run32); top 0.3125 ns (efate_corr_eco_fresh3, 3ae8fa8) | met; top 0.3125 ns (efate_corr_irq_record, 88bc119) |
 | clock-pin slew | 60 ps at TT | partition 41.671 ps (corr_slice_fresh3, 3ae8fa8); top 39.979 ps (efate_corr_fresh3, 3ae8fa8) | partition 43.791 ps (corr_slice_eco_fresh3, 3ae8fa8); top 41.392 ps (efate_corr_eco_fresh3, 3ae8fa8) | top 41.392 ps at TT (efate_corr_irq_record, 88bc119); the new flops' leaves at most 28.00 ps at SS and 13.22 ps at FF, within the start's worst (clock_slew_irq, own_checks_irq, 88bc119) |
 | clock-tree slew (own check `tree_slew`) | 90 ps on every clock-tree pin, each corner and mode (partition constraints) | release 1.3 missed: buffer inputs 121.74 ps at SS, 15 pins over (tree_slew_closure_released, 0d76add build); e1d0a24 met: buffers 74.64 ps at SS, 61.72 at TT, 57.22 at FF, register clock pins 49.59 ps (tree_slew_closure_run27, run27), the same read flat in the closure top (tree_slew_top_run27); 2d5bfad met: buffers 76.28 ps at SS, 62.47 at TT, 57.33 at FF, register clock pins 45.94 ps at SS, in both modes (tree_slew_closure_run32, run32); its top not yet measured | release 1.3 missed: 124.07 ps at SS, 21 pins over (tree_slew_kit_released); e1d0a24 met: buffers 77.88 ps at SS, register clock pins 51.99 ps (tree_slew_kit_run27, run27), the same read flat in the kit-update top (tree_slew_top_kit_run27); 2d5bfad met: buffers 79.87 ps at SS, 65.38 at TT, 59.97 at FF, register clock pins 48.66 ps at SS, in both modes (tree_slew_kit_run32, run32); its top not yet measured | not run: no interrupt top built from e1d0a24 |
 | slew at the partitions' pins (views' limits in sign-off's electrical check; own check `tree_slew`, top read flat, every pin inside a partition behind an input) | kit's 0.32 ns at partition inputs and outputs, 90 ps at `core_clk` | e1d0a24: sign-off 0 pins over the views' limits, worst slew 0.3181 ns (efate_corr_run27); read flat **missed** at SS: 341.60 ps at `partition[7].slice/wire4548/A` behind `code_block[6]`, 8 pins over in each mode; TT 319.70 ps, FF 315.87 ps (tree_slew_top_run27, run27) | e1d0a24: sign-off 0 pins over, worst 0.3109 ns (efate_corr_eco_run27); read flat **missed**: 358.87 ps at SS and 331.57 ps at TT at the same pin, 2 pins over in each; FF 319.12 ps (tree_slew_top_kit_run27, run27) | not run |
@@ -161,16 +164,22 @@ Open:
 
 - slew at FF on the closure top: 12 pins over 0.32 ns in both modes,
   worst `code_generator/_3182_/A` at 0.3252 ns, in the `make signoff` of
-  4402a34, the only failure of its closure top's sign-off. The post-route
-  stage repairs slew at FF since a5a65b7, which has not run through that
-  stage; whether the kit-update and interrupt tops of the current flow
+  4402a34, the only failure of its closure top's sign-off. The repair at
+  FF of a5a65b7 ran in run32's post-route stage and changed nothing: on
+  its input 14 pins read over 0.32 ns at FF (worst 0.3259 ns at
+  `_3182_/A`, on two broadcast nets of 84 and 87 loads from `BUFx10`
+  cells), and `repair_design` added no buffer. The split of those loads
+  behind a buffer that the stage now adds brought the worst slew at FF to
+  287.8 ps on that input, in a session run by hand; it has not run
+  through the route or a sign-off
+  ([runs/efate_corr_eco.rst](runs/efate_corr_eco.rst), Slew at the fast
+  corner). Whether the kit-update and interrupt tops of the current flow
   meet the limit at FF is not known, since their sign-offs did not run.
   A `make signoff` from an empty build folder at 2d5bfad (run32), on a
   machine where the flow's stages take about three to four times as long
   as on the release run's (partition route 48.9 min against 12.6, top
   placement 25.5 against 7.5), signed off both partitions in 4 h 35 min
-  and had the closure top in its detailed route five hours from its start,
-  so the repair at FF has still not run;
+  and routed the closure top 6 h 7 min from its start;
 - partition input slew, a miss on both tops of the current flow (run27):
   read flat (own check `tree_slew`), the first buffers of some
   `code_block` bits, which the placer pulled 130 um inside the partition
